@@ -1,0 +1,228 @@
+NPRACH detector bank interface
+==============================
+
+This document specifies what is seen at the ports of ``nprach_bank``: the
+link words, the settings that packets write, the report words, and the
+outcome wherever two requests meet on one address or resource. The function
+behind the settings is specified in the NPRACH detector bank plan.
+
+Ports
+-----
+
+=============  =====  =====  ==============  =====  ======================================
+Port           Dir    Width  Clock           Edge   Function
+=============  =====  =====  ==============  =====  ======================================
+clk_core       in     1                      south  core clock, 115.2 MHz
+clk_link       in     1                      south  link clock, 61.44 MHz
+rst_core_n     in     1      asynchronous    south  core reset, active low
+rst_link_n     in     1      asynchronous    south  link reset, active low
+scan_en        in     1      static a mode   south  scan shift enable
+scan_mode      in     1      static a mode   south  test mode, bypasses reset synchronizers
+scan_in        in     8      see scan        south  scan chain inputs
+scan_out       out    8      see scan        south  scan chain outputs
+link_data      in     32     clk_link        west   sample or packet word
+link_tag       in     2      clk_link        west   word type
+rpt_data       out    32     clk_core        east   report word
+rpt_valid      out    1      clk_core        east   report word valid
+rpt_ready      in     1      clk_core        east   report word taken
+=============  =====  =====  ==============  =====  ======================================
+
+Chain 7 is clocked by clk_link and chains 0 to 6 by clk_core. In functional
+mode scan_en and scan_mode are 0.
+
+Link
+----
+
+The link is sampled on every rising edge of clk_link.
+
+========  =========================================================
+link_tag  Meaning
+========  =========================================================
+0         idle, link_data ignored
+1         sample, link_data = {I[15:0], Q[15:0]}
+2         sample that starts a 10 ms radio frame (frame mark)
+3         packet word
+========  =========================================================
+
+The front end sends one sample in every four link cycles (15.36 Msps), and
+packet words in any of the other cycles. Samples are not counted while the
+bank is not aligned, and frame marks must follow each other by exactly
+153,600 samples (plan, Frame alignment and frame number).
+
+A word at the port is accepted only while the handshake of the plan (Link FIFO
+and reset handshake) runs. Words are ignored while either reset is asserted,
+and for up to 8 link cycles after the later of the two resets ends. A word
+that arrives when the link FIFO is full is lost; at the stated link rate the
+FIFO cannot fill, because the core reads a word in every core cycle.
+
+Packets
+-------
+
+Every packet is one word, so there is no packet framing to lose across a
+reset or a dropped word. A packet word is {address[7:0], value[23:0]}.
+
+Global settings
+~~~~~~~~~~~~~~~
+
+=======  ==============  ===========  =====================================================
+Address  Name            Bits         Function
+=======  ==============  ===========  =====================================================
+0x80     FRAME           [9:0]        number of the next frame mark; makes the frame
+                                      number valid from that mark
+0x81     COEF_SWAP       none         make the loading coefficient bank live between two
+                                      frames, if no coefficient word of the load was lost
+0x82     COEF_WRITE      [23:16] tap  write prototype tap h[tap] (0 to 191) into the
+                         [15:0] value loading bank, Q3.13
+0x83     TIMING_OFFSET   [7:0]        offset K of the timing engine, reset value 8'hFE
+=======  ==============  ===========  =====================================================
+
+Other addresses from 0x84 to 0xFF are ignored.
+
+Carrier settings
+~~~~~~~~~~~~~~~~
+
+Carrier c (0 to 7) has its registers at address {1'b0, c[2:0], register[3:0]}.
+Every carrier register has a shadow copy, which the packet writes. The
+shadow copies of carrier c are copied into the active settings at every frame
+mark at which the carrier is not busy, before that mark's occasion check, so
+a change never alters an occasion in progress. All settings reset to 0.
+
+========  ============  ===========  ==================================================
+Register  Name          Bits         Function
+========  ============  ===========  ==================================================
+0         CHANNEL       [4:0]        channelizer output (0 to 31)
+1         NCO           [15:0]       frequency word w, shift = w x 960 kHz / 65536
+2         SUBCARRIERS   [5:0]        offset, first subcarrier of the set (0 to 47)
+                        [9:8]        count code: N_sc = 12 (0), 24, 36, 48 (3)
+3         PREAMBLE      [2:0]        log2 of repetitions R (1 to 128)
+                        [4]          format (0 or 1)
+4         THRESHOLD     [23:0]       detection threshold, in units of 65536 of E
+5         OCCASION      [2:0]        period P: 40, 80, 160, 240, 320, 640, 1280,
+                                     2560 ms (codes 0 to 7)
+                        [6:4]        start time T_s: 8, 16, 32, 64, 128, 256, 512,
+                                     1024 ms (codes 0 to 7)
+6         CELL          [8:0]        cell identity (0 to 503) for the hop pattern
+7         ENABLE        [0]          carrier enabled
+========  ============  ===========  ==================================================
+
+Registers 8 to 15 of a carrier are ignored. A carrier whose offset plus N_sc
+exceeds 48 never starts an occasion.
+
+Coefficient loads
+~~~~~~~~~~~~~~~~~
+
+COEF_WRITE words enter an 8-word write buffer, which drains into the loading
+bank only in cycles when the channelizer's MAC stream is idle (about 8 in
+every 120 cycles). The sustained rate that is always accepted is one
+COEF_WRITE word in 16 link cycles, with bursts of up to 8 words. A
+COEF_WRITE that finds the buffer full is dropped and counted; the link is
+never stalled. A COEF_SWAP after a load with dropped words is refused: the
+live bank stays as it is, and a coefficient error word carries the number of
+dropped words. The drop count is cleared by every COEF_SWAP.
+
+A COEF_SWAP takes effect after the buffer has drained, between two
+channelizer frames.
+
+Report stream
+-------------
+
+rpt_data is valid while rpt_valid is 1 and is taken on a rising edge of
+clk_core with rpt_ready = 1. rpt_valid stays 1 and rpt_data stays unchanged
+until the word is taken. rpt_ready is not sampled while the core is in reset,
+and rpt_valid is 0 then.
+
+===========  ====================================================================
+Bits         Field
+===========  ====================================================================
+[31:29]      carrier
+[28:23]      code: 0 to 47 a detection (first subcarrier of the candidate),
+             48 to 63 a status word
+[22:15]      detection: timing advance bin; status: see below
+[14:0]       detection: power; status: see below
+===========  ====================================================================
+
+=====  ==================  =============================  ==============================
+Code   Word                [22:15]                        [14:0]
+=====  ==================  =============================  ==============================
+48     end of period       detections dropped (to 255)    [14] a status word of this
+                                                          carrier was lost, [13:0]
+                                                          detections found (to 16,383)
+49     period aborted      0                              [14] as for 48, [13:0] 0
+       by a link reset
+50     occasion skipped,   frame number [7:0]             [14] as for 48, [13:0] 0
+       carrier busy
+51     coefficient swap    0                              dropped words (to 32,767)
+       refused
+52     misplaced frame     0                              0
+       mark
+=====  ==================  =============================  ==============================
+
+Codes 53 to 63 are not used. Status words 51 and 52 carry carrier 0.
+
+Every busy carrier ends its period with exactly one word of code 48 or 49.
+
+Order of words
+~~~~~~~~~~~~~~
+
+Carriers are searched in the order in which their last symbol groups end;
+carriers whose groups end on the same decimated sample are searched in
+ascending carrier order. Within a carrier, detections come in ascending
+candidate order, followed by the carrier's end-of-period word. With one or
+two engine lanes the order is the same.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The report FIFO holds 8 words, and one further detection can wait in front of
+it. The engine never waits for the report stream: a detection that finds that
+waiting place still occupied is dropped and counted in the carrier's
+end-of-period word.
+
+Status words never drop. Each carrier has one status slot and the bank one
+global slot outside the FIFO. A status word waits in its slot until the FIFO
+has room; if a second status word of the same slot arrives first, it replaces
+the waiting one and sets bit 14. A carrier's status word does not enter the
+FIFO while a detection of the same carrier waits in front of it, so an
+end-of-period word always follows its carrier's detections. Otherwise status
+slots go first (the global slot, then carriers in ascending order), and the
+waiting detection after them.
+
+Where requests meet
+-------------------
+
+=========================================  =======================================================
+Requests                                   Outcome
+=========================================  =======================================================
+Two packet words to one register           applied in link order; the later one wins
+Packet to a carrier register while the     the shadow copy changes; the active setting changes at
+carrier is busy                            the first frame mark after the carrier is no longer
+                                           busy
+FRAME written twice before a mark          the later value is used
+COEF_WRITE and COEF_SWAP in one burst      the swap waits until the buffer has drained, so the
+                                           writes before it are in the swapped bank
+COEF_WRITE to a tap twice in one load      the later value is kept
+Occasion due while the carrier is busy     occasion skipped, status word 50
+Frame mark while the bank is not aligned   it becomes the alignment mark
+Extractor and engine on one bank           the extractor goes first; the engine waits
+Detection and status word at the FIFO      as in Back-pressure
+Link reset during an occasion              period aborted, status word 49; settings kept
+Core reset                                 settings, slots and FIFO cleared; no word is sent
+Both resets at once                        as a core reset; the link FIFO is emptied
+=========================================  =======================================================
+
+Reset of one domain
+-------------------
+
+===========================  ==================================================================
+Event                        Outcome
+===========================  ==================================================================
+rst_link_n alone             link FIFO emptied, words at the port ignored until the handshake
+                             runs again, busy carriers aborted (status 49), alignment and
+                             frame number cleared, settings and coefficients kept
+rst_core_n alone             settings, frame number, alignment, engine queue, status slots and
+                             report FIFO cleared, rpt_valid 0, link FIFO emptied, link words
+                             ignored until the core is out of reset and the handshake runs
+access in the first cycle    a link word in the first link cycle after either reset ends is
+after a reset ends           ignored; rpt_ready in the first core cycle after rst_core_n ends
+                             is sampled, with rpt_valid 0
+===========================  ==================================================================

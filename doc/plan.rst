@@ -1,0 +1,488 @@
+NPRACH detector bank
+====================
+
+The NPRACH detector bank (``nprach_bank``) takes a 10 MHz LTE uplink band at
+15.36 Msps over a 32-bit I/Q link and finds NB-IoT random-access preambles
+(formats 0 and 1, 3.75 kHz tone spacing) on up to eight carriers. A
+32-channel polyphase channelizer splits the band, a carrier shifter moves each
+carrier to baseband at 240 ksps, a hop extractor turns each symbol group into
+tone values and accumulates differential products by hop distance, and a
+shared timing engine turns each candidate preamble into a timing advance and
+a power. Detections leave as 32-bit words on a valid/ready stream.
+
+The block is one flat level on IHP SG13G2 at 115.2 MHz with eight kit SRAM
+macros. Ports, settings and report words are specified in the NPRACH detector bank
+interface. This document specifies the function, the number formats, the
+memories, the clocking and the floorplan.
+
+Units
+-----
+
+============  ==============  =========  ====================================================
+Instance      Module          Clock      Function
+============  ==============  =========  ====================================================
+u_link        link_rx         clk_link   input registers, word tagging, start/stop handshake
+u_lfifo       link_fifo       both       8-entry asynchronous FIFO of {tag, data}
+u_cfg         cfg_regs        clk_core   packet decoder, frame counter, shadow and active
+                                         settings, coefficient write buffer
+u_chan        channelizer     clk_core   history and coefficient macros, 4 MAC lanes,
+                                         32-point FFT, phase correction
+u_shift       carrier_shift   clk_core   channel capture, NCO and mixer, 4:1 decimating
+                                         filter for 8 carriers
+u_hop         hop_extract     clk_core   occasion and group schedule, symbol sums, 64-point
+                                         DFT, hop pattern, differential products, bank mux
+u_eng         timing_engine   clk_core   256-bin transform, peak search, threshold compare
+u_rpt         report_fmt      clk_core   status slots, report FIFO, valid/ready
+============  ==============  =========  ====================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``sram_256x32``, ``sram_64x64``, ``sram_512x64``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. Every SRAM wrapper ties the
+BIST inputs inactive and A_DLY to 1, as the macro datasheet asks.
+
+Rates and cycle budgets
+-----------------------
+
+The core clock is 115.2 MHz. One input sample arrives every 7.5 core cycles
+on average, so a channelizer frame of 16 samples lasts 120 cycles, a
+decimated sample (240 ksps) lasts 480 cycles, and a 64-sample NPRACH symbol
+lasts 30,720 cycles.
+
+====================  ======================================================  ==============  ===========
+Unit                  Work                                                    Budget          Load
+====================  ======================================================  ==============  ===========
+channelizer MACs      384 real MACs a frame on 4 lanes                        120 cycles      96 cycles
+history macros        96 reads and 8 sample writes a frame each               120 cycles      104 + stalls
+coefficient macro     96 reads a frame, writes only in idle cycles             120 cycles      96
+FFT32                 80 radix-2 butterflies a frame                          120 cycles      80
+carrier shifter       8 mixer products and, every 4th frame, 8 x 16 filter    480 cycles      72 accesses
+                      products, two a cycle                                                   64 cycles
+hop extractor DFT     N_sc bins x 64 samples a carrier and symbol group       161,280 cycles  24,576 at 8 x 48
+timing engine         48 candidates x 8 carriers x 256 bins x 4 terms         460,800 cycles  393,216
+====================  ======================================================  ==============  ===========
+
+Sample writes stall the MAC read stream by one cycle each, so a frame takes at
+most 112 cycles of its 120 and the channelizer keeps a margin of 7% against
+clock tolerance. Coefficient writes use only the cycles in which the MAC
+stream is idle, so they never slow the channelizer.
+
+The engine load of 393,216 lane-cycles is 85% of the 4 ms (460,800-cycle)
+report deadline at one lane. The extractor finishes the DFT of all eight
+carriers about 25,000 cycles after the last group, and the engine starts on
+the first carrier 3,100 cycles after the group ends, so the last end-of-period
+word is expected about 400,000 cycles after the last symbol group at the link.
+
+Number formats
+--------------
+
+Every value is two's complement. ``x >>> n`` is an arithmetic shift right
+(truncation towards minus infinity). ``satN(x)`` clamps ``x`` to the range of
+an N-bit signed number. Complex values are handled as two real components with
+the same rule applied to each. No other rounding takes place.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+All units share one table of unit phasors. The quarter-wave table is
+``Q[i] = round(32767 * sin(pi * i / 128))`` for i = 0 to 64. The phasor
+``tw(m) = C(m) + j S(m)`` approximates ``32767 * exp(+j 2 pi m / 256)`` and is
+built from Q with k = m mod 256, quadrant u = k >> 6 and r = k mod 64:
+
+========  ==========  ==========
+u         C(m)        S(m)
+========  ==========  ==========
+0         Q[64 - r]   Q[r]
+1         -Q[r]       Q[64 - r]
+2         -Q[64 - r]  -Q[r]
+3         Q[r]        -Q[64 - r]
+========  ==========  ==========
+
+Link samples
+~~~~~~~~~~~~
+
+An input sample is x[i] = I + jQ with I = link_data[31:16] and
+Q = link_data[15:0]. The index i counts samples from the alignment mark
+(see Frame alignment), which is sample 0.
+
+Channelizer
+-----------
+
+The channelizer is an oversampled polyphase analysis bank with M = 32
+channels, decimation D = 16 and a 192-tap programmable prototype h[j]. The
+coefficients are 16-bit numbers in Q3.13 (value = h / 8192). A prototype with
+unity channel gain sums to 32 x 8192 = 262,144.
+
+Frame n holds samples 16n to 16n + 15 and is computed once sample 16n + 15 has
+been written. For p = 0 to 31, with 40-bit accumulation,
+
+    v_n[p] = sat16( ( sum over m = 0..5 of h[p + 32m] * x[16n + 15 - p - 32m] ) >>> 13 )
+
+A 32-point transform with positive exponent follows, as five radix-2
+decimation-in-frequency stages on a register array X[0..31] loaded with
+X[p] = v_n[p]. Stage s (s = 0 to 4) has span h_s = 16 >> s. For each block
+base b (a multiple of 2 h_s) and each j = 0 to h_s - 1, with u = b + j,
+a = X[u] and c = X[u + h_s]:
+
+    X[u]       = (a + c) >>> 1
+    d          = a - c                                   (17 bits)
+    X[u + h_s] = sat16( (d * tw(8 * j * 2^s)) >>> 16 )
+
+where ``(d * tw) >>> 16`` is (d_re C - d_im S) >>> 16 and (d_re S + d_im C) >>> 16.
+Channel k is then read from X[bitrev5(k)]. Phase correction negates channel k
+in frame n when both k and n are odd (negation is sat16(-y)):
+
+    y_k[n] = (-1)^(k n) X[bitrev5(k)]
+
+For an input tone at k x 480 kHz and a prototype with unity channel gain,
+y_k[n] carries the tone at its input amplitude, with a fixed phase of
+exp(-j 2 pi 15 k / 32) that the differential products remove.
+
+The channel outputs have a rate of 960 ksps. Channel k is centred on
+k x 480 kHz, with channels 16 to 31 on negative frequencies.
+
+Memory use
+~~~~~~~~~~
+
+History macro u_hist0 holds even-indexed samples and u_hist1 odd-indexed ones,
+sample i at address (i >> 1) mod 256, as {I, Q}. The coefficient macro holds
+two banks of 96 words at addresses 0 to 95 (bank 0) and 128 to 223 (bank 1).
+Word w = (p >> 1) + 16 m (p even) holds h[p + 32m] in bits 15:0 and
+h[p + 1 + 32m] in bits 31:16. Coefficient writes go to the loading bank one
+16-bit half at a time with the bit mask. A swap makes the loading bank live
+between two frames. Bank 0 is live after a core reset; the macro contents are
+kept by a reset and are undefined at power-up.
+
+The MAC lanes work on branch pairs (p, p + 1), p even, m = 0 to 5, in the
+order p = 0, 2, .., 30 and m = 0 to 5 within each pair. Each cycle reads one
+word of each macro, and the four lanes form the I and Q products of both
+branches. Every lane has a two-stage multiplier and a one-cycle 40-bit
+accumulation loop.
+
+Carrier shifter
+---------------
+
+Each carrier c has an active channel ch (0 to 31) and a 16-bit NCO word w.
+The NCO phase is reset to zero in the alignment frame and advances by w in
+every frame after it:
+
+    phi[0] = 0,  phi[n + 1] = (phi[n] + w) mod 65536
+
+The mixer uses the top eight phase bits:
+
+    (C, S) = tw(phi[n] >> 8)
+    m[n]_re = sat16( (y_re C + y_im S) >>> 15 )
+    m[n]_im = sat16( (y_im C - y_re S) >>> 15 )
+
+with y = y_ch[n]. A carrier at channel frequency plus w x 960 kHz / 65536 is
+moved to 0 Hz. The carrier is then filtered and decimated by 4 with a fixed
+16-tap filter, one output in every fourth frame:
+
+    r[q] = sat16( ( sum over j = 0..15 of g[j] * m[4q + 3 - j] ) >>> 15 )
+
+g = 36, -30, -421, -857, -279, 2287, 6274, 9374, 9374, 6274, 2287, -279,
+-857, -421, -30, 36 (sum 32,768). Its response is -1.1 dB at 90 kHz, -7 dB
+at 150 kHz and -43 dB at 240 kHz, which is the alias rejection that the
+integration notes quote. The outputs r[0] to r[2] depend on filter state from
+before the alignment mark and are undefined.
+
+The state macro u_state holds 8 words a carrier (carrier c at addresses 8c to
+8c + 7): the last 16 mixer outputs m, two complex samples of 32 bits a word,
+written one half at a time with the bit mask. Sample m[n] sits at word
+8c + ((n mod 16) >> 1), bits 31:0 when n is even and 63:32 when n is odd.
+
+The shifter captures the eight selected channel outputs of a frame as the FFT
+delivers them, because the next frame overwrites the FFT array.
+
+Occasions and symbol groups
+---------------------------
+
+Timing counts decimated samples q from the alignment mark. A radio frame is
+2,400 decimated samples, so radio frame mark a (a = 0 for the alignment
+mark) is at q = 2400 a.
+
+A carrier's occasion starts at a frame mark with frame number n_f when the
+carrier is enabled, the frame number is valid, the bank is aligned, the
+carrier is not busy and n_f mod (P / 10) = 0, where P is the period in
+milliseconds. Its symbol group g (g = 0 to 4R - 1, R repetitions) starts at
+
+    q_g = q_mark + 240 T_s + D_W + g L + 9600 floor(g / 256)
+
+with T_s the start time in milliseconds, D_W = 3 the window delay, and L = 336
+(format 0) or 384 (format 1). The last term is the 40 ms gap that TS 36.211
+section 10.1.6.1 inserts after every 64 repetitions (256 symbol groups). The
+cyclic prefix is C = 16 (format 0) or 64 (format 1) samples, and the five
+symbols follow it.
+
+The window delay D_W places the symbol windows 3 samples after the nominal
+group start, so that the channelizer and decimator delay (about 2.4 decimated
+samples) stays inside the cyclic prefix.
+
+A carrier is busy from the frame mark that starts its occasion until its
+end-of-period word has been queued. An occasion that falls due while the
+carrier is busy is skipped with a status word (interface, section Report stream).
+
+Symbol sums and tone values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five symbols of group g are summed sample by sample before the transform,
+which gives the sum of the five 64-point transforms:
+
+    z_g[k] = sum over s = 0..4 of ( r[q_g + C + 64 s + k] >>> 3 ),   k = 0..63
+
+Each term lies in [-4096, 4095], so the 16-bit sum cannot overflow.
+
+The carrier's subcarriers are numbered 0 to 47. Subcarrier s lies on bin
+b_s = (s - 24) mod 64, because the NCO setting includes the NPRACH half tone.
+For every subcarrier s of the configured set (offset <= s < offset + N_sc),
+with exact accumulation,
+
+    T_g[s] = sat16( ( sum over n = 0..63 of z_g[n] * conj(tw(4 (b_s n mod 64))) ) >>> 18 )
+
+A tone of amplitude A at the shifter output gives |T| of about 5 A.
+
+Hop pattern
+~~~~~~~~~~~
+
+Candidate c (c = 0 to N_sc - 1) is the preamble whose first subcarrier is
+offset + c. Its subcarrier in group i is s_c(i) = offset + 12 floor(c / 12) +
+n_c(i), with the hop rule of TS 36.211 section 10.1.6.1:
+
+- n_c(0) = c mod 12
+- n_c(4t) = (n_c(0) + f(t)) mod 12 for t >= 1
+- n_c(4t + 1) = n_c(4t) + 1 if n_c(4t) is even, else n_c(4t) - 1
+- n_c(4t + 2) = n_c(4t + 1) + 6 if n_c(4t + 1) < 6, else n_c(4t + 1) - 6
+- n_c(4t + 3) = n_c(4t + 2) + 1 if n_c(4t + 2) is even, else n_c(4t + 2) - 1
+
+with f(-1) = 0 and
+
+    f(t) = ( f(t - 1) + ( sum over n = 10t+1..10t+9 of c_gold(n) 2^(n - 10t - 1) ) mod 11 + 1 ) mod 12
+
+c_gold is the length-31 Gold sequence of TS 36.211 section 7.2 with
+c_init = cell identity. Within repetition t the three hops are d0 = n(4t+1) -
+n(4t), d1 = n(4t+2) - n(4t+1) and d2 = n(4t+3) - n(4t+2): d0 and d2 are +1 and
+-1 in either order, and d1 is +6 or -6.
+
+Differential products
+~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate keeps four 24-bit complex terms, one for each hop distance
+(+1, -1, +6, -6). For each pair of groups (i, i + 1) inside a repetition
+(i mod 4 = 0, 1 or 2) the extractor forms
+
+    P = conj(T_i[s_c(i)]) * T_(i+1)[s_c(i+1)]          (33 bits, exact)
+    term_d = sat24( term_d + (P >>> (4 + log2 R)) )
+
+where d is the hop of that pair. In the first repetition (i < 4) the product
+is written instead of added, and the 6-hop term that the repetition does not
+make is written with zero, so no clearing pass is needed and nothing from an
+earlier period or from power-up content is read. The shift by log2 R keeps
+the sum of R products inside 24 bits at the same input level.
+
+Timing engine
+-------------
+
+When a carrier's last products are written, the carrier joins the engine's
+queue. The engine takes carriers in queue order (carriers whose last groups end
+on the same decimated sample in ascending carrier number) and candidates in
+ascending order. For candidate c, with the timing offset K (8 bits, interface section Global
+settings) and bins b = 0 to B - 1, where B = 64 for format 0 and 256 for
+format 1 (the cyclic prefix):
+
+    S_b = sum over d in {+1, -1, +6, -6} of term_d * tw(d (b + K))       (exact)
+    S'_b = sat20( S_b >>> 19 )
+    E_b = S'_re^2 + S'_im^2                                               (40 bits, unsigned)
+
+The peak b* is the smallest b with the largest E_b. The candidate is detected
+when E_b* >= threshold x 65536. The timing advance is b* in units of
+1/(256 x 3.75 kHz) = 1.0417 us, counted from zero delay at the link.
+
+The reported power is E_b* in a 15-bit floating format: when E < 1024 the field
+is E; otherwise, with e = (index of the highest set bit of E) - 9, it is
+{e[4:0], (E >> e)[9:0]}.
+
+The timing offset K takes out the delay of the channelizer and decimator that
+the window delay leaves over (about 2.4 bins). Its reset value is -2
+(8'hFE); with a prototype of another delay the user sets K so that a preamble
+at zero delay is reported in bin 0.
+
+With ENGINE_LANES = 2 the engine takes candidates in pairs (c, c + 1) and
+reports them in ascending order, so the word order does not depend on the lane
+count.
+
+Memories of the hop extractor
+-----------------------------
+
+Bank k (u_bank0 to u_bank3) holds carriers 2k (addresses 0 to 255) and 2k + 1
+(addresses 256 to 511). Within a carrier's 256 words:
+
+===========  ======================================================================
+Words        Contents
+===========  ======================================================================
+0 to 63      symbol sums, two buffers of 32 words selected by group parity: group g
+             uses words 32 (g mod 2) + (k >> 1), sample k in bits 31:0 (k even) or
+             63:32 (k odd), each {re[15:0], im[15:0]}
+64 to 111    tone values, word 64 + (s - offset): T of the latest even group in
+             bits 31:0, of the latest odd group in bits 63:32
+112 to 255   differential products, words 112 + 3c to 114 + 3c for candidate c: a
+             192-bit record with term +1 in bits 47:0, -1 in 95:48, +6 in 143:96
+             and -6 in 191:144, each {re[23:0], im[23:0]}; word k of the three
+             holds record bits 64k + 63 to 64k
+===========  ======================================================================
+
+Symbol 0 of a group writes its half-word and symbols 1 to 4 add to it. The
+DFT of group g reads its buffer while group g + 1 fills the other. The
+extractor has priority on each bank; the engine's reads wait. The engine reads
+a carrier's products only after its last group, and the next occasion of that
+carrier cannot start while it is busy.
+
+Every macro has its request (address, data, enables) registered next to its
+pins and its read data registered next to its pins, because the slow-corner
+access time (6.5 ns for 512x64, 5.2 ns for 256x32 and 64x64) leaves about
+1.2 ns of the 8.68 ns cycle. The bank mux between the extractor, the engine
+and the four banks is a further registered stage.
+
+Frame alignment and frame number
+--------------------------------
+
+After a core reset, and after a link reset, the bank is not aligned and the
+frame number is not valid. The first frame mark (link tag 2) that the core
+reads while not aligned becomes the alignment mark: it is sample 0, channelizer
+frame 0 starts with it, the NCO phases are reset, and the decimation phase
+follows (r[q] in frame 4q + 3). Later frame marks are expected exactly 153,600
+samples apart. A mark elsewhere is reported with a status word and otherwise
+ignored, and a radio frame that ends without a mark still counts.
+
+The frame number is set by the FRAME setting, which gives the number of the
+next frame mark; it is valid from that mark and counts modulo 1024 at each
+later mark. The occasion rule therefore follows the standard across the
+1024-frame wrap: with a 240 ms period an occasion falls at frame 1008 and the
+next at frame 0, 16 frames later.
+
+A link reset leaves the settings unchanged but clears the alignment and the
+frame number and aborts every busy carrier. No occasion starts again until a
+FRAME setting has been received and the channelizer has aligned to a new mark.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========================  ============================
+Clock       Period                      Relation
+==========  ==========================  ============================
+clk_core    8.680 ns (115.2 MHz)        asynchronous to clk_link
+clk_link    16.276 ns (61.44 MHz)       asynchronous to clk_core
+==========  ==========================  ============================
+
+======  ======================  ===========================  ==========================
+Mode    Constraints             Clocks                       Held
+======  ======================  ===========================  ==========================
+func    constraints/func.sdc    functional periods           scan_en = 0, scan_mode = 0
+shift   constraints/shift.sdc   both at 40 ns (25 MHz)       scan_en = 1, scan_mode = 1
+======  ======================  ===========================  ==========================
+
+Each domain has its own active-low reset (rst_core_n, rst_link_n), asserted
+asynchronously and released through a ``reset_sync`` of that domain. In scan
+mode the synchronizers are bypassed so that the tester controls reset.
+
+Link FIFO and reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link FIFO has eight entries of {tag[1:0], data[31:0]}, a Gray write
+pointer in clk_link and a Gray read pointer in clk_core, each synchronized by
+two flip-flops into the other domain. Storage words are read only behind the
+synchronized write pointer (a qualified crossing).
+
+Neither domain's reset touches the FIFO pointers, so a reset of one domain
+can never make a pointer jump while the other side reads it. The pointers are
+reset only when both resets are asserted together (power-up), through a
+``reset_sync`` in each domain. Instead, the two sides run a start/stop
+handshake over two synchronized flags:
+
+- ``run`` (clk_link): the link side pushes words only while run is set, and
+  only from the second link cycle after it was set.
+- ``ready`` (clk_core): set by the core when it is out of reset and sees run
+  clear; cleared by a core reset.
+
+The link side copies the synchronized ready into run, and a link reset clears
+run at once. While the core sees run clear, it flushes the FIFO every cycle
+(read pointer := synchronized write pointer) and decodes nothing. Flushing is
+synchronous, so it never disturbs a register that the reset does not clear,
+and it continues for as long as run is seen clear, so a pointer update that
+arrives late is flushed too.
+
+A link reset alone therefore empties the FIFO, aborts every busy carrier with
+an abort word, clears the alignment and the frame number, and keeps the
+settings. A core reset alone clears settings and all detection state, drops
+rpt_valid and stops the link side from pushing until the core is out of reset.
+A short reset pulse of either domain is stretched by its ``reset_sync`` to at
+least two cycles of that domain, which the other side's two-flip-flop
+synchronizer always sees.
+
+Crossings
+~~~~~~~~~
+
+The only crossings are the two Gray pointers, the FIFO storage (qualified by
+the synchronized write pointer), the run and ready flags, and the reset
+inputs. Every one is bounded by set_max_delay of at most 8.68 ns with
+-ignore_clock_latency and set_false_path -hold. No clock groups are used.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from scan_en)
+gate the MAC lanes, the FFT32, the extractor's DFT datapath, each engine lane
+and the settings registers. No latch is used outside the clock gates.
+
+Every flip-flop is a scan flip-flop. There are eight chains (scan_in[7:0],
+scan_out[7:0]): chain 7 holds the clk_link flip-flops, chains 0 to 6 the
+clk_core flip-flops, balanced, so no chain changes clock and no lock-up latch
+is needed. No chain ends on a synchronizer's first stage. The scan ports are
+declared in the RTL, with scan_out tied low there, and the chains are stitched
+after the first global placement.
+
+Timing structure
+----------------
+
+Every path is one cycle: 8.68 ns at slow_1p08V_125C with maximum RC, 5% OCV,
+0.26 ns of setup uncertainty and scan flip-flops in place. The MAC loop of
+each lane (product into a 40-bit accumulator) is one cycle by design; its
+16 x 16 multiplier is split over two stages ahead of it, and the history and
+coefficient words are registered at their macros before the multiplier. The
+engine lane is pipelined the same way: twiddle from the quarter-wave table,
+registered; complex multiply over two stages; accumulation; magnitude squared
+over two stages; compare. No multicycle path is used.
+
+The kit's SRAM input hold times (about 1.0 ns slow, 0.4 ns fast) exceed a
+flip-flop's clock-to-output (0.34 ns and 0.16 ns). The macro clock pins are
+therefore taken about 0.5 ns earlier than the request registers in the clock
+tree stage, which also adds read margin, and the rest is repaired at both
+corners with margin.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 53% utilization: standard-cell area
+after scan replacement plus macro area (799,362 um2), over the core area less
+the keep-out. A square keep-out of one fifth of the die width sits at the
+north-east corner for the chip's process monitor and holds no cell, wire or
+grid of the block on any layer. The first synthesis fixes the figures, which
+are given in the section Outline below.
+
+- The four 512x64 strips form two rows of two in the south-east, below the
+  keep-out. The top row is R0 with pins facing south, the bottom row MX with
+  pins facing north, so all pin edges face one horizontal channel that opens
+  onto the east edge. The extractor, bank mux, engine and report formatter
+  sit in that channel, and the report pins are on the east edge at its height.
+  A vertical gap of at least 100 um between the strip columns carries
+  north-south wires and the clock.
+- The three 256x32 macros sit in a row along the north edge west of the
+  keep-out, pins facing south onto the MAC lanes. The 64x64 sits below that
+  row, pins facing the carrier shifter.
+- The link pins are on the west edge at the height of the link receiver, next
+  to the channelizer. Clocks, resets and scan pins are on the south edge.
+- Macro orientations are R0 and MX only, because the macros' supply pins run
+  upright on Metal4 and must be crossed by Metal5 stripes. Macros have a 40 um
+  halo.
+- Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
+  horizontal stripes (also over every macro) and TopMetal1 vertical stripes,
+  which carry the block's supply pins. Nothing of the block is on TopMetal2.
+  Static IR drop is at most 3% on VDD and on VSS.
