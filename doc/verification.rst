@@ -50,3 +50,202 @@ every sample, in that order:
 
 with b the case's noise width in bits (b = 0 gives no noise and leaves the
 generator unused).
+
+Case files
+----------
+
+Each test case is a file of 32-bit words in hexadecimal, one word a line,
+written by model/gen_cases.py into tests/cases/ and read by the testbench
+with ``$readmemh``. Comment lines (``//``) may appear only at the top, and the
+first one says that the file is generated. The generator runs the reference
+model on the case and stores the report words that the model expects, so a
+case file holds the stimulus and the expected result together.
+
+Link cycle 0 is the first rising edge of clk_link after the testbench has
+released both resets and waited 16 link cycles. Input sample u (test signal
+above) is sent in link cycle S0 + 4u, and every other link cycle carries a
+packet word from the case or idle (tag 0, data 0). The link is driven as
+scheduled during a reset event as well, so the words of that time reach a
+design that must ignore them.
+
+The file starts with a header of 16 words:
+
+=====  ======================================================================
+Word   Contents
+=====  ======================================================================
+0      32'h4E505243
+1      link cycles to simulate, from link cycle 0
+2      S0, the link cycle of sample 0 (the first frame mark)
+3      noise seed (nonzero when word 4 is nonzero)
+4      noise width b in bits, 0 for no noise
+5      number of preamble records NP
+6      number of packet records NK
+7      number of event records NX
+8      number of expected report words NE
+9      latency reference link cycle, 0 when the case gives no latency figure
+10     flags: bit 0 back-pressure case, bit 1 rpt_ready from a random pattern
+11-15  0
+=====  ======================================================================
+
+The records follow in this order:
+
+- NP preamble records of 10 words: F_c, offset, N_sc, candidate c, cell
+  identity, format, log2 R, u_0, tau (input samples) and amplitude A, as the
+  test signal defines them.
+- NK packet records of 2 words: link cycle and packet word, in ascending link
+  cycle and never in a sample cycle.
+- NX event records of 3 words: link cycle, kind and duration in link cycles.
+- NE expected report words, in the order in which they must leave rpt_data.
+
+=====  ==========================================================================
+Event  Action of the testbench
+=====  ==========================================================================
+1      rst_link_n low for the duration, from that link cycle on
+2      rst_core_n low for the duration
+3      rst_core_n low for 3 ns, starting 1 ns after that link cycle's rising edge
+4      rpt_ready held low for the duration, over the normal rpt_ready drive
+5      rst_link_n low for 3 ns (duration ignored)
+=====  ==========================================================================
+
+In a back-pressure case (flag bit 0) the testbench checks that the received
+detections form an ordered subsequence of the expected list, and that each
+end-of-period word satisfies received plus dropped equal to found. The
+expected end-of-period words of such a case carry a drop count of 0.
+
+The latency reference is the link cycle of the last input sample that the
+last symbol group of the measured occasion uses, sample 64 (q_g + L) - 1
+after the alignment mark for the last group g. The testbench prints
+``FIGURE report_latency_cycles N``, with N the clk_core periods from the
+rising clk_link edge of that cycle to the cycle in which the last
+end-of-period word (code 48) is taken. The specification's limit is 460,800.
+
+Default prototype
+~~~~~~~~~~~~~~~~~
+
+Every case loads the same 192-tap prototype: a sinc cut at 480 kHz under a
+Kaiser window (beta 7), scaled so that the taps sum to exactly 262,144 (the
+two centre taps take the rounding error). It is symmetric, so its delay is
+95.5 input samples, and its largest tap is 16,357.
+
+==================  ===============
+Frequency           Response
+==================  ===============
+0 to 330 kHz        -0.06 to 0 dB
+480 kHz             -6.0 dB
+630 kHz             -43 dB
+700 kHz and above   below -72 dB
+==================  ===============
+
+Because the response at 480 kHz is -6 dB, the sums of the prototype's
+polyphase branches range from 0 to twice the average. A single tone above
+about half of full scale at the link therefore saturates v_n[p] in the
+channelizer, and the cases keep the sum of their preamble amplitudes and the
+noise below 16,384.
+
+A case loads the prototype with 192 COEF_WRITE words, one every 16 link
+cycles, and a COEF_SWAP, all before sample 0, and loads it again after every
+core reset.
+
+Timing that the model does not fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report words depend on a few internal delays that the specification
+bounds but does not fix. The generator keeps every case away from them and
+stops with an error when a case would depend on one:
+
+- A packet is applied before a frame mark when it arrives before the mark's
+  sample, and after it when it arrives more than 2,048 link cycles after it.
+  No packet falls in between.
+- A carrier's search ends within 4 ms (245,760 link cycles) of the last
+  sample of its last group. No frame mark that could change that carrier,
+  no reset, no change of TIMING_OFFSET and no status word falls inside that
+  window.
+- Words in a reset, in the first link cycle after it, and up to 64 link
+  cycles after it: only the first cycle after a reset carries a packet, which
+  must be ignored. A packet up to 32 link cycles before a link reset may or
+  may not arrive, so it rewrites a setting with its current value.
+- COEF_WRITE words drain at no less than one in 16 link cycles and no more
+  than 0.375 a link cycle while samples stream. The drop count of a load
+  must be the same at both rates, or saturated at 32,767. A swap that is
+  accepted while samples stream takes effect at a frame that no used sample
+  depends on.
+- Channelizer history and decimator state from before the alignment mark
+  count as zero in the model and are never used by an occasion.
+
+Settings copied at the frame mark of decimated sample 2400a reach the carrier
+shifter from channelizer frame 9600a + 4 on, and the NCO phase of a frame is
+the phase of the frame before plus the word that frame used. The model and
+the RTL must agree on this, because the NCO phase of every later frame
+depends on it.
+
+Cases
+~~~~~
+
+The link time is what the testbench simulates. All cases use the default
+prototype and 12 subcarriers of format 0 at one repetition unless the table
+says otherwise.
+
+============  ==========  ===============================================================
+Case          Link time   Contents
+============  ==========  ===============================================================
+smoke         14.5 ms     one carrier, one preamble, no noise
+workload      18.5 ms     eight aligned carriers, format 1, 48 subcarriers, one or two
+                          preambles each with noise, latency reference
+reset_link    24.5 ms     rst_link_n in an occasion with a packet in flight, a packet
+                          in the first cycle after it, FRAME again, realignment and a
+                          detected occasion at the next mark
+reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse, each followed by
+                          a packet in the first cycle after it and a full reload, then
+                          a detected occasion
+backpressure  15.9 ms     eight carriers at threshold 0, rpt_ready low for 1 ms while
+                          they report
+coef_rate     14.5 ms     a half-gain prototype loaded at the rate bound and swapped, a
+                          load far over the bound refused (status 51 with 32,767), and
+                          a detection that shows the half-gain bank is live
+config_mid    24.5 ms     settings of a busy and an idle carrier written in an
+                          occasion: the busy one finishes with the old settings and
+                          skips its next occasion (status 50), the idle one starts
+                          with the new ones
+ghost         44.5 ms     48 subcarriers at two repetitions with strong preambles, then
+                          12 subcarriers at one repetition with none
+cells         20.3 ms     cell identities 1 and 503 at two repetitions, 24 subcarriers
+delays        15.5 ms     preambles at 0, 50 and 260 us, the last in format 1
+levels        20.1 ms     a preamble of amplitude 15,000 at two repetitions, 1,200 and
+                          72 at one
+============  ==========  ===============================================================
+
+Model runs
+----------
+
+The reference model also runs the checks that do not fit the testbench's
+time, with ``python3 model/checks.py`` (all checks, or the names given). The
+command exits with a nonzero status if any check fails. Each check takes
+``--inject NAME``, which corrupts one step of check NAME, and must then fail.
+
+=========  ===============================================================  ====
+Check      Contents                                                         Time
+=========  ===============================================================  ====
+prototype  taps of the default prototype sum to 262,144 and are symmetric,  0 s
+           response within 0.1 dB up to 330 kHz, below -40 dB from
+           630 kHz and below -70 dB from 700 kHz
+hop        Gold sequence of cells 0, 1 and 503 against an independent form  2 s
+           (the 31-stage recursions stepped 1,600 times by matrix powers),
+           and the hop pattern of every candidate at 2 and 8 repetitions:
+           hops of +1 and -1 in opposite order around a hop of 6, f(t)
+           steps of 1 to 11, subcarriers inside their block
+gap        group starts at 32 and 128 repetitions in both formats: no gap   0 s
+           at 32, one gap of 9,600 after group 255 at 128
+wrap       frame number 1006 at the first mark and a 240 ms period:         0 s
+           occasions at frame numbers 1008 and 0
+tones      a tone on each of the 48 subcarriers through the channelizer,    3 s
+           shifter and tone values: every other bin at least 30 dB lower
+           (worst 51 dB)
+levels     amplitude 1,200 at 128 repetitions and 72 at one repetition,     25 s
+           delay 20 bins: both detected in bin 20
+timing     delays of 0 and 50 us in both formats and 260 us in format 1 at  3 s
+           the reset timing offset: within one bin of the delay, and zero
+           delay in bin 0
+=========  ===============================================================  ====
+
+With the reset timing offset of -2, a preamble at zero delay peaks 0.47 bins
+below bin 0 and is reported in bin 0.

@@ -1,0 +1,482 @@
+import os
+import sys
+import time
+
+import numpy as np
+
+import nprach_model as model
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+MAGIC = 0x4E505243
+MS = 61440
+COEF_SPACING = 16
+
+
+# default prototype
+
+def prototype():
+    # kaiser-windowed sinc, cut at 480 khz, scaled to unity channel gain
+    taps = np.arange(192) - 95.5
+    ideal = np.sinc(2 * 480e3 / 15.36e6 * taps) * np.kaiser(192, 7.0)
+    quantized = np.round(ideal / ideal.sum() * 262144).astype(np.int64)
+    error = 262144 - int(quantized.sum())
+    quantized[95] += error // 2
+    quantized[96] += error // 2
+    return quantized
+
+
+def prototype_response(coef, freq_hz):
+    taps = np.arange(192)
+    response = np.abs(np.sum(coef[None, :] * np.exp(-2j * np.pi * np.asarray(freq_hz)[:, None] / 15.36e6 * taps), axis=1))
+    return 20 * np.log10(np.maximum(response / 262144, 1e-12))
+
+
+# link schedule
+
+class Schedule:
+    def __init__(self, s0):
+        self.s0 = s0
+        self.packets = []
+        self.events = []
+        self.used = set()
+
+    def free(self, cycle):
+        if cycle >= self.s0 and (cycle - self.s0) % 4 == 0:
+            return False
+        return cycle not in self.used
+
+    def put(self, cycle, word):
+        while not self.free(cycle):
+            cycle += 1
+        self.used.add(cycle)
+        self.packets.append((cycle, word))
+        return cycle
+
+    def burst(self, cycle, words, spacing=1):
+        for word in words:
+            cycle = self.put(cycle, word) + spacing
+        return cycle
+
+    def event(self, cycle, kind, duration=0):
+        self.events.append((cycle, kind, duration))
+
+
+def carrier_word(carrier, register, value):
+    return ((carrier << 4 | register) << 24) | (value & 0xFFFFFF)
+
+
+def global_word(address, value=0):
+    return (address << 24) | (value & 0xFFFFFF)
+
+
+def coefficient_words(coef):
+    return [global_word(0x82, (tap << 16) | (int(coef[tap]) & 0xFFFF)) for tap in range(192)]
+
+
+def carrier_words(carrier, channel, nco, offset, count, log2_reps, fmt, threshold,
+                  period=0, start=0, cell=0, enable=1):
+    count_code = count // 12 - 1
+    return [
+        carrier_word(carrier, 0, channel),
+        carrier_word(carrier, 1, nco),
+        carrier_word(carrier, 2, offset | (count_code << 8)),
+        carrier_word(carrier, 3, log2_reps | (fmt << 4)),
+        carrier_word(carrier, 4, threshold),
+        carrier_word(carrier, 5, period | (start << 4)),
+        carrier_word(carrier, 6, cell),
+        carrier_word(carrier, 7, enable),
+    ]
+
+
+def preamble(channel, nco, offset, count, candidate, cell, fmt, log2_reps, u0, tau, amplitude):
+    return {"freq": model.carrier_freq(channel, nco), "offset": offset, "count": count,
+            "candidate": candidate, "cell": cell, "format": fmt, "log2_reps": log2_reps,
+            "u0": u0, "tau": tau, "amplitude": amplitude}
+
+
+def nominal_start(u_mark, start_ms):
+    return u_mark + 64 * 240 * start_ms
+
+
+# case building
+
+class Case:
+    def __init__(self, name, s0, seed=0, noise_bits=0, flags=0):
+        self.name = name
+        self.schedule = Schedule(s0)
+        self.s0 = s0
+        self.seed = seed
+        self.noise_bits = noise_bits
+        self.flags = flags
+        self.preambles = []
+        self.latency = False
+        self.carriers = {}
+        self.extra = 0
+        self.span = 30
+
+    def load(self, cycle, coef, spacing=COEF_SPACING):
+        cycle = self.schedule.burst(cycle, coefficient_words(coef), spacing)
+        return self.schedule.put(cycle + 16, global_word(0x81)) + 1
+
+    def carrier(self, cycle, carrier, **settings):
+        self.carriers[carrier] = settings
+        return self.schedule.burst(cycle, carrier_words(carrier, **settings), 2)
+
+    def description(self, total):
+        return {"name": self.name, "total_cycles": total, "s0": self.s0, "seed": self.seed,
+                "noise_bits": self.noise_bits, "preambles": self.preambles,
+                "packets": sorted(self.schedule.packets), "events": sorted(self.schedule.events),
+                "flags": self.flags}
+
+
+def finish(case, total=None):
+    # first pass with a long run to find the searches, then trim to the last one
+    long_total = total or (case.s0 + case.span * MS)
+    words, entries, bank = model.run_case(case.description(long_total))
+    searches = [entry for entry in entries if entry[2] == "search"]
+    if total is None:
+        end = max([entry[0] + min(model.ENGINE_BOUND, 2 * entry[4]) for entry in searches] +
+                  [entry[0] + 4000 for entry in entries])
+        total = end + 2000 + case.extra
+        words, entries, bank = model.run_case(case.description(total))
+    latency = max(entry[0] for entry in entries if entry[2] == "search") if case.latency else 0
+    peak = sum(p["amplitude"] for p in case.preambles) + (1 << case.noise_bits >> 1)
+    if peak >= 16384:
+        raise model.CaseError("preamble amplitudes add up to %d, over the channelizer headroom" % peak)
+    return case.description(total), words, entries, bank, latency
+
+
+def energies(entries):
+    result = {}
+    for entry in entries:
+        if entry[2] != "search":
+            continue
+        for occasion in entry[5]:
+            result[(occasion.carrier, occasion.mark)] = [candidate[1] for candidate in occasion.result]
+    return result
+
+
+def write_case(description, words, latency):
+    lines = ["// generated by model/gen_cases.py"]
+    packets = description["packets"]
+    events = description["events"]
+    preambles = description["preambles"]
+    header = [MAGIC, description["total_cycles"], description["s0"], description["seed"],
+              description["noise_bits"], len(preambles), len(packets), len(events), len(words),
+              latency, description["flags"], 0, 0, 0, 0, 0]
+    body = list(header)
+    for p in preambles:
+        body += [p["freq"], p["offset"], p["count"], p["candidate"], p["cell"], p["format"],
+                 p["log2_reps"], p["u0"], p["tau"], p["amplitude"]]
+    for cycle, word in packets:
+        body += [cycle, word]
+    for cycle, kind, duration in events:
+        body += [cycle, kind, duration]
+    body += words
+    lines += ["%08x" % (value & 0xFFFFFFFF) for value in body]
+    path = os.path.join(CASES, description["name"] + ".hex")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def threshold_between(detected, others, margin=4.0):
+    # threshold in units of 65536, geometric middle between the two groups of energies
+    low = max(others) if others else 0
+    high = min(detected)
+    if high < margin * margin * max(low, 65536):
+        raise model.CaseError("detections too close to the rest: %d against %d" % (high, low))
+    middle = int(np.sqrt(float(max(low, 65536)) * float(high)))
+    return max(1, middle // 65536)
+
+
+# cases
+
+S0 = 4096
+
+
+def at_ms(ms):
+    return S0 + int(ms * MS)
+
+
+def mark_u(a):
+    return a * model.SAMPLES_PER_MARK
+
+
+def free_after(case, cycle):
+    # first cycle at or after this one that is not a sample cycle
+    while not case.schedule.free(cycle):
+        cycle += 1
+    return cycle
+
+
+def setup(case, carriers, frame=0, coef=None):
+    cycle = case.load(0, prototype() if coef is None else coef)
+    cycle = case.schedule.put(cycle + 8, global_word(0x80, frame)) + 4
+    for carrier, settings in sorted(carriers.items()):
+        cycle = case.carrier(cycle, carrier, **settings)
+    if cycle >= S0:
+        raise model.CaseError("set-up runs past the first frame mark")
+    return cycle
+
+
+def basic(channel, nco, fmt=0, count=12, offset=0, log2_reps=0, threshold=1, cell=0, start=0, period=0):
+    return dict(channel=channel, nco=nco, offset=offset, count=count, log2_reps=log2_reps, fmt=fmt,
+                threshold=threshold, period=period, start=start, cell=cell)
+
+
+def tune(case, wanted):
+    # set each carrier's threshold between its preambles and the rest, then rebuild
+    description, words, entries, bank, latency = finish(case)
+    found = energies(entries)
+    thresholds = {}
+    for (carrier, mark), values in sorted(found.items()):
+        chosen = wanted.get((carrier, mark), wanted.get(carrier, []))
+        detected = [values[c] for c in chosen]
+        others = [values[c] for c in range(len(values)) if c not in chosen]
+        if detected and carrier not in thresholds:
+            thresholds[carrier] = threshold_between(detected, others)
+    for index, (cycle, word) in enumerate(case.schedule.packets):
+        address = word >> 24
+        if address < 0x80 and address & 15 == 4 and (address >> 4) in thresholds:
+            case.schedule.packets[index] = (cycle, carrier_word(address >> 4, 4, thresholds[address >> 4]))
+    result = finish(case)
+    check_detections(result[2], wanted)
+    return result
+
+
+def check_detections(entries, wanted):
+    # every wanted candidate and nothing else, with a margin of 4 in energy both ways
+    for (carrier, mark), values in sorted(energies(entries).items()):
+        chosen = wanted.get((carrier, mark), wanted.get(carrier, []))
+        for entry in entries:
+            if entry[2] != "search":
+                continue
+            for occasion in entry[5]:
+                if (occasion.carrier, occasion.mark) != (carrier, mark):
+                    continue
+                limit = occasion.settings["threshold"] * 65536
+                for c, (peak, energy, power, detected) in enumerate(occasion.result):
+                    if detected != (c in chosen):
+                        raise model.CaseError("carrier %d candidate %d: detected %s" % (carrier, c, detected))
+                    if limit and (energy * 4 > limit if not detected else energy < 4 * limit):
+                        raise model.CaseError("carrier %d candidate %d: energy %d near threshold %d"
+                                              % (carrier, c, energy, limit))
+
+
+def smoke():
+    case = Case("smoke", s0=S0)
+    setup(case, {0: basic(3, 128)})
+    case.preambles.append(preamble(3, 128, 0, 12, 5, 0, 0, 0, nominal_start(0, 8), 0, 1000))
+    return tune(case, {0: [5]})
+
+
+CHANNELS = (1, 2, 3, 4, 28, 29, 30, 31)
+WORDS = (128, 65408, 1000, 4096, 0, 300, 61440, 2000)
+
+
+def workload():
+    case = Case("workload", s0=S0, seed=0x1234567, noise_bits=9)
+    rng = np.random.default_rng(7)
+    carriers = {}
+    wanted = {}
+    for c in range(8):
+        carriers[c] = basic(CHANNELS[c], WORDS[c], fmt=1, count=48, cell=37 * c + 1)
+        count = 1 + c % 2
+        candidates = sorted(rng.choice(48, size=count, replace=False).tolist())
+        wanted[c] = candidates
+        for candidate in candidates:
+            tau = int(rng.integers(0, 16 * 240))
+            amplitude = int(rng.integers(500, 1200))
+            case.preambles.append(preamble(CHANNELS[c], WORDS[c], 0, 48, candidate, 37 * c + 1, 1, 0,
+                                           nominal_start(0, 8), tau, amplitude))
+    setup(case, carriers)
+    case.latency = True
+    return tune(case, wanted)
+
+
+def reset_link():
+    case = Case("reset_link", s0=S0)
+    settings = basic(5, 128, cell=1)
+    setup(case, {0: settings})
+    case.preambles.append(preamble(5, 128, 0, 12, 3, 1, 0, 0, nominal_start(0, 8), 0, 900))
+    case.preambles.append(preamble(5, 128, 0, 12, 9, 1, 0, 0, nominal_start(mark_u(1), 8), 160, 900))
+
+    # packet in flight, then the reset with a packet in its first cycle after
+    reset = free_after(case, at_ms(9))
+    reset += (S0 + 1 - reset) % 4
+    duration = 200
+    case.schedule.put(reset - 2, carrier_word(0, 4, 1))
+    case.schedule.event(reset, 1, duration)
+    first = reset + duration
+    if not case.schedule.free(first):
+        raise model.CaseError("first cycle after the reset is a sample cycle")
+    case.schedule.put(first, carrier_word(0, 7, 0))
+
+    # frame number again, realignment at the next mark
+    case.schedule.put(first + 1000, global_word(0x80, 0))
+    return tune(case, {(0, 0): [9]})
+
+
+def reset_core():
+    case = Case("reset_core", s0=S0)
+    settings = basic(6, 65408, cell=2)
+    setup(case, {0: settings})
+    case.preambles.append(preamble(6, 65408, 0, 12, 4, 2, 0, 0, nominal_start(0, 8), 0, 900))
+    case.preambles.append(preamble(6, 65408, 0, 12, 10, 2, 0, 0, nominal_start(mark_u(1), 8), 320, 900))
+
+    # long core reset in the occasion, a timing offset in its first cycle after (ignored)
+    reset = at_ms(9)
+    reset += (S0 + 1 - reset) % 4
+    duration = 400
+    case.schedule.event(reset, 2, duration)
+    first = reset + duration
+    case.schedule.put(first, global_word(0x83, 0))
+    cycle = reprogram(case, first + 200, settings)
+
+    # short pulse, the same again
+    pulse = cycle + 2000
+    pulse += (S0 + 2 - pulse) % 4
+    case.schedule.event(pulse, 3, 0)
+    case.schedule.put(pulse + 1, global_word(0x83, 0))
+    reprogram(case, pulse + 200, settings)
+    return tune(case, {(0, 0): [10]})
+
+
+def reprogram(case, cycle, settings):
+    cycle = case.load(cycle, prototype())
+    cycle = case.schedule.put(cycle + 8, global_word(0x80, 0)) + 4
+    return case.schedule.burst(cycle, carrier_words(0, **settings), 2)
+
+
+def backpressure():
+    case = Case("backpressure", s0=S0, flags=1)
+    carriers = {}
+    for c in range(8):
+        carriers[c] = basic(CHANNELS[c], WORDS[c], threshold=0, cell=c)
+        case.preambles.append(preamble(CHANNELS[c], WORDS[c], 0, 12, c, c, 0, 0,
+                                       nominal_start(0, 8), 16 * c, 800))
+    setup(case, carriers)
+    end = S0 + 4 * 64 * (240 * 8 + 3 + 4 * 336)
+    case.schedule.event(end - 2000, 4, MS)
+    case.extra = MS
+    return finish(case)
+
+
+def coef_rate():
+    case = Case("coef_rate", s0=S0)
+    settings = basic(2, 4096, cell=11)
+    setup(case, {0: settings})
+    case.preambles.append(preamble(2, 4096, 0, 12, 7, 11, 0, 0, nominal_start(0, 8), 48, 1000))
+
+    # half-gain prototype at the rate bound: bursts of 8 words, 128 link cycles apart
+    half = prototype() // 2
+    cycle = at_ms(0.3)
+    words = coefficient_words(half)
+    for first in range(0, 192, 8):
+        case.schedule.burst(cycle, words[first:first + 8])
+        cycle += 128
+    cycle = case.schedule.put(cycle + 200, global_word(0x81)) + 1
+
+    # zero prototype far over the bound, refused
+    cycle = at_ms(1.2)
+    zero = [global_word(0x82, (tap % 192) << 16) for tap in range(72000)]
+    cycle = case.schedule.burst(cycle, zero)
+    case.schedule.put(cycle + 100, global_word(0x81))
+    return tune(case, {0: [7]})
+
+
+def config_mid():
+    case = Case("config_mid", s0=S0)
+    first = basic(3, 128, cell=4)
+    setup(case, {0: first})
+    case.preambles.append(preamble(3, 128, 0, 12, 2, 4, 0, 0, nominal_start(0, 8), 0, 900))
+
+    # new settings for both carriers while carrier 0 is in its occasion
+    cycle = at_ms(9)
+    second = basic(9, 2000, offset=12, cell=300, start=1)
+    cycle = case.schedule.burst(cycle, carrier_words(0, **second), 2)
+    cycle = case.schedule.burst(cycle, carrier_words(1, **basic(30, 300, offset=24, cell=5)), 2)
+    case.schedule.put(cycle + 4, global_word(0x80, 4))
+    case.preambles.append(preamble(30, 300, 24, 12, 6, 5, 0, 0, nominal_start(mark_u(1), 8), 96, 900))
+    return tune(case, {(0, 0): [2], (1, 2400): [6]})
+
+
+def ghost():
+    case = Case("ghost", s0=S0)
+    case.span = 50
+    first = basic(4, 128, count=48, log2_reps=1, cell=1)
+    setup(case, {0: first})
+    candidate = ghost_candidate(1)
+    case.preambles.append(preamble(4, 128, 0, 48, candidate, 1, 0, 1, nominal_start(0, 8), 0, 1200))
+    case.preambles.append(preamble(4, 128, 0, 48, 30, 1, 0, 1, nominal_start(0, 8), 0, 1200))
+
+    # repetitions 1 and 12 subcarriers on the same candidates, no preamble
+    cycle = at_ms(21)
+    second = dict(first, count=12, log2_reps=0)
+    cycle = case.schedule.burst(cycle, carrier_words(0, **second), 2)
+    case.schedule.put(cycle + 4, global_word(0x80, 4))
+    return tune(case, {(0, 0): [candidate, 30], (0, 7200): []})
+
+
+def ghost_candidate(cell):
+    # a candidate whose second repetition makes the other 6-hop term
+    for candidate in range(12):
+        n = model.hop_pattern(candidate, cell, 8)
+        if np.sign(n[2] - n[1]) != np.sign(n[6] - n[5]):
+            return candidate
+    raise model.CaseError("no candidate uses both 6-hop terms")
+
+
+def cells():
+    case = Case("cells", s0=S0, seed=0x2545F491, noise_bits=6, flags=2)
+    carriers = {0: basic(7, 128, count=24, log2_reps=1, cell=1),
+                1: basic(25, 65408, count=24, log2_reps=1, cell=503)}
+    setup(case, carriers)
+    for c, candidates in ((0, (5, 17)), (1, (5, 20))):
+        settings = carriers[c]
+        for candidate in candidates:
+            case.preambles.append(preamble(settings["channel"], settings["nco"], 0, 24, candidate,
+                                           settings["cell"], 0, 1, nominal_start(0, 8), 32 * candidate, 1000))
+    return tune(case, {0: [5, 17], 1: [5, 20]})
+
+
+def delays():
+    case = Case("delays", s0=S0, seed=0x9E3779B9, noise_bits=7)
+    carriers = {0: basic(1, 128, cell=3), 1: basic(3, 128, cell=3), 2: basic(29, 128, fmt=1, cell=3)}
+    setup(case, carriers)
+    for c, tau in ((0, 0), (1, 768), (2, 3994)):
+        settings = carriers[c]
+        case.preambles.append(preamble(settings["channel"], 128, 0, 12, 4 + c, 3, settings["fmt"], 0,
+                                       nominal_start(0, 8), tau, 1000))
+    return tune(case, {0: [4], 1: [5], 2: [6]})
+
+
+def levels():
+    case = Case("levels", s0=S0)
+    carriers = {0: basic(2, 128, log2_reps=1, cell=9), 1: basic(4, 128, cell=9), 2: basic(30, 128, cell=9)}
+    setup(case, carriers)
+    case.preambles.append(preamble(2, 128, 0, 12, 1, 9, 0, 1, nominal_start(0, 8), 480, 15000))
+    case.preambles.append(preamble(4, 128, 0, 12, 2, 9, 0, 0, nominal_start(0, 8), 0, 72))
+    case.preambles.append(preamble(30, 128, 0, 12, 3, 9, 0, 0, nominal_start(0, 8), 0, 1200))
+    return tune(case, {0: [1], 1: [2], 2: [3]})
+
+
+BUILDERS = {"smoke": smoke, "workload": workload, "reset_link": reset_link, "reset_core": reset_core,
+            "backpressure": backpressure, "coef_rate": coef_rate, "config_mid": config_mid,
+            "ghost": ghost, "cells": cells, "delays": delays, "levels": levels}
+
+
+def main(names):
+    os.makedirs(CASES, exist_ok=True)
+    for name in names or list(BUILDERS):
+        started = time.time()
+        description, words, entries, bank, latency = BUILDERS[name]()
+        path = write_case(description, words, latency)
+        print("%-14s %9d link cycles (%.2f ms), %3d words, %d packets, model %.1f s" % (
+            name, description["total_cycles"], description["total_cycles"] / MS, len(words),
+            len(description["packets"]), time.time() - started))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
