@@ -109,7 +109,7 @@ module nprach_bank #(
     wire [15:0]  act_count;
     wire [23:0]  act_reps;
     wire [7:0]   act_format;
-    wire [191:0] act_threshold;
+    wire [119:0] act_threshold;
     wire [23:0]  act_period;
     wire [23:0]  act_start;
     wire [71:0]  act_cell;
