@@ -51,7 +51,8 @@ bank is not aligned, and frame marks must follow each other by exactly
 
 A word at the port is accepted only while the handshake of the plan (Link FIFO
 and reset handshake) runs. Words are ignored while either reset is asserted,
-and for up to 8 link cycles after the later of the two resets ends. A word
+and for up to 12 link cycles after the later of the two resets ends, while
+the start handshake completes. A word
 that arrives when the link FIFO is full is lost; at the stated link rate the
 FIFO cannot fill, because the core reads a word in every core cycle.
 
@@ -96,7 +97,8 @@ Register  Name          Bits         Function
                         [9:8]        count code: N_sc = 12 (0), 24, 36, 48 (3)
 3         PREAMBLE      [2:0]        log2 of repetitions R (1 to 128)
                         [4]          format (0 or 1)
-4         THRESHOLD     [23:0]       detection threshold, in units of 65536 of E
+4         THRESHOLD     [14:0]       detection threshold, in the format of the power
+                                     field
 5         OCCASION      [2:0]        period P: 40, 80, 160, 240, 320, 640, 1280,
                                      2560 ms (codes 0 to 7)
                         [6:4]        start time T_s: 8, 16, 32, 64, 128, 256, 512,
@@ -118,7 +120,10 @@ COEF_WRITE word in 16 link cycles, with bursts of up to 8 words. A
 COEF_WRITE that finds the buffer full is dropped and counted; the link is
 never stalled. A COEF_SWAP after a load with dropped words is refused: the
 live bank stays as it is, and a coefficient error word carries the number of
-dropped words. The drop count is cleared by every COEF_SWAP.
+dropped words. The drop count is taken and cleared when the COEF_SWAP word
+arrives. A COEF_WRITE that arrives while a COEF_SWAP still waits for the buffer
+to drain is dropped and counted against the next load, because the buffer
+holds only words of the load that the swap makes live.
 
 A COEF_SWAP takes effect after the buffer has drained, between two
 channelizer frames.
@@ -151,9 +156,10 @@ Code   Word                [22:15]                        [14:0]
        by a link reset
 50     occasion skipped,   frame number [7:0]             [14] as for 48, [13:0] 0
        carrier busy
-51     coefficient swap    0                              dropped words (to 32,767)
+51     coefficient swap    0                              [14] as for 48, [13:0]
+                                                          dropped words (to 16,383)
        refused
-52     misplaced frame     0                              0
+52     misplaced frame     0                              [14] as for 48, [13:0] 0
        mark
 =====  ==================  =============================  ==============================
 
@@ -201,6 +207,15 @@ FRAME written twice before a mark          the later value is used
 COEF_WRITE and COEF_SWAP in one burst      the swap waits until the buffer has drained, so the
                                            writes before it are in the swapped bank
 COEF_WRITE to a tap twice in one load      the later value is kept
+COEF_WRITE while a COEF_SWAP waits         dropped and counted against the next load
+COEF_SWAP while another COEF_SWAP waits    refused at once with status 51 and the drop count
+                                           taken from the words since the first swap (may be 0)
+Two status words for one slot in a cycle   applied in the order skipped, end of period, aborted;
+                                           the last one stays and bit 14 is set
+Misplaced mark and refused swap in a cycle the misplaced-mark word stays in the global slot,
+                                           bit 14 set
+Detection dropped in the cycle of its      counted in that end-of-period word
+carrier's end-of-period word
 Occasion due while the carrier is busy     occasion skipped, status word 50
 Frame mark while the bank is not aligned   it becomes the alignment mark
 Extractor and engine on one bank           the extractor goes first; the engine waits

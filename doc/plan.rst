@@ -135,7 +135,7 @@ in frame n when both k and n are odd (negation is sat16(-y)):
 
 For an input tone at k x 480 kHz and a prototype with unity channel gain,
 y_k[n] carries the tone at its input amplitude, with a fixed phase of
-exp(-j 2 pi 15 k / 32) that the differential products remove.
+exp(+j 2 pi 15 k / 32) that the differential products remove.
 
 The channel outputs have a rate of 960 ksps. Channel k is centred on
 k x 480 kHz, with channels 16 to 31 on negative frequencies.
@@ -182,8 +182,13 @@ moved to 0 Hz. The carrier is then filtered and decimated by 4 with a fixed
 g = 36, -30, -421, -857, -279, 2287, 6274, 9374, 9374, 6274, 2287, -279,
 -857, -421, -30, 36 (sum 32,768). Its response is -1.1 dB at 90 kHz, -7 dB
 at 150 kHz and -43 dB at 240 kHz, which is the alias rejection that the
-integration notes quote. The outputs r[0] to r[2] depend on filter state from
-before the alignment mark and are undefined.
+integration notes quote. The outputs r[0] to r[5] depend on history and filter
+state from before the alignment mark and are undefined.
+
+The NCO word and the channel of frame n are the active settings at the time
+frame n is mixed. Settings copied at the frame mark of decimated sample 2400 a
+are used from channelizer frame 9600 a + 4 on, and phi[n + 1] = phi[n] + w(n),
+with w(n) the word used in frame n.
 
 The state macro u_state holds 8 words a carrier (carrier c at addresses 8c to
 8c + 7): the last 16 mixer outputs m, two complex samples of 32 bits a word,
@@ -270,7 +275,7 @@ Each candidate keeps four 24-bit complex terms, one for each hop distance
 (i mod 4 = 0, 1 or 2) the extractor forms
 
     P = conj(T_i[s_c(i)]) * T_(i+1)[s_c(i+1)]          (33 bits, exact)
-    term_d = sat24( term_d + (P >>> (4 + log2 R)) )
+    term_d = sat24( term_d + (P >>> (8 + log2 R)) )
 
 where d is the hop of that pair. In the first repetition (i < 4) the product
 is written instead of added, and the 6-hop term that the repetition does not
@@ -288,17 +293,24 @@ ascending order. For candidate c, with the timing offset K (8 bits, interface se
 settings) and bins b = 0 to B - 1, where B = 64 for format 0 and 256 for
 format 1 (the cyclic prefix):
 
-    S_b = sum over d in {+1, -1, +6, -6} of term_d * tw(d (b + K))       (exact)
+    e    = max(0, n - 20), n the smallest number with every component of the
+           four terms in [-2^n, 2^n)
+    t_d  = term_d >>> e
+    S_b  = sum over d in {+1, -1, +6, -6} of t_d * tw(d (b + K))         (exact)
     S'_b = sat20( S_b >>> 19 )
-    E_b = S'_re^2 + S'_im^2                                               (40 bits, unsigned)
+    E_b  = S'_re^2 + S'_im^2                                               (40 bits, unsigned)
 
-The peak b* is the smallest b with the largest E_b. The candidate is detected
-when E_b* >= threshold x 65536. The timing advance is b* in units of
-1/(256 x 3.75 kHz) = 1.0417 us, counted from zero delay at the link.
+The block exponent e (0 to 4) keeps every term inside 20 bits, so S' cannot
+saturate except in the single corner |S_b| = 2^38, and a strong preamble keeps
+its peak. The peak b* is the smallest b with the largest E_b. The timing
+advance is b* in units of 1/(256 x 3.75 kHz) = 1.0417 us, counted from zero
+delay at the link.
 
-The reported power is E_b* in a 15-bit floating format: when E < 1024 the field
-is E; otherwise, with e = (index of the highest set bit of E) - 9, it is
-{e[4:0], (E >> e)[9:0]}.
+The reported power is E_b* x 4^e in a 15-bit floating format: for a value V
+below 1024 the field is V; otherwise, with x = (index of the highest set bit of
+V) - 9, it is {x[4:0], (V >> x)[9:0]}, and 15'h7FFF when x exceeds 31. The
+format orders like an unsigned number, so the candidate is detected when the
+power field is at least THRESHOLD[14:0].
 
 The timing offset K takes out the delay of the channelizer and decimator that
 the window delay leaves over (about 2.4 bins). Its reset value is -2

@@ -38,8 +38,9 @@ v = u - tau - u_g in [0, 64 L), the preamble contributes
 where s_c(g) is the candidate's subcarrier in group g (plan, Hop pattern), C
 the cyclic prefix and L the group length in decimated samples, and tw the
 shared twiddle table. F_c = channel x 2^27 + w x 2^12 (mod 2^32) places a
-carrier at channel ch with NCO word w; a tone of subcarrier s then lies
-exactly on bin (s - 24) mod 64 after the carrier shifter.
+carrier at channel ch with NCO word w, with w taken as a signed 16-bit
+number. A tone of subcarrier s then lies exactly on bin
+(s - 24) mod 64 after the carrier shifter.
 
 The noise N[u] comes from a 32-bit xorshift generator with the case's seed
 (nonzero), advanced once for the I component and once for the Q component of
@@ -105,6 +106,7 @@ Event  Action of the testbench
 3      rst_core_n low for 3 ns, starting 1 ns after that link cycle's rising edge
 4      rpt_ready held low for the duration, over the normal rpt_ready drive
 5      rst_link_n low for 3 ns (duration ignored)
+6      the sample of that link cycle carries tag 2 (a misplaced frame mark)
 =====  ==========================================================================
 
 In a back-pressure case (flag bit 0) the testbench checks that the received
@@ -166,9 +168,11 @@ stops with an error when a case would depend on one:
   may not arrive, so it rewrites a setting with its current value.
 - COEF_WRITE words drain at no less than one in 16 link cycles and no more
   than 0.375 a link cycle while samples stream. The drop count of a load
-  must be the same at both rates, or saturated at 32,767. A swap that is
+  must be the same at both rates, or saturated at 16,383. A swap that is
   accepted while samples stream takes effect at a frame that no used sample
-  depends on.
+  depends on. A COEF_WRITE after a swap arrives either before the buffer can
+  have drained at the higher rate, so that it is dropped, or after the swap
+  has taken effect at the lower rate.
 - Channelizer history and decimator state from before the alignment mark
   count as zero in the model and are never used by an occasion.
 
@@ -200,18 +204,20 @@ reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse, each follo
 backpressure  15.9 ms     eight carriers at threshold 0, rpt_ready low for 1 ms while
                           they report
 coef_rate     14.5 ms     a half-gain prototype loaded at the rate bound and swapped, a
-                          load far over the bound refused (status 51 with 32,767), and
-                          a detection that shows the half-gain bank is live
+                          write while that swap waits, which refuses the next swap
+                          (status 51 with 1), a load far over the bound refused
+                          (status 51 with 16,383), and a detection that shows the
+                          half-gain bank is live
 config_mid    24.5 ms     settings of a busy and an idle carrier written in an
                           occasion: the busy one finishes with the old settings and
                           skips its next occasion (status 50), the idle one starts
-                          with the new ones
+                          with the new ones; a misplaced frame mark (status 52)
 ghost         44.5 ms     48 subcarriers at two repetitions with strong preambles, then
                           12 subcarriers at one repetition with none
 cells         20.3 ms     cell identities 1 and 503 at two repetitions, 24 subcarriers
 delays        15.5 ms     preambles at 0, 50 and 260 us, the last in format 1
-levels        20.1 ms     a preamble of amplitude 15,000 at two repetitions, 1,200 and
-                          72 at one
+levels        20.1 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
+                          150 at one, each reported in the bin of its delay
 ============  ==========  ===============================================================
 
 Model runs
@@ -240,8 +246,8 @@ wrap       frame number 1006 at the first mark and a 240 ms period:         0 s
 tones      a tone on each of the 48 subcarriers through the channelizer,    3 s
            shifter and tone values: every other bin at least 30 dB lower
            (worst 51 dB)
-levels     amplitude 1,200 at 128 repetitions and 72 at one repetition,     25 s
-           delay 20 bins: both detected in bin 20
+levels     amplitude 6,000 at 128 repetitions and 150 at one repetition,    25 s
+           delay 20.5 bins: both detected in bin 20
 timing     delays of 0 and 50 us in both formats and 260 us in format 1 at  3 s
            the reset timing offset: within one bin of the delay, and zero
            delay in bin 0

@@ -207,15 +207,16 @@ def fractional_peak(occasion, candidate, offset_k):
 def check_levels(inject):
     failures = []
     receiver = 2 if inject == "levels" else None
-    for name, fmt, log2_reps, amplitude, tau in (("strong R 128", 0, 7, 1200, 320),
-                                                ("weak R 1", 0, 0, 72, 320)):
+    # half a bin late, so that with the offset's 0.47 bins the peak lies near the middle of bin 20
+    for name, fmt, log2_reps, amplitude, tau in (("strong R 128", 0, 7, 6000, 328),
+                                                ("weak R 1", 0, 0, 150, 328)):
         result, occasion = chain(fmt, log2_reps, tau, amplitude, receiver_cell=receiver)
-        peak, energy, power, detected = result[5]
-        expected = round(tau / 16)
+        peak, value, power, detected = result[5]
+        expected = tau // 16
         others = max(r[1] for i, r in enumerate(result) if i != 5)
-        print("    %s: bin %d, energy %d, largest other %d" % (name, peak, energy, others))
-        if not detected or peak != expected or energy < 16 * max(others, 65536):
-            failures.append("%s: bin %d (expected %d), energy %d" % (name, peak, expected, energy))
+        print("    %s: bin %d, E x 4^e %d, power %04x, largest other %d" % (name, peak, value, power, others))
+        if not detected or peak != expected or value < 16 * max(others, cases.RESIDUE):
+            failures.append("%s: bin %d (expected %d), E x 4^e %d" % (name, peak, expected, value))
     return failures
 
 

@@ -180,14 +180,26 @@ def write_case(description, words, latency):
     return path
 
 
+# values below this count as quantization residue when a case has no noise
+RESIDUE = 256
+
+
+def power_floor(field):
+    # smallest E x 4^e whose power field reaches the threshold field
+    if field < 1024:
+        return field
+    return (field & 1023) << (field >> 10)
+
+
 def threshold_between(detected, others, margin=4.0):
-    # threshold in units of 65536, geometric middle between the two groups of energies
-    low = max(others) if others else 0
+    # power field at the geometric middle between the two groups of E x 4^e
+    low = max(max(others) if others else 0, RESIDUE)
     high = min(detected)
-    if high < margin * margin * max(low, 65536):
+    field = model.float15(int(np.sqrt(float(low) * float(high))))
+    limit = power_floor(field)
+    if high < margin * limit or limit < margin * low:
         raise model.CaseError("detections too close to the rest: %d against %d" % (high, low))
-    middle = int(np.sqrt(float(max(low, 65536)) * float(high)))
-    return max(1, middle // 65536)
+    return field
 
 
 # cases
@@ -246,7 +258,7 @@ def tune(case, wanted):
 
 
 def check_detections(entries, wanted):
-    # every wanted candidate and nothing else, with a margin of 4 in energy both ways
+    # every wanted candidate and nothing else, with a margin of 4 in E x 4^e both ways
     for (carrier, mark), values in sorted(energies(entries).items()):
         chosen = wanted.get((carrier, mark), wanted.get(carrier, []))
         for entry in entries:
@@ -255,13 +267,13 @@ def check_detections(entries, wanted):
             for occasion in entry[5]:
                 if (occasion.carrier, occasion.mark) != (carrier, mark):
                     continue
-                limit = occasion.settings["threshold"] * 65536
-                for c, (peak, energy, power, detected) in enumerate(occasion.result):
+                limit = power_floor(occasion.settings["threshold"])
+                for c, (peak, value, power, detected) in enumerate(occasion.result):
                     if detected != (c in chosen):
                         raise model.CaseError("carrier %d candidate %d: detected %s" % (carrier, c, detected))
-                    if limit and (energy * 4 > limit if not detected else energy < 4 * limit):
-                        raise model.CaseError("carrier %d candidate %d: energy %d near threshold %d"
-                                              % (carrier, c, energy, limit))
+                    if limit and (value * 4 > limit if not detected else value < 4 * limit):
+                        raise model.CaseError("carrier %d candidate %d: value %d near threshold %d"
+                                              % (carrier, c, value, limit))
 
 
 def smoke():
@@ -369,14 +381,19 @@ def coef_rate():
     setup(case, {0: settings})
     case.preambles.append(preamble(2, 4096, 0, 12, 7, 11, 0, 0, nominal_start(0, 8), 48, 1000))
 
-    # half-gain prototype at the rate bound: bursts of 8 words, 128 link cycles apart
+    # half-gain prototype at the rate bound: bursts of 8 words, 128 link cycles apart, the swap
+    # right behind the last burst
     half = prototype() // 2
     cycle = at_ms(0.3)
     words = coefficient_words(half)
-    for first in range(0, 192, 8):
+    for first in range(0, 184, 8):
         case.schedule.burst(cycle, words[first:first + 8])
         cycle += 128
-    cycle = case.schedule.put(cycle + 200, global_word(0x81)) + 1
+    case.schedule.burst(cycle, words[184:] + [global_word(0x81)])
+
+    # a write while that swap waits is lost and refuses the next swap (status 51 with 1)
+    cycle = case.schedule.put(cycle, words[0])
+    case.schedule.put(cycle + 3000, global_word(0x81))
 
     # zero prototype far over the bound, refused
     cycle = at_ms(1.2)
@@ -391,6 +408,9 @@ def config_mid():
     first = basic(3, 128, cell=4)
     setup(case, {0: first})
     case.preambles.append(preamble(3, 128, 0, 12, 2, 4, 0, 0, nominal_start(0, 8), 0, 900))
+
+    # a frame mark on an ordinary sample, reported and otherwise ignored
+    case.schedule.event(at_ms(3), 6)
 
     # new settings for both carriers while carrier 0 is in its occasion
     cycle = at_ms(9)
@@ -453,13 +473,22 @@ def delays():
 
 
 def levels():
+    # strong just below the tone-value saturation (about 6,550); delays half a bin late, so that
+    # with the offset's 0.47 bins every peak lies near the middle of its bin
     case = Case("levels", s0=S0)
     carriers = {0: basic(2, 128, log2_reps=1, cell=9), 1: basic(4, 128, cell=9), 2: basic(30, 128, cell=9)}
     setup(case, carriers)
-    case.preambles.append(preamble(2, 128, 0, 12, 1, 9, 0, 1, nominal_start(0, 8), 480, 15000))
-    case.preambles.append(preamble(4, 128, 0, 12, 2, 9, 0, 0, nominal_start(0, 8), 0, 72))
-    case.preambles.append(preamble(30, 128, 0, 12, 3, 9, 0, 0, nominal_start(0, 8), 0, 1200))
-    return tune(case, {0: [1], 1: [2], 2: [3]})
+    delays = {0: 488, 1: 168, 2: 8}
+    case.preambles.append(preamble(2, 128, 0, 12, 1, 9, 0, 1, nominal_start(0, 8), delays[0], 6000))
+    case.preambles.append(preamble(4, 128, 0, 12, 2, 9, 0, 0, nominal_start(0, 8), delays[1], 150))
+    case.preambles.append(preamble(30, 128, 0, 12, 3, 9, 0, 0, nominal_start(0, 8), delays[2], 1200))
+    result = tune(case, {0: [1], 1: [2], 2: [3]})
+    for entry in result[2]:
+        for occasion in entry[5] if entry[2] == "search" else []:
+            peak = occasion.result[occasion.carrier + 1][0]
+            if peak != delays[occasion.carrier] // 16:
+                raise model.CaseError("levels: carrier %d in bin %d" % (occasion.carrier, peak))
+    return result
 
 
 BUILDERS = {"smoke": smoke, "workload": workload, "reset_link": reset_link, "reset_core": reset_core,

@@ -49,12 +49,14 @@ def bitrev5(k):
     return result
 
 
-def float15(energy):
-    energy = int(energy)
-    if energy < 1024:
-        return energy
-    exponent = energy.bit_length() - 1 - 9
-    return ((exponent & 31) << 10) | ((energy >> exponent) & 1023)
+def float15(value):
+    value = int(value)
+    if value < 1024:
+        return value
+    exponent = value.bit_length() - 1 - 9
+    if exponent > 31:
+        return 0x7FFF
+    return (exponent << 10) | ((value >> exponent) & 1023)
 
 
 def signed(value, bits):
@@ -268,7 +270,7 @@ def tone_values(z_re, z_im, offset, count):
 def products(tones_re, tones_im, offset, count, cell, log2_reps):
     # tones_*[g][s - offset] for g = 0 .. 4R - 1; returns terms[c][d] re, im
     groups = tones_re.shape[0]
-    shift = 4 + log2_reps
+    shift = 8 + log2_reps
     terms_re = np.zeros((count, 4), dtype=np.int64)
     terms_im = np.zeros((count, 4), dtype=np.int64)
     for c in range(count):
@@ -298,8 +300,17 @@ def products(tones_re, tones_im, offset, count, cell, log2_reps):
 
 # timing engine
 
+def block_exponent(term_re, term_im):
+    # smallest n with every component in [-2^n, 2^n), less 20
+    values = np.concatenate((term_re, term_im))
+    n = 0
+    while ((values < -(1 << n)) | (values >= (1 << n))).any():
+        n += 1
+    return max(0, n - 20)
+
+
 def engine_spectrum(term_re, term_im, offset_k, fmt):
-    # energy E_b for b = 0 .. B - 1 of one candidate
+    # energy E_b for b = 0 .. B - 1 of one candidate, from terms already shifted by the block exponent
     k = signed(offset_k, 8)
     b = np.arange(SEARCH_BINS[fmt], dtype=np.int64)[:, None]
     hops = np.array(HOPS, dtype=np.int64)[None, :]
@@ -312,10 +323,15 @@ def engine_spectrum(term_re, term_im, offset_k, fmt):
 
 
 def engine_candidate(term_re, term_im, offset_k, fmt, threshold):
-    energy = engine_spectrum(np.asarray(term_re), np.asarray(term_im), offset_k, fmt)
+    # returns the peak bin, E x 4^e at the peak, its power field, and the detection
+    term_re = np.asarray(term_re, dtype=np.int64)
+    term_im = np.asarray(term_im, dtype=np.int64)
+    exponent = block_exponent(term_re, term_im)
+    energy = engine_spectrum(term_re >> exponent, term_im >> exponent, offset_k, fmt)
     peak = int(np.argmax(energy))
-    value = int(energy[peak])
-    return peak, value, float15(value), value >= threshold * 65536
+    value = int(energy[peak]) << (2 * exponent)
+    power = float15(value)
+    return peak, value, power, power >= (threshold & 0x7FFF)
 
 
 def detection_word(carrier, code, peak, power):
@@ -414,7 +430,7 @@ def write_carrier(registers, index, value):
         registers["log2_reps"] = value & 7
         registers["format"] = (value >> 4) & 1
     elif index == 4:
-        registers["threshold"] = value & 0xFFFFFF
+        registers["threshold"] = value & 0x7FFF
     elif index == 5:
         registers["period"] = value & 7
         registers["start"] = (value >> 4) & 7
@@ -440,7 +456,7 @@ class Coefficients:
         self.fill = [0.0, 0.0]
         self.last = None
         self.drops = [0, 0]
-        self.swap_done = None
+        self.swap_wait = None
 
     def drain(self, cycle, aligned):
         if self.last is not None:
@@ -450,8 +466,12 @@ class Coefficients:
         self.last = cycle
 
     def write(self, cycle, aligned, tap, value):
-        if self.swap_done is not None and cycle <= self.swap_done:
-            raise CaseError("coefficient write at %d while a swap waits" % cycle)
+        # a write while a swap waits for the buffer to drain is dropped and counted against the next load
+        if self.swap_wait is not None and cycle <= self.swap_wait[1]:
+            if cycle >= self.swap_wait[0]:
+                raise CaseError("coefficient write at %d may or may not find a swap waiting" % cycle)
+            self.drops = [self.drops[0] + 1, self.drops[1] + 1]
+            return
         self.drain(cycle, aligned)
         dropped = []
         for i in range(2):
@@ -472,12 +492,15 @@ class Coefficients:
 
     def swap(self, cycle, aligned):
         # returns (accepted, error count, latest cycle at which the swap is done)
+        if self.swap_wait is not None and cycle <= self.swap_wait[1]:
+            raise CaseError("swap at %d while the previous one may wait" % cycle)
         self.drain(cycle, aligned)
         rates = DRAIN_ALIGNED if aligned else DRAIN_IDLE
         done = cycle + int(np.ceil(self.fill[0] / rates[0])) + (70 if aligned else 8)
-        self.swap_done = done
-        low = min(self.drops[1], 32767)
-        high = min(self.drops[0], 32767)
+        drained = cycle + int(np.floor(self.fill[1] / rates[1])) - 4
+        self.swap_wait = (drained, done)
+        low = min(self.drops[1], 16383)
+        high = min(self.drops[0], 16383)
         self.drops = [0, 0]
         if high == 0:
             self.live = 1 - self.live
@@ -634,6 +657,15 @@ class Bank:
             self.busy[c] = occasion
             epoch.occasions.append(occasion)
 
+    def misplaced_mark(self, cycle):
+        offset = cycle - self.s0
+        u = offset // 4
+        if offset < 0 or offset % 4 != 0 or u % SAMPLES_PER_MARK == 0 or u >= self.samples:
+            raise CaseError("misplaced mark at %d is not on a sample between marks" % cycle)
+        if self.epoch is None:
+            raise CaseError("misplaced mark at %d would align the bank" % cycle)
+        self.reports.append((cycle, cycle + 2000, "status", [status_word(0, 52, 0, 0)]))
+
     # resets
 
     def settle(self, cycle, what, harmless=None):
@@ -695,11 +727,14 @@ class Bank:
             items.append((cycle, 1, "packet", word))
         for u in range(0, self.samples, SAMPLES_PER_MARK):
             items.append((self.cycle_of_sample(u), 1, "mark", u))
+        for cycle, kind, duration in self.case["events"]:
+            if kind == 6:
+                items.append((cycle, 1, "misplaced", cycle))
         for start, stop, domain in resets:
             items.append((start, 0, domain, stop))
         items.sort(key=lambda item: (item[0], item[1]))
         for cycle, order, kind, value in items:
-            if kind in ("packet", "mark"):
+            if kind in ("packet", "mark", "misplaced"):
                 ignored = False
                 for start, stop, domain in resets:
                     if start <= cycle <= stop:
@@ -709,9 +744,13 @@ class Bank:
                     elif kind == "packet" and start - FLIGHT <= cycle < start and domain == "link":
                         if self.packet_changes_state(value):
                             raise CaseError("packet at %d in flight at a reset changes state" % cycle)
+                    elif kind == "misplaced" and start - FLIGHT <= cycle < start and domain == "link":
+                        raise CaseError("misplaced mark at %d in flight at a reset" % cycle)
                 if ignored:
                     continue
-                if kind == "packet":
+                if kind == "misplaced":
+                    self.misplaced_mark(cycle)
+                elif kind == "packet":
                     u = max(0, self.sample_before(cycle) - 1)
                     mark = self.cycle_of_sample(u - u % SAMPLES_PER_MARK)
                     if mark <= cycle <= mark + MARK_GUARD:
