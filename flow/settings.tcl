@@ -1,0 +1,87 @@
+set settings(top) nprach_bank
+set settings(threads) 4
+
+# technology
+set settings(macros) {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set settings(signal_layers) {Metal2 Metal5}
+set settings(pin_layer_horizontal) Metal3
+set settings(pin_layer_vertical) Metal2
+
+# setup margins in ns, each over the WNS loss from its stage to extracted routed
+# timing in the correlation table
+set settings(setup_margin,place) 0.45
+set settings(setup_margin,cts) 0.35
+set settings(setup_margin,route) 0.15
+set settings(hold_margin) 0.10
+
+# floorplan
+set settings(utilization) 0.53
+set settings(aspect) 1.5
+set settings(keepout_fraction) 0.2
+set settings(core_margin) 10.0
+set settings(halo) 40.0
+set settings(strip_gap) 110.0
+set settings(pin_spread) 2.0
+
+# power grid
+set settings(rail_width) 0.44
+set settings(metal5_width) 2.2
+set settings(metal5_pitch) 50.0
+set settings(topmetal1_width) 5.0
+set settings(topmetal1_pitch) 100.0
+
+# scan
+set settings(chains) 8
+set settings(link_chain) 7
+
+# placement
+set settings(place_density) 0.62
+set settings(max_fanout) 8
+
+# layer rc at the nominal corner in ohm/um and fF/um, fitted to the extracted
+# routed block (the correlation table); Metal1 carries only pin stubs, and its
+# capacitance is the mean of two fits that differed by 7%
+set settings(layer_rc) {
+    Metal1 0.688 0.127
+    Metal2 0.435 0.121
+    Metal3 0.442 0.148
+    Metal4 0.433 0.125
+    Metal5 0.440 0.133
+}
+
+# extraction with the kit's rules; capacitance scaled by corner as the sign-off does
+set settings(rcx_rules) [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+set settings(rc_scale) {slow 1.12 fast 0.88}
+
+# repair after placement and after the tree; margins in percent of each limit
+set settings(slew_margin) 10
+set settings(cap_margin) 10
+set settings(shift_sdc) constraints/shift.sdc
+set settings(tie_separation) 2.0
+
+# clock tree: SRAM clock pins about 0.5 ns ahead of their request registers
+set settings(clock_root_buffer) sg13g2_buf_16
+set settings(clock_max_skew) 0.25
+set settings(clock_max_slew) 0.25
+set settings(clock_max_latency) 5.0
+set settings(macro_clock_pin) A_CLK
+set settings(macro_clock_early) 0.5
+set settings(macro_clock_tolerance) 0.15
+set settings(macro_clock_reach) 1000.0
+# delay of a clock wire in ns/um, for the first pick of the tree net an SRAM hangs on
+set settings(clock_wire_delay) 0.0003
+
+# routing: signals on Metal1 to Metal5, with a share of each layer's tracks
+# held back at global routing
+set settings(route_layers) {Metal1 Metal5}
+set settings(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set settings(antenna_diode) sg13g2_antennanp
+set settings(antenna_margin) 10
+set settings(route_iterations) 64
+
+# ECO on the routed database
+set settings(eco_hold_margin) 0.05
