@@ -64,13 +64,15 @@ timing engine         48 candidates x 8 carriers x 256 bins x 4 terms         46
 Sample writes stall the MAC read stream by one cycle each, so a frame takes at
 most 112 cycles of its 120 and the channelizer keeps a margin of 7% against
 clock tolerance. Coefficient writes use only the cycles in which the MAC
-stream is idle, so they never slow the channelizer.
+stream issues no read (idle and stall cycles, about 24 in 120), so they never
+slow the channelizer.
 
 The engine load of 393,216 lane-cycles is 85% of the 4 ms (460,800-cycle)
-report deadline at one lane. The extractor finishes the DFT of all eight
-carriers about 25,000 cycles after the last group, and the engine starts on
-the first carrier 3,100 cycles after the group ends, so the last end-of-period
-word is expected about 400,000 cycles after the last symbol group at the link.
+report deadline at one lane. The extractor has the first carrier's products
+ready about 4,100 cycles after the last group and all eight after about
+33,000, and the engine takes 49,172 cycles a carrier at 48 candidates, so the
+last end-of-period word leaves about 398,000 cycles after the last symbol group
+at the link (the workload run measures it).
 
 Number formats
 --------------
@@ -111,6 +113,11 @@ The channelizer is an oversampled polyphase analysis bank with M = 32
 channels, decimation D = 16 and a 192-tap programmable prototype h[j]. The
 coefficients are 16-bit numbers in Q3.13 (value = h / 8192). A prototype with
 unity channel gain sums to 32 x 8192 = 262,144.
+
+Samples with negative index (history from before the alignment mark) are
+read as zero. A frame that is still being computed when a new alignment mark
+arrives may read history that the new samples have overwritten; its outputs
+come before chan_first and are not used.
 
 Frame n holds samples 16n to 16n + 15 and is computed once sample 16n + 15 has
 been written. For p = 0 to 31, with 40-bit accumulation,
@@ -175,7 +182,8 @@ The mixer uses the top eight phase bits:
 
 with y = y_ch[n]. A carrier at channel frequency plus w x 960 kHz / 65536 is
 moved to 0 Hz. The carrier is then filtered and decimated by 4 with a fixed
-16-tap filter, one output in every fourth frame:
+16-tap filter, one output in every fourth frame (the filter is symmetric, so
+each product takes the pre-added pair of samples of g[j] and g[15 - j]):
 
     r[q] = sat16( ( sum over j = 0..15 of g[j] * m[4q + 3 - j] ) >>> 15 )
 
@@ -300,9 +308,15 @@ format 1 (the cyclic prefix):
     S'_b = sat20( S_b >>> 19 )
     E_b  = S'_re^2 + S'_im^2                                               (40 bits, unsigned)
 
-The block exponent e (0 to 4) keeps every term inside 20 bits, so S' cannot
-saturate except in the single corner |S_b| = 2^38, and a strong preamble keeps
-its peak. The peak b* is the smallest b with the largest E_b. The timing
+Terms are sat24, so the block exponent e is 0 to 3 and every shifted term lies
+in [-2^20, 2^20). Because no twiddle component exceeds 32,767, |S_b| stays
+below 2^38 and S' never saturates, so a strong preamble keeps its peak. Since
+tw(-m) is exactly conj(tw(m)) in the table, a lane may pre-add the +d and -d
+terms and form each bin with two real products a cycle; the result is the
+same. At one repetition the timing advance is exact from an amplitude of
+about 150 at the shifter output (|T| about 750); below that S' has too few
+bits and the bin can be off by one. Tone values saturate above an amplitude
+of about 6,550. The peak b* is the smallest b with the largest E_b. The timing
 advance is b* in units of 1/(256 x 3.75 kHz) = 1.0417 us, counted from zero
 delay at the link.
 
@@ -441,8 +455,10 @@ Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Clock gates (``clock_gate`` around sg13g2_slgcp_1, test enable from scan_en)
-gate the MAC lanes, the FFT32, the extractor's DFT datapath, each engine lane
-and the settings registers. No latch is used outside the clock gates.
+gate the MAC lanes, the FFT32 array entries and its butterfly, the polyphase
+output buffer, the carrier shifter's capture registers, phase ring and
+datapath, the extractor's DFT datapath, each engine lane and the settings
+registers. No latch is used outside the clock gates.
 
 Every flip-flop is a scan flip-flop. There are eight chains (scan_in[7:0],
 scan_out[7:0]): chain 7 holds the clk_link flip-flops, chains 0 to 6 the
@@ -460,8 +476,9 @@ each lane (product into a 40-bit accumulator) is one cycle by design; its
 16 x 16 multiplier is split over two stages ahead of it, and the history and
 coefficient words are registered at their macros before the multiplier. The
 engine lane is pipelined the same way: twiddle from the quarter-wave table,
-registered; complex multiply over two stages; accumulation; magnitude squared
-over two stages; compare. No multicycle path is used.
+registered; pre-add and real products over two stages; accumulation;
+magnitude squared over two stages; peak compare; power format. No multicycle
+path is used.
 
 The kit's SRAM input hold times (about 1.0 ns slow, 0.4 ns fast) exceed a
 flip-flop's clock-to-output (0.34 ns and 0.16 ns). The macro clock pins are
@@ -498,3 +515,41 @@ are given in the section Outline below.
   horizontal stripes (also over every macro) and TopMetal1 vertical stripes,
   which carry the block's supply pins. Nothing of the block is on TopMetal2.
   Static IR drop is at most 3% on VDD and on VSS.
+
+Outline
+~~~~~~~
+
+The first synthesis at full size gives 60,969 cells (1,033,390 um2), and
+1,192,090 um2 after scan replacement. With the macros (799,364 um2), 53%
+utilization over the core less the keep-out gives a die of 2,492.48 x
+1,664.30 um (4.148 mm2) and a keep-out of 498.5 um a side. The placed design
+starts at 52.2% by that count.
+
+Size and lane count
+-------------------
+
+The architecture estimated about 35,000 cells at one engine lane against the
+requirement's 32,000. The first synthesis measures 60,969 cells at one lane,
+so the planned size of the bank is corrected to about 61,000 synthesized
+cells (plus the clock tree and repair cells of layout). The locked ceiling of
+64,000 (1.5 times for synthesis) still holds.
+
+===============  ==========  =========  ==========================================
+Unit             Estimate    Measured   Main cause of the difference
+===============  ==========  =========  ==========================================
+link and FIFO    800         1,517      34-bit storage in flip-flops, handshake
+settings         2,000       3,753      shadow and active copies of 8 carriers
+channelizer      11,000      19,251     two 1,024-bit arrays (polyphase outputs
+                                        and FFT), seven multipliers
+carrier shifter  4,500       5,777      capture registers and phase ring
+hop extractor    8,000       18,045     four multipliers of the DFT, bank mux,
+                                        eight group schedules
+timing engine    6,000       9,815      exponent, power format, prefetch
+report           500         2,751      8-word FIFO and nine status slots
+===============  ==========  =========  ==========================================
+
+ENGINE_LANES stays at 1. One lane meets the 4 ms report deadline with 14%
+to spare (the workload run measures 397,563 of 460,800 cycles), and a second
+lane would add about 8,200 cells. The design is neither padded nor cut to
+reach a size.
+

@@ -1,0 +1,31 @@
+include = ["signoff/nprach_bank.limits.toml", "signoff/feeds.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
