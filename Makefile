@@ -119,3 +119,158 @@ signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/nprach_bank.toml || status=1; \
 	$(MAKE) correlation || status=1; \
 	exit $$status
+
+# own checks: scan shift through every chain, no unknown control output after
+# reset, utilization and size, and the supply feed model; on the placed design
+# unless CHECKED_DEF names another (the final one once it is built). The
+# utilization target is a starting figure, so it is always measured placed.
+.PHONY: own-checks own-checks-faults feeds
+
+include tools/sim.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKED_DEF = $(FLOW_DIR)/6_detail_place.def
+PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
+FEEDS = signoff/feeds.toml
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+LAYOUT_NETLIST = $(CHECKS_DIR)/$(basename $(notdir $(CHECKED_DEF)))/netlist.v
+CHAINS = $(dir $(LAYOUT_NETLIST))chains.txt
+
+# a check: name and command; it passes on exit 0, and its log is kept
+own_check = echo "-- $(1)"; start=$$(date +%s); \
+    if $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+    grep -v -e '^\[INFO' -e '^\[WARNING' -e '^$$' $(CHECKS_DIR)/$(1).log | tail -n 14; \
+    echo "$(1): $$result in $$(( $$(date +%s) - start )) s"
+
+# a bad input: name, command and the message with which the check must refuse it
+own_fault = echo "-- $(1)"; \
+    if $(2) > $(CHECKS_DIR)/faults/$(1).log 2>&1; then \
+        echo "$(1): not refused, the check passed"; status=1; \
+    elif grep -q -E '$(3)' $(CHECKS_DIR)/faults/$(1).log; then \
+        grep -E '$(3)' $(CHECKS_DIR)/faults/$(1).log | head -n 2; echo "$(1): refused"; \
+    else \
+        tail -n 5 $(CHECKS_DIR)/faults/$(1).log; echo "$(1): failed without the expected message"; status=1; \
+    fi
+
+# netlist and chain lengths of the checked layout
+$(LAYOUT_NETLIST): $(CHECKED_DEF) checks/netlist.tcl
+	mkdir -p $(dir $@)
+	CHECKS_DIR=$(dir $@) $(call check,checks/netlist.tcl,$(CHECKED_DEF)) > $(CHECKS_DIR)/netlist.log 2>&1 || \
+	    { grep -v '^\[INFO' $(CHECKS_DIR)/netlist.log | tail -n 12; exit 1; }
+	grep '^chain' $(CHECKS_DIR)/netlist.log
+
+# a stage's DEF is written with its database
+$(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
+
+# feed points of the chip's straps, written into the committed feed model
+feeds: $(CHECKED_DEF)
+	mkdir -p $(CHECKS_DIR)
+	FEEDS=$(FEEDS) $(call check,checks/feeds.tcl,$(CHECKED_DEF)) > $(CHECKS_DIR)/feeds_write.log 2>&1 || \
+	    { tail -n 5 $(CHECKS_DIR)/feeds_write.log; exit 1; }
+	grep '^feeds' $(CHECKS_DIR)/feeds_write.log
+
+own-checks: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
+	@status=0; \
+	$(call own_check,scan_shift,$(call simulate,scan_shift_tb,$(CELL_MODELS) $(LAYOUT_NETLIST) checks/scan_shift_tb.sv +chains=$(CHAINS))); \
+	$(call own_check,reset_x_layout,$(call simulate,reset_x_tb,$(CELL_MODELS) $(LAYOUT_NETLIST) checks/reset_x_tb.sv)); \
+	$(call own_check,reset_x_synth,$(call simulate,reset_x_tb,$(CELL_MODELS) $(NETLIST) checks/reset_x_tb.sv)); \
+	$(call own_check,size,NETLIST=$(NETLIST) $(call check,checks/size.tcl,$(PLACED_DEF))); \
+	$(call own_check,feeds,FEEDS=$(FEEDS) $(call check,checks/feeds_check.tcl,$(CHECKED_DEF))); \
+	echo "own-checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+# each own check on an input broken on purpose, generated into build/checks/faults
+own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
+	@mkdir -p $(CHECKS_DIR)/faults
+	@rm -f $(CHECKS_DIR)/faults/*
+	@status=0; \
+	python3 tests/cases/scan_break.py $(LAYOUT_NETLIST) $(CHECKS_DIR)/faults/scan_break.v 3 || status=1; \
+	$(call own_fault,scan_break,$(call simulate,scan_shift_tb,$(CELL_MODELS) $(CHECKS_DIR)/faults/scan_break.v checks/scan_shift_tb.sv +chains=$(CHAINS)),chain 3. [0-9]+ flops.* [1-9][0-9]* errors); \
+	python3 tests/cases/unreset_flop.py $(NETLIST) $(CHECKS_DIR)/faults/unreset_flop.v rpt_valid || status=1; \
+	$(call own_fault,unreset_flop,$(call simulate,reset_x_tb,$(CELL_MODELS) $(CHECKS_DIR)/faults/unreset_flop.v checks/reset_x_tb.sv),rpt_valid unknown in [1-9]); \
+	python3 tests/cases/oversize_netlist.py $(NETLIST) $(CHECKS_DIR)/faults/oversize.v || status=1; \
+	$(call own_fault,oversize,NETLIST=$(CHECKS_DIR)/faults/oversize.v $(call check,checks/size.tcl,$(PLACED_DEF)),FAIL synthesized cells over the ceiling); \
+	$(call own_fault,no_count,NETLIST=$(CHECKS_DIR)/faults/missing.v $(call check,checks/size.tcl,$(PLACED_DEF)),FAIL no synthesized count); \
+	python3 tests/cases/feeds_shift.py $(FEEDS) $(CHECKS_DIR)/faults/feeds_shift.toml || status=1; \
+	$(call own_fault,feeds_shift,FEEDS=$(CHECKS_DIR)/faults/feeds_shift.toml $(call check,checks/feeds_check.tcl,$(CHECKED_DEF)),is on no TopMetal1 stripe); \
+	$(call own_fault,feeds_missing,FEEDS=$(CHECKS_DIR)/faults/missing.toml $(call check,checks/feeds_check.tcl,$(CHECKED_DEF)),FAIL no feed model); \
+	echo "own-checks-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+# continuous integration: every step runs, also after one fails, and the last
+# line counts them; CI_CHECKS are the sign-off checks on the sources
+.PHONY: ci signoff-function model-checks check-place check-place-faults signoff-early
+
+include tools/equivalence.mk
+
+CI_DIR = $(BUILD)/ci
+CI_CHECKS = lock,design,bench,mutants
+CI_STEPS = signoff-function model-checks place check-floorplan check-place check-place-faults equivalence signoff-early
+GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
+PLACE_FAULTS = $(CI_DIR)/faults
+
+ci:
+	@mkdir -p $(CI_DIR); \
+	rm -f $(CI_DIR)/steps.txt; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    { $(MAKE) --no-print-directory $$step; echo $$? > $(CI_DIR)/$$step.status; } 2>&1 | tee $(CI_DIR)/$$step.log; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ "$$(cat $(CI_DIR)/$$step.status)" = 0 ]; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$step: $$result in $$seconds s" | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "== steps"; \
+	cat $(CI_DIR)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-function:
+	signoff run signoff/nprach_bank.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
+
+model-checks:
+	python3 model/checks.py
+
+# the placed design against its constraints, macro rules and supplies
+$(GLOBAL_PLACE_DEF): $(FLOW_DIR)/4_global_place.odb
+
+check-place: $(GLOBAL_PLACE_DEF) flow/check_place.tcl $(SDC)
+	$(call check,flow/check_place.tcl,$(GLOBAL_PLACE_DEF))
+
+# each broken copy must be refused, and for its own reason
+place_fault = if $(2) > $(PLACE_FAULTS)/$(1).log 2>&1; then \
+        echo "$(1): not refused"; status=1; \
+    elif grep -q -E '$(3)' $(PLACE_FAULTS)/$(1).log; then \
+        echo "$(1): refused, $$(grep -m 1 -E '$(3)' $(PLACE_FAULTS)/$(1).log)"; \
+    else \
+        tail -n 5 $(PLACE_FAULTS)/$(1).log; echo "$(1): refused without the expected message"; status=1; \
+    fi
+
+check-place-faults: $(GLOBAL_PLACE_DEF) flow/check_place.tcl tests/cases/place_faults.py $(SDC)
+	@rm -rf $(PLACE_FAULTS)
+	@mkdir -p $(PLACE_FAULTS)
+	@python3 tests/cases/place_faults.py $(GLOBAL_PLACE_DEF) $(SDC) flow/settings.tcl $(PLACE_FAULTS)
+	@status=0; \
+	$(call place_fault,unknown_port,SDC=$(PLACE_FAULTS)/unknown_port.sdc $(call check,flow/check_place.tcl,$(GLOBAL_PLACE_DEF)),^FAIL constraints: .*not found); \
+	$(call place_fault,unconstrained_output,SDC=$(PLACE_FAULTS)/unconstrained_output.sdc $(call check,flow/check_place.tcl,$(GLOBAL_PLACE_DEF)),^FAIL .* unconstrained endpoints: rpt_); \
+	$(call place_fault,macro_keepout,$(call check,flow/check_place.tcl,$(PLACE_FAULTS)/macro_keepout.def),^FAIL macro .* in the keep-out); \
+	$(call place_fault,open_supply,$(call check,flow/check_place.tcl,$(PLACE_FAULTS)/open_supply.def),^FAIL 1 supply pins off VDD and VSS); \
+	echo "check-place-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+# the last netlist of the flow for the equivalence check, and its DEF for the early sign-off
+$(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb flow/place_views.tcl $(FLOW_COMMON)
+	$(call layout,flow/place_views.tcl,$(FLOW_DIR)/6_place_views.log)
+
+$(FLOW_DIR)/6_detail_place_plain_vias.def: $(FLOW_DIR)/6_detail_place.v
+
+signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
+	signoff run signoff/nprach_bank.toml --early $(FLOW_DIR)/6_detail_place_plain_vias.def --out $(CI_DIR)/signoff-early

@@ -31,12 +31,34 @@ proc by_location {flops} {
 # the first flop of a synchronizer never ends a chain
 proc is_first_stage {inst} { regexp {[./]first(\\?\[|\$|$)} [$inst getName] }
 
+# a flop whose reset pin is tied high keeps an unknown value after reset
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} { return 0 }
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# The chain's last flop drives scan_out in functional mode too, so it must be
+# known after reset: move the nearest flop with a reset, which is no
+# synchronizer first stage, to the end of the chain.
+proc end_on_reset {ordered} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $ordered $index]
+        if {[has_reset $inst] && ![is_first_stage $inst]} {
+            return [concat [lreplace $ordered $index $index] [list $inst]]
+        }
+    }
+    error "scan stitch: no flop with a reset for the end of a chain"
+}
+
 proc stitch {chain flops} {
     global block
-    set ordered $flops
-    if {[is_first_stage [lindex $ordered end]]} {
-        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
-    }
+    set ordered [end_on_reset $flops]
     set source [$block findBTerm "scan_in\[$chain\]"]
     set net [$source getNet]
     if {$net eq "NULL"} {

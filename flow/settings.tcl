@@ -13,8 +13,8 @@ set settings(pin_layer_vertical) Metal2
 
 # setup margins in ns, each over the WNS loss from its stage to extracted routed
 # timing in the correlation table
-set settings(setup_margin,place) 0.45
-set settings(setup_margin,cts) 0.35
+set settings(setup_margin,place) 0.70
+set settings(setup_margin,cts) 0.70
 set settings(setup_margin,route) 0.15
 set settings(hold_margin) 0.10
 
@@ -43,14 +43,13 @@ set settings(place_density) 0.62
 set settings(max_fanout) 8
 
 # layer rc at the nominal corner in ohm/um and fF/um, fitted to the extracted
-# routed block (the correlation table); Metal1 carries only pin stubs, and its
-# capacitance is the mean of two fits that differed by 7%
+# routed block (the correlation table)
 set settings(layer_rc) {
-    Metal1 0.688 0.127
-    Metal2 0.435 0.121
-    Metal3 0.442 0.148
-    Metal4 0.433 0.125
-    Metal5 0.440 0.133
+    Metal1 0.696 0.105
+    Metal2 0.437 0.129
+    Metal3 0.441 0.158
+    Metal4 0.434 0.142
+    Metal5 0.440 0.132
 }
 
 # extraction with the kit's rules; capacitance scaled by corner as the sign-off does
@@ -61,7 +60,6 @@ set settings(rc_scale) {slow 1.12 fast 0.88}
 set settings(slew_margin) 10
 set settings(cap_margin) 10
 set settings(shift_sdc) constraints/shift.sdc
-set settings(tie_separation) 2.0
 
 # clock tree: SRAM clock pins about 0.5 ns ahead of their request registers
 set settings(clock_root_buffer) sg13g2_buf_16
