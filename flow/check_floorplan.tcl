@@ -70,12 +70,27 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] { if {[overlaps $box {*}$keep]} { incr inside } }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlaps $box {*}$keep]} { incr inside }
+}
+
+# routed wires: read the points of the DEF's routes, because the database's
+# wire boxes are not reachable from Tcl; a route into the corner keep-out must
+# have a point inside it, since the keep-out meets the die's edges
+set def [open $::env(DEF)]
+set in_nets 0
+set last_x 0
+set last_y 0
+while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1 ; continue }
+    if {[string match "END NETS*" $line]} { break }
+    if {!$in_nets || [string first "(" $line] < 0} continue
+    # a star repeats the coordinate of the point before
+    foreach {all x y} [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)} $line] {
+        if {$x ne "*"} { set last_x $x }
+        if {$y ne "*"} { set last_y $y }
+        if {$last_x > $keep_left && $last_y > $keep_bottom} { incr inside }
     }
 }
+close $def
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] { if {[overlaps $box {*}$keep]} { incr inside } }

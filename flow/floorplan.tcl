@@ -149,7 +149,7 @@ set state [lindex $states 0]
 set state_width [expr {[[$state getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[$state getMaster] getHeight] / double($dbu)}]
 set state_x [snap [expr {$keepout_x - $halo - $state_width}] $site_width]
-set state_y [snap [expr {$band_y - 2 * $halo - $state_height}] $row_height]
+set state_y [snap [expr {$band_y - 2 * $halo - $settings(read_lane) - $state_height}] $row_height]
 place_macro -macro_name [$state getName] -location [list $state_x $state_y] -orientation R0
 
 # halos as placement blockages

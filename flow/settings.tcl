@@ -7,7 +7,7 @@ set settings(macros) {
     RM_IHPSG13_1P_64x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
-set settings(signal_layers) {Metal2 Metal5}
+set settings(signal_layers) {Metal1 Metal5}
 set settings(pin_layer_horizontal) Metal3
 set settings(pin_layer_vertical) Metal2
 
@@ -24,6 +24,8 @@ set settings(aspect) 1.5
 set settings(keepout_fraction) 0.2
 set settings(core_margin) 10.0
 set settings(halo) 40.0
+# placement lane between the history macros' pins and the filter-state macro
+set settings(read_lane) 40.0
 set settings(strip_gap) 110.0
 set settings(pin_spread) 2.0
 

@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
+
+# the block is over 10,000 cells, so the deck runs as at a release: the
+# extra rules took over 70 minutes on one core without a verdict
+[decks]
+extra_rules = false

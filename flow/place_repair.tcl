@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] open.tcl]
+open_stage 6_detail_place
+
+set_max_fanout $settings(max_fanout) [current_design]
+
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# electrical limits, then setup at both corners with the placement margin
+repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+repair_timing -setup -setup_margin $tech(setup_margin,place)
+
+# Hold waits for the tree: with ideal clocks the SRAM inputs miss by their own
+# hold time, which the early macro clocks of the tree stage take back.
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+save_stage 7_place_repair
