@@ -13,6 +13,24 @@ export TECH_DIR FLOW_DIR NETLIST SDC
 
 FLOW_COMMON = flow/open.tcl flow/settings.tcl $(TECH_DIR)/setup.tcl $(SDC)
 
+# Content stamps: files come back with new dates in a later session, so dates
+# decide nothing. A stamped step runs only when the bytes of its inputs differ
+# from those of its last run, whose hash is kept beside its output.
+input_hash = sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum | cut -d ' ' -f 1
+stamped = @if [ -e $@ ] && [ "$$($(input_hash))" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
+        echo "$@: inputs unchanged"; \
+    else \
+        echo "$@: new inputs, running: $(1)"; \
+        rm -f $@.sha256 && { $(1); } && $(input_hash) > $@.sha256; \
+    fi
+
+STAMPED = $(NETLIST) $(foreach stage,1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place \
+    7_place_repair 8_cts 9_shift_hold 11_route 12_eco,$(FLOW_DIR)/$(stage).odb) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+$(STAMPED): FORCE
+
+FORCE:
+
 .PHONY: tech synth floorplan place check-floorplan picture clean-flow
 
 # technology set-up from the installed kit
@@ -26,7 +44,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(TECH_DIR)/setup.tcl $(SYNTHESIS_SCRIPT) $(SDC) $(RTL)
 	mkdir -p $(SYNTH_DIR)
-	$(call synthesize,$(TECH_DIR)/setup.tcl,$(SYNTH_DIR),$(SDC),$(RTL))
+	$(call stamped,$(call synthesize,$(TECH_DIR)/setup.tcl,$(SYNTH_DIR),$(SDC),$(RTL)))
 	cp $(SYNTH_DIR)/cell_counts.rst runs/cell_counts.rst
 
 # layout stages, each from the database of the one before
@@ -34,22 +52,22 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
 	mkdir -p $(FLOW_DIR)
-	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	$(call stamped,$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log))
 
 $(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
-	$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan_swap.log)
+	$(call stamped,$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_scan_swap.log))
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
-	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
+	$(call stamped,$(call layout,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log))
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
-	$(call layout,flow/place.tcl,$(FLOW_DIR)/4_global_place.log)
+	$(call stamped,$(call layout,flow/place.tcl,$(FLOW_DIR)/4_global_place.log))
 
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
-	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log)
+	$(call stamped,$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log))
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
-	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail_place.log)
+	$(call stamped,$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail_place.log))
 
 place: $(FLOW_DIR)/6_detail_place.odb
 
@@ -77,34 +95,34 @@ clean-flow:
 .PHONY: cts route eco final gds correlation signoff
 
 $(FLOW_DIR)/7_place_repair.odb: $(FLOW_DIR)/6_detail_place.odb flow/place_repair.tcl $(FLOW_COMMON)
-	$(call layout,flow/place_repair.tcl,$(FLOW_DIR)/7_place_repair.log)
+	$(call stamped,$(call layout,flow/place_repair.tcl,$(FLOW_DIR)/7_place_repair.log))
 
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place_repair.odb flow/cts.tcl $(FLOW_COMMON)
-	$(call layout,flow/cts.tcl,$(FLOW_DIR)/8_cts.log)
+	$(call stamped,$(call layout,flow/cts.tcl,$(FLOW_DIR)/8_cts.log))
 
 $(FLOW_DIR)/9_shift_hold.odb: $(FLOW_DIR)/8_cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc
-	$(call layout,flow/shift_hold.tcl,$(FLOW_DIR)/9_shift_hold.log)
+	$(call stamped,$(call layout,flow/shift_hold.tcl,$(FLOW_DIR)/9_shift_hold.log))
 
 cts: $(FLOW_DIR)/9_shift_hold.odb
 
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/9_shift_hold.odb flow/route.tcl $(FLOW_COMMON)
-	$(call layout,flow/route.tcl,$(FLOW_DIR)/11_route.log)
+	$(call stamped,$(call layout,flow/route.tcl,$(FLOW_DIR)/11_route.log))
 
 route: $(FLOW_DIR)/11_route.odb
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_route.odb flow/eco.tcl $(FLOW_COMMON)
-	$(call layout,flow/eco.tcl,$(FLOW_DIR)/12_eco.log)
+	$(call stamped,$(call layout,flow/eco.tcl,$(FLOW_DIR)/12_eco.log))
 
 eco: $(FLOW_DIR)/12_eco.odb
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/12_eco.odb flow/finish.tcl $(FLOW_COMMON)
-	$(call layout,flow/finish.tcl,$(FLOW_DIR)/13_final.log)
+	$(call stamped,$(call layout,flow/finish.tcl,$(FLOW_DIR)/13_final.log))
 	cp $(NETLIST) $(FLOW_DIR)/synth.v
 
 final: $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd design=$(FLOW_DIR)/final.def -rd gds=$@ -rd setup=$(TECH_DIR)/setup.tcl > $(FLOW_DIR)/gds.log 2>&1
+	$(call stamped,klayout -zz -r flow/gds.py -rd design=$(FLOW_DIR)/final.def -rd gds=$@ -rd setup=$(TECH_DIR)/setup.tcl > $(FLOW_DIR)/gds.log 2>&1)
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -113,10 +131,12 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
 
-# the sign-off command, then the project's own checks, all of them even when one fails
-signoff: $(FLOW_DIR)/final.gds
+# every stage through the hand-off views, then the sign-off command and the
+# project's own checks on the final layout, all of them even when one fails
+signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/nprach_bank.toml || status=1; \
+	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) correlation || status=1; \
 	exit $$status
 
@@ -210,7 +230,7 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = signoff-function model-checks place check-floorplan check-place check-place-faults equivalence signoff-early
 GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
 PLACE_FAULTS = $(CI_DIR)/faults
@@ -268,9 +288,54 @@ check-place-faults: $(GLOBAL_PLACE_DEF) flow/check_place.tcl tests/cases/place_f
 
 # the last netlist of the flow for the equivalence check, and its DEF for the early sign-off
 $(FLOW_DIR)/6_detail_place.v: $(FLOW_DIR)/6_detail_place.odb flow/place_views.tcl $(FLOW_COMMON)
-	$(call layout,flow/place_views.tcl,$(FLOW_DIR)/6_place_views.log)
+	$(call stamped,$(call layout,flow/place_views.tcl,$(FLOW_DIR)/6_place_views.log))
 
 $(FLOW_DIR)/6_detail_place_plain_vias.def: $(FLOW_DIR)/6_detail_place.v
 
 signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 	signoff run signoff/nprach_bank.toml --early $(FLOW_DIR)/6_detail_place_plain_vias.def --out $(CI_DIR)/signoff-early
+
+# hand-off views of the routed block: layout, abstract, a timing view and
+# parasitics for each corner, netlist and the constraints of each mode
+.PHONY: views picture-routed
+
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+VIEW_FILES = $(VIEWS_DIR)/nprach_bank.gds $(VIEWS_DIR)/nprach_bank.lef $(VIEWS_DIR)/nprach_bank.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib $(VIEWS_DIR)/nprach_bank_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nprach_bank_$(mode).sdc)
+
+export VIEWS_DIR VIEW_CORNERS VIEW_MODES
+
+$(VIEWS_DIR)/nprach_bank.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/nprach_bank.v: $(FLOW_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+$(VIEWS_DIR)/nprach_bank_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/nprach_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib): FORCE
+
+$(VIEWS_DIR)/nprach_bank.lef: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
+	$(call stamped,VIEW=lef $(call layout,flow/views.tcl,$(FLOW_DIR)/views_lef.log))
+
+# each corner in a session of its own, which also writes the corner's parasitics
+$(VIEWS_DIR)/nprach_bank_%.lib: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
+	$(call stamped,VIEW=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log))
+
+$(VIEWS_DIR)/nprach_bank_%.spef: $(VIEWS_DIR)/nprach_bank_%.lib ;
+
+views: $(VIEW_FILES) flow/views_check.tcl
+	$(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/views_check.log 2>&1; \
+	status=$$?; grep -e '^pass' -e '^FAIL' -e '^views' $(FLOW_DIR)/views_check.log; exit $$status
+
+picture-routed: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
+	$(call view,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)

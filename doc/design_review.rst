@@ -95,14 +95,16 @@ cover that does not exist yet is marked open.
      - medium
      - Macro clocks taken early in the clock tree stage; the rest repaired at
        both corners with margin; room left beside the pin edges.
-     - open (clock tree stage)
+     - route run (runs, first routed layout): macro clocks 0.43 to 0.87 ns
+       early, hold met at slow and fast; sign-off slack
    * - R12
      - FIFO storage words and reset flags cross domains unbounded.
      - medium
      - Every crossing bounded by set_max_delay of at most 8.68 ns with
        -ignore_clock_latency and set_false_path -hold; storage is a qualified
        crossing.
-     - signoff crossings, constrained and exceptions in func mode (open)
+     - early sign-off run in CI: constrained, exceptions and sdc pass;
+       crossings in the whole sign-off run
    * - R13
      - The cell estimate was too low.
      - medium
@@ -112,7 +114,7 @@ cover that does not exist yet is marked open.
      - The gap between the strip columns was narrower than two halos.
      - low
      - Gap of at least 100 um.
-     - floorplan check script
+     - floorplan check script (gap 110.2 um, halos of 40 um clear)
    * - R15
      - The locked cell ceiling lets synthesis reach 96,000 cells.
      - low

@@ -516,14 +516,23 @@ are given in the section Outline below.
   which carry the block's supply pins. Nothing of the block is on TopMetal2.
   Static IR drop is at most 3% on VDD and on VSS.
 
-Outline
-~~~~~~~
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis at full size gives 60,969 cells (1,033,390 um2), and
-1,192,090 um2 after scan replacement. With the macros (799,364 um2), 53%
-utilization over the core less the keep-out gives a die of 2,492.48 x
-1,664.30 um (4.148 mm2) and a keep-out of 498.5 um a side. The placed design
-starts at 52.2% by that count.
+The RTL is frozen at the netlist of the first full synthesis: 60,969 cells
+(1,033,390 um2), and 1,192,090 um2 after scan replacement. With the macros
+(799,364 um2), 53% utilization over the core less the keep-out gives the
+outline of the block:
+
+==================  ==========================
+die                 2,492.48 x 1,664.30 um
+die area            4.148 mm2
+core                10.08 to 2,482.08 um by 11.34 to 1,651.86 um
+keep-out            498.5 um square at the north-east corner
+utilization         52.2% at the start
+==================  ==========================
+
+Changes after the freeze are made as ECOs on the routed database.
 
 Size and lane count
 -------------------

@@ -34,3 +34,28 @@ reason = "the scan chains are stitched after the first global placement"
 # extra rules took over 70 minutes on one core without a verdict
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lfifo.read_gray", "u_lfifo.ready", "u_lfifo.run", "u_lfifo.write_gray"]
+reason = "link FIFO Gray pointers and the run/ready handshake flags, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_link_rst.first", "u_link_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
+reason = "asynchronous link reset, released through a reset synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_rst.first", "u_core_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
+reason = "asynchronous core reset, released through a reset synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lfifo.storage"]
+to = ["u_lfifo.head_word"]
+reason = "FIFO storage words are read only behind the synchronized write pointer"
