@@ -1,0 +1,218 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(TECH_DIR) setup.tcl]
+set top $settings(top)
+set flow_dir $::env(FLOW_DIR)
+set views_dir $::env(VIEWS_DIR)
+set corners $::env(VIEW_CORNERS)
+set failures 0
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc verdict {ok message} {
+    global failures
+    if {$ok} {
+        puts "pass  $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+# the flow's corner whose cell library is of this name
+proc corner_key {name} {
+    global tech
+    foreach key $tech(corners) {
+        if {[string match *_$name.lib [lindex $tech(libs,$key) 0]]} { return $key }
+    }
+    error "views: no cell library of corner $name"
+}
+
+proc differences {have want} {
+    set missing [lmap name $want { if {$name in $have} continue; set name }]
+    set extra [lmap name $have { if {$name in $want} continue; set name }]
+    return "missing {[lrange $missing 0 5]}, extra {[lrange $extra 0 5]}"
+}
+
+# port bits of the top's RTL
+set rtl [read_text [file join [file dirname [info script]] .. rtl $top.v]]
+set header [string range $rtl 0 [string first ");" $rtl]]
+set ports {}
+foreach {match direction msb lsb name} [regexp -all -inline {(input|output|inout)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)} $header] {
+    if {$msb eq ""} {
+        lappend ports $name
+    } else {
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { lappend ports "$name\[$bit\]" }
+    }
+}
+set ports [lsort $ports]
+set supplies {VDD VSS}
+puts "views: $top has [llength $ports] signal ports and [llength $supplies] supplies"
+
+# die and keep-out of the routed block
+set def [open [file join $flow_dir final.def]]
+set keepout {}
+while {[gets $def line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set die [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($def_units)} }]
+    }
+    if {[regexp {^\s+- LAYER Metal1 RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+        set keepout [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($def_units)} }]
+    }
+    if {[string match "SPECIALNETS *" $line]} break
+}
+close $def
+
+# abstract: size, pins and their edges, supplies, obstructions
+read_lef $tech(tech_lef)
+read_lef [file join $views_dir $top.lef]
+set master [[ord::get_db] findMaster $top]
+verdict [expr {$master ne "NULL"}] "lef: macro $top"
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+lassign $die die_x0 die_y0 die_x1 die_y1
+verdict [expr {abs($width - ($die_x1 - $die_x0)) < 0.001 && abs($height - ($die_y1 - $die_y0)) < 0.001}] \
+    "lef: size $width x $height um, die [expr {$die_x1 - $die_x0}] x [expr {$die_y1 - $die_y0}] um"
+
+set signals {}
+set off_edge {}
+set off_layer {}
+foreach term [$master getMTerms] {
+    set name [$term getName]
+    set supply [expr {[$term getSigType] in {POWER GROUND}}]
+    if {!$supply} { lappend signals $name }
+    set on_edge 0
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply && $layer ne "TopMetal1"} { lappend off_layer "$name $layer" }
+            if {[$box xMin] == 0 || [$box yMin] == 0 || [$box xMax] == [$master getWidth] || [$box yMax] == [$master getHeight]} {
+                set on_edge 1
+            }
+        }
+    }
+    if {!$supply && !$on_edge} { lappend off_edge $name }
+}
+set signals [lsort $signals]
+verdict [expr {$signals eq $ports}] "lef: [llength $signals] signal pins against [llength $ports] ports of the RTL, [differences $signals $ports]"
+set lef_supplies [lsort [lmap term [$master getMTerms] { if {[$term getSigType] ni {POWER GROUND}} continue; $term getName }]]
+verdict [expr {$lef_supplies eq $supplies}] "lef: supply pins $lef_supplies"
+verdict [expr {[llength [$master getMTerms]] == [llength $ports] + [llength $supplies]}] "lef: [llength [$master getMTerms]] pins in all"
+verdict [expr {$off_edge eq ""}] "lef: every signal pin on an edge of the block, off: {[lrange $off_edge 0 5]}"
+verdict [expr {$off_layer eq ""}] "lef: supply pins on TopMetal1 only, off: {[lrange $off_layer 0 5]}"
+
+set blocked {}
+set in_keepout 0
+foreach box [$master getObstructions] {
+    lappend blocked [[$box getTechLayer] getName]
+    if {$keepout ne ""} {
+        lassign [lmap value $keepout { expr {round($value * $dbu)} }] k_x0 k_y0 k_x1 k_y1
+        if {[$box xMax] > $k_x0 && [$box xMin] < $k_x1 && [$box yMax] > $k_y0 && [$box yMin] < $k_y1} { incr in_keepout }
+    }
+}
+set blocked [lsort -unique $blocked]
+set want_blocked [lsort {Metal1 Metal2 Metal3 Metal4 Metal5}]
+verdict [expr {$blocked eq $want_blocked}] "lef: obstructions on $blocked"
+verdict [expr {$keepout ne "" && $in_keepout == 0}] "lef: no obstruction in the keep-out {$keepout}"
+
+# timing views: each reads, has the ports, and is of its corner
+set delays {}
+foreach corner $corners {
+    set path [file join $views_dir ${top}_$corner.lib]
+    if {[catch { read_liberty $path } message]} {
+        verdict 0 "lib $corner: read_liberty: $message"
+        continue
+    }
+    verdict [expr {[get_lib_cells -quiet ${top}_$corner/$top] ne ""}] "lib $corner: read, cell $top in library ${top}_$corner"
+    set text [read_text $path]
+    set pins [lsort [lmap {match name} [regexp -all -inline {\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $text] { set name }]]
+    verdict [expr {$pins eq $ports}] "lib $corner: [llength $pins] pins against [llength $ports] ports of the RTL, [differences $pins $ports]"
+    set pg_pins [lsort [lmap {match name} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)} $text] { set name }]]
+    verdict [expr {$pg_pins eq $supplies}] "lib $corner: supply pins $pg_pins"
+
+    # the voltage of the kit's cells at this corner
+    set kit_voltage ""
+    regexp {nom_voltage\s*:\s*([0-9.]+)} [read_text [lindex $tech(libs,[corner_key $corner]) 0]] -> kit_voltage
+    set voltage ""
+    regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+    verdict [expr {$kit_voltage ne "" && $voltage == $kit_voltage}] "lib $corner: $voltage V, cells $kit_voltage V"
+    dict set voltages $corner $voltage
+
+    # first clock-to-output value of each output, to order the corners
+    dict set delays $corner {}
+    set starts [lmap pair [regexp -all -indices -inline {\n    pin\(} $text] { lindex $pair 0 }]
+    lappend starts [string length $text]
+    foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
+        set body [string range $text $start $end]
+        if {[regexp {pin\("([^"]+)"\)} $body -> name] && [regexp {cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $body -> delay]} {
+            dict set delays $corner $name $delay
+        }
+    }
+}
+
+set ordered 0
+set compared 0
+if {[llength $corners] == 3 && [dict size $delays] == 3} {
+    lassign $corners slow typ fast
+    dict for {name slow_delay} [dict get $delays $slow] {
+        if {![dict exists [dict get $delays $typ] $name] || ![dict exists [dict get $delays $fast] $name]} continue
+        incr compared
+        if {$slow_delay > [dict get $delays $typ $name] && [dict get $delays $typ $name] > [dict get $delays $fast $name]} { incr ordered }
+    }
+}
+verdict [expr {$compared > 0 && $ordered == $compared}] "lib: $ordered of $compared first delays of outputs and clock trees slow over typ over fast"
+
+# parasitics: one file a corner, the flow's extraction with its capacitance scale
+foreach corner $corners {
+    set path [file join $views_dir ${top}_$corner.spef]
+    set channel [open $path]
+    set head [read $channel 4096]
+    close $channel
+    set unit ""
+    regexp {\*C_UNIT ([0-9.]+) PF} $head -> unit
+    set design ""
+    regexp {\*DESIGN "([^"]+)"} $head -> design
+    set scale 1.0
+    set key [corner_key $corner]
+    if {[dict exists $settings(rc_scale) $key]} { set scale [dict get $settings(rc_scale) $key] }
+    set same_size [expr {abs([file size $path] - [file size [file join $flow_dir final.spef]]) < 16}]
+    verdict [expr {$design eq $top && $unit ne "" && $unit == $scale && $same_size}] \
+        "spef $corner: design $design, capacitance unit $unit pF, the flow's extraction scaled by $scale"
+    dict set scales $corner $scale
+}
+
+# copies: the layout, netlist and the constraints of each mode
+proc same_file {copy original} {
+    expr {[file exists $copy] && ![catch { exec cmp -s $copy $original }]}
+}
+foreach {copy original} [list $top.gds final.gds $top.v final.v] {
+    verdict [same_file [file join $views_dir $copy] [file join $flow_dir $original]] "$copy: copy of $original"
+}
+foreach mode $::env(VIEW_MODES) {
+    verdict [same_file [file join $views_dir ${top}_$mode.sdc] constraints/$mode.sdc] "${top}_$mode.sdc: copy of constraints/$mode.sdc"
+}
+
+if {$failures} {
+    puts "views: FAIL, $failures checks failed"
+    exit 1
+}
+
+# what each file is, for whoever takes the views
+set lines [list "$top.gds  layout" \
+    "$top.lef  abstract, $width x $height um, [llength [$master getMTerms]] pins, Metal1 to Metal5 blocked outside the keep-out" \
+    "$top.v  routed netlist"]
+foreach corner $corners {
+    lappend lines "${top}_$corner.lib  timing in mode [lindex $::env(VIEW_MODES) 0] at corner $corner, [dict get $voltages $corner] V"
+    lappend lines "${top}_$corner.spef  parasitics at corner $corner: the flow's extraction, capacitance scaled by [dict get $scales $corner]"
+}
+foreach mode $::env(VIEW_MODES) { lappend lines "${top}_$mode.sdc  constraints of mode $mode" }
+set channel [open [file join $views_dir contents.txt] w]
+puts $channel [join $lines \n]
+close $channel
+puts "views: PASS"
