@@ -18,7 +18,8 @@ foreach master $tech(physical) {
 }
 write_verilog -remove_cells $physical [file join $out netlist.v]
 
-# the scan input fed by a net, through buffers, delay cells and inverters
+# the scan input fed by a net, through buffers, delay cells, inverters and
+# the scan_mode gates in front of the scan outputs
 proc next_in_chain {net inverted} {
     set found {}
     set pending [list $net $inverted]
@@ -33,6 +34,8 @@ proc next_in_chain {net inverted} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list $inst $inverted]
+            } elseif {[string match scan_out_gate_* [$inst getName]]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
             } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
                 set output ""
                 foreach term [$inst getITerms] { if {[$term isOutputSignal]} { set output $term } }

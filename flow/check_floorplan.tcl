@@ -227,7 +227,10 @@ proc next_in_chain {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} { lappend found $inst }
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { lappend pending [[$inst findITerm X] getNet] }
+            # the scan_mode gate in front of each scan output
+            if {$master eq $::settings(scan_out_gate) && $pin eq "A"} { lappend pending [[$inst findITerm X] getNet] }
         }
     }
     return $found

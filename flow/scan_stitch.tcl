@@ -31,34 +31,12 @@ proc by_location {flops} {
 # the first flop of a synchronizer never ends a chain
 proc is_first_stage {inst} { regexp {[./]first(\\?\[|\$|$)} [$inst getName] }
 
-# a flop whose reset pin is tied high keeps an unknown value after reset
-proc has_reset {inst} {
-    set pin [$inst findITerm RESET_B]
-    if {$pin eq "NULL"} { return 0 }
-    set net [$pin getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} { return 0 }
-    }
-    return 1
-}
-
-# The chain's last flop drives scan_out in functional mode too, so it must be
-# known after reset: move the nearest flop with a reset, which is no
-# synchronizer first stage, to the end of the chain.
-proc end_on_reset {ordered} {
-    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $ordered $index]
-        if {[has_reset $inst] && ![is_first_stage $inst]} {
-            return [concat [lreplace $ordered $index $index] [list $inst]]
-        }
-    }
-    error "scan stitch: no flop with a reset for the end of a chain"
-}
-
 proc stitch {chain flops} {
     global block
-    set ordered [end_on_reset $flops]
+    set ordered $flops
+    if {[is_first_stage [lindex $ordered end]]} {
+        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
     set source [$block findBTerm "scan_in\[$chain\]"]
     set net [$source getNet]
     if {$net eq "NULL"} {
@@ -86,7 +64,17 @@ proc stitch {chain flops} {
         }
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
-    $sink connect $net
+    # The chain's last flop reaches scan_out through an AND with scan_mode, so
+    # the output is 0 in functional mode as in the RTL, and never follows a
+    # datapath flop that is unknown after reset.
+    set gate [odb::dbInst_create $block [[$block getDataBase] findMaster $::settings(scan_out_gate)] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    set out [odb::dbNet_create $block "scan_out_$chain"]
+    [$gate findITerm X] connect $out
+    $gate setLocation {*}[[lindex $ordered end] getLocation]
+    $gate setPlacementStatus PLACED
+    $sink connect $out
     puts "scan stitch: chain $chain has [llength $ordered] flops"
 }
 
@@ -99,6 +87,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     stitch $chain [lrange $ordered $first $last]
 }
 stitch $settings(link_chain) [by_location $link_flops]
+
+# supplies of the new gates
+global_connect
 
 # the chains change nets, so placement settles them once more
 global_placement -incremental -skip_io -density $settings(place_density)
