@@ -41,9 +41,8 @@ clocks by a sg13g2_buf_8) and that every output drives 20 fF. Signals must
 reach the pins on Metal5 or below, because TopMetal1 carries the block's grid
 and TopMetal2 belongs to the chip.
 
-In functional mode scan_en and scan_mode must be 0. scan_out then follows the
-last flop of each chain and carries no information, so the chip must not use
-it.
+In functional mode scan_en and scan_mode must be 0. Each scan output is
+gated with scan_mode, so it is 0 in functional mode.
 
 Clocks
 ------
@@ -216,20 +215,25 @@ offset is then set so that zero delay gives bin 0.
 Hand-off views
 --------------
 
-All views are built under build/flow/ from a clean checkout.
+``make views`` builds every view from a clean checkout into
+build/flow/views/, where contents.txt names each file and its corner.
 
-==========  ==========================  ===============  =======================
-View        File                        Built by         Status
-==========  ==========================  ===============  =======================
-GDS         build/flow/final.gds        ``make gds``     built
-netlist     build/flow/final.v          ``make final``   built
-DEF         build/flow/final.def        ``make final``   built
-SPEF        build/flow/final.spef       ``make final``   built
-SDC         build/flow/final.sdc        ``make final``   built, functional mode
-LEF         none yet                                     open
-Liberty     none yet                                     open
-==========  ==========================  ===============  =======================
+=========  =================================  ======================================
+View       File                               Contents
+=========  =================================  ======================================
+GDS        nprach_bank.gds                    merged with the kit's cells and macros
+LEF        nprach_bank.lef                    abstract: pins on their edges,
+                                              obstructions on Metal1 to Metal5,
+                                              supply pins on TopMetal1
+Liberty    nprach_bank_CORNER.lib             slow_1p08V_125C, typ_1p20V_25C,
+                                              fast_1p32V_m40C, functional mode
+netlist    nprach_bank.v                      final netlist with scan
+SPEF       nprach_bank_CORNER.spef            extracted, capacitance scaled by
+                                              corner (1.12 slow, 1.0 typ, 0.88 fast)
+SDC        nprach_bank_func.sdc, _shift.sdc   constraints of each mode
+=========  =================================  ======================================
 
-The constraints by mode are constraints/func.sdc and constraints/shift.sdc.
-The LEF and Liberty views are not written by the flow yet. The chip must not
-take the block before they are.
+The Liberty views leave out the internal crossing bounds (set_max_delay
+between the link FIFO's registers), which do not reach the ports. The fast
+view uses the kit's fast SRAM view, which is characterized at -55 C, with the
+-40 C cells, because the kit has no -40 C SRAM view.
