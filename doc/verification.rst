@@ -214,7 +214,9 @@ config_mid    24.5 ms     settings of a busy and an idle carrier written in an
                           with the new ones; a misplaced frame mark (status 52)
 ghost         44.5 ms     48 subcarriers at two repetitions with strong preambles, then
                           12 subcarriers at one repetition with none
-cells         20.3 ms     cell identities 1 and 503 at two repetitions, 24 subcarriers
+cells         20.3 ms     cell identities 1 and 503 at two repetitions, 24 subcarriers,
+                          a preamble on every candidate of the carrier with cell 503,
+                          and a format 1 carrier that shares its memory bank
 delays        15.5 ms     preambles at 0, 50 and 260 us, the last in format 1
 levels        20.1 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
                           150 at one, each reported in the bin of its delay

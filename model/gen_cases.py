@@ -449,16 +449,20 @@ def ghost_candidate(cell):
 
 
 def cells():
+    # cell 503 sits on carrier 7, the last set of cell registers; carrier 6 shares its memory bank in
+    # format 1, so that its symbol sums take bank cycles in the middle of carrier 7's transforms
     case = Case("cells", s0=S0, seed=0x2545F491, noise_bits=6, flags=2)
     carriers = {0: basic(7, 128, count=24, log2_reps=1, cell=1),
-                1: basic(25, 65408, count=24, log2_reps=1, cell=503)}
+                6: basic(12, 1000, fmt=1, cell=77),
+                7: basic(25, 65408, count=24, log2_reps=1, cell=503)}
     setup(case, carriers)
-    for c, candidates in ((0, (5, 17)), (1, (5, 20))):
-        settings = carriers[c]
-        for candidate in candidates:
-            case.preambles.append(preamble(settings["channel"], settings["nco"], 0, 24, candidate,
-                                           settings["cell"], 0, 1, nominal_start(0, 8), 32 * candidate, 1000))
-    return tune(case, {0: [5, 17], 1: [5, 20]})
+    for candidate in (5, 17):
+        case.preambles.append(preamble(7, 128, 0, 24, candidate, 1, 0, 1, nominal_start(0, 8), 32 * candidate, 1000))
+    for candidate in range(24):
+        case.preambles.append(preamble(25, 65408, 0, 24, candidate, 503, 0, 1, nominal_start(0, 8),
+                                       32 * candidate, 400))
+    case.preambles.append(preamble(12, 1000, 0, 12, 8, 77, 1, 0, nominal_start(0, 8), 1000, 1000))
+    return tune(case, {0: [5, 17], 6: [8], 7: list(range(24))})
 
 
 def delays():
