@@ -2,10 +2,13 @@ include = ["signoff/nprach_bank.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
