@@ -257,3 +257,30 @@ timing     delays of 0 and 50 us in both formats and 260 us in format 1 at  3 s
 
 With the reset timing offset of -2, a preamble at zero delay peaks 0.47 bins
 below bin 0 and is reported in bin 0.
+
+Testbench
+---------
+
+The testbench (tb/nprach_bank_tb.sv) drives the link from the test signal of
+a case, with its own hop pattern, Gold sequence, twiddle table and noise
+generator, sends the case's packets and events, and compares every report
+word with the case's expected words in order. In a back-pressure case it
+checks the received detections as an ordered subsequence and each
+end-of-period word as received plus dropped equal to found. Independently of
+the expected words it checks that every detection of a strong preamble lies
+within two bins of the preamble's delay and carries the preamble's code, that
+each busy carrier's period ends with exactly one word of code 48 or 49, that
+rpt_valid and rpt_data hold until taken, that rpt_valid is 0 in a core
+reset, and that no report output is unknown after reset. The stimulus of
+every case was compared sample by sample with the model's test signal.
+
+The eleven runs take about 300 s of simulation together in the sign-off's
+Verilator build, against the sign-off's guide of 40 s. Every case needs at
+least the 8 ms start time of an occasion after its first frame mark, the
+preamble itself and up to 4 ms of search, about 14 ms of link time, and the
+RTL simulates about 1.1 ms of link time a second. The same runs on the
+gate-level netlists take about 15 minutes each.
+
+The model's own runs above cover what the testbench cannot reach in its
+time: 32 and 128 repetitions with the 40 ms gap, the frame-number wrap, every
+subcarrier's tone placement, and levels at 128 repetitions.

@@ -70,10 +70,19 @@ proc stitch {chain flops} {
     set gate [odb::dbInst_create $block [[$block getDataBase] findMaster $::settings(scan_out_gate)] "scan_out_gate_$chain"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    set out [odb::dbNet_create $block "scan_out_$chain"]
-    [$gate findITerm X] connect $out
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
     $gate setLocation {*}[[lindex $ordered end] getLocation]
     $gate setPlacementStatus PLACED
+
+    # the port buffer is placed here, because the gate's output is constant
+    # under the functional constraints and the port buffering passes it by
+    set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $::settings(scan_out_buffer)] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    set out [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}[[lindex $ordered end] getLocation]
+    $buffer setPlacementStatus PLACED
     $sink connect $out
     puts "scan stitch: chain $chain has [llength $ordered] flops"
 }

@@ -40,6 +40,7 @@ set settings(topmetal1_pitch) 100.0
 set settings(chains) 8
 set settings(link_chain) 7
 set settings(scan_out_gate) sg13g2_and2_1
+set settings(scan_out_buffer) sg13g2_buf_2
 
 # placement
 set settings(place_density) 0.62
