@@ -72,8 +72,9 @@ Address  Name            Bits         Function
                                       number valid from that mark
 0x81     COEF_SWAP       none         make the loading coefficient bank live between two
                                       frames, if no coefficient word of the load was lost
-0x82     COEF_WRITE      [23:16] tap  write prototype tap h[tap] (0 to 191) into the
-                         [15:0] value loading bank, Q3.13
+0x82     COEF_WRITE      [23:16]      tap number (0 to 191) of the prototype
+                         [15:0]       value of h[tap], Q3.13, written into the loading
+                                      bank
 0x83     TIMING_OFFSET   [7:0]        offset K of the timing engine, reset value 8'hFE
 =======  ==============  ===========  =====================================================
 
@@ -212,8 +213,8 @@ COEF_SWAP while another COEF_SWAP waits    refused at once with status 51 and th
                                            taken from the words since the first swap (may be 0)
 Two status words for one slot in a cycle   applied in the order skipped, end of period, aborted;
                                            the last one stays and bit 14 is set
-Misplaced mark and refused swap in a cycle the misplaced-mark word stays in the global slot,
-                                           bit 14 set
+Misplaced mark and refused swap in one      the misplaced-mark word stays in the global slot,
+cycle                                      bit 14 set
 Detection dropped in the cycle of its      counted in that end-of-period word
 carrier's end-of-period word
 Occasion due while the carrier is busy     occasion skipped, status word 50

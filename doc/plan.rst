@@ -120,7 +120,7 @@ arrives may read history that the new samples have overwritten; its outputs
 come before chan_first and are not used.
 
 Frame n holds samples 16n to 16n + 15 and is computed once sample 16n + 15 has
-been written. For p = 0 to 31, with 40-bit accumulation,
+been written. For p = 0 to 31, with 40-bit accumulation::
 
     v_n[p] = sat16( ( sum over m = 0..5 of h[p + 32m] * x[16n + 15 - p - 32m] ) >>> 13 )
 
@@ -128,7 +128,7 @@ A 32-point transform with positive exponent follows, as five radix-2
 decimation-in-frequency stages on a register array X[0..31] loaded with
 X[p] = v_n[p]. Stage s (s = 0 to 4) has span h_s = 16 >> s. For each block
 base b (a multiple of 2 h_s) and each j = 0 to h_s - 1, with u = b + j,
-a = X[u] and c = X[u + h_s]:
+a = X[u] and c = X[u + h_s]::
 
     X[u]       = (a + c) >>> 1
     d          = a - c                                   (17 bits)
@@ -136,7 +136,7 @@ a = X[u] and c = X[u + h_s]:
 
 where ``(d * tw) >>> 16`` is (d_re C - d_im S) >>> 16 and (d_re S + d_im C) >>> 16.
 Channel k is then read from X[bitrev5(k)]. Phase correction negates channel k
-in frame n when both k and n are odd (negation is sat16(-y)):
+in frame n when both k and n are odd (negation is sat16(-y))::
 
     y_k[n] = (-1)^(k n) X[bitrev5(k)]
 
@@ -170,11 +170,11 @@ Carrier shifter
 
 Each carrier c has an active channel ch (0 to 31) and a 16-bit NCO word w.
 The NCO phase is reset to zero in the alignment frame and advances by w in
-every frame after it:
+every frame after it::
 
     phi[0] = 0,  phi[n + 1] = (phi[n] + w) mod 65536
 
-The mixer uses the top eight phase bits:
+The mixer uses the top eight phase bits::
 
     (C, S) = tw(phi[n] >> 8)
     m[n]_re = sat16( (y_re C + y_im S) >>> 15 )
@@ -183,7 +183,7 @@ The mixer uses the top eight phase bits:
 with y = y_ch[n]. A carrier at channel frequency plus w x 960 kHz / 65536 is
 moved to 0 Hz. The carrier is then filtered and decimated by 4 with a fixed
 16-tap filter, one output in every fourth frame (the filter is symmetric, so
-each product takes the pre-added pair of samples of g[j] and g[15 - j]):
+each product takes the pre-added pair of samples of g[j] and g[15 - j])::
 
     r[q] = sat16( ( sum over j = 0..15 of g[j] * m[4q + 3 - j] ) >>> 15 )
 
@@ -216,7 +216,7 @@ mark) is at q = 2400 a.
 A carrier's occasion starts at a frame mark with frame number n_f when the
 carrier is enabled, the frame number is valid, the bank is aligned, the
 carrier is not busy and n_f mod (P / 10) = 0, where P is the period in
-milliseconds. Its symbol group g (g = 0 to 4R - 1, R repetitions) starts at
+milliseconds. Its symbol group g (g = 0 to 4R - 1, R repetitions) starts at::
 
     q_g = q_mark + 240 T_s + D_W + g L + 9600 floor(g / 256)
 
@@ -238,7 +238,7 @@ Symbol sums and tone values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The five symbols of group g are summed sample by sample before the transform,
-which gives the sum of the five 64-point transforms:
+which gives the sum of the five 64-point transforms::
 
     z_g[k] = sum over s = 0..4 of ( r[q_g + C + 64 s + k] >>> 3 ),   k = 0..63
 
@@ -247,11 +247,11 @@ Each term lies in [-4096, 4095], so the 16-bit sum cannot overflow.
 The carrier's subcarriers are numbered 0 to 47. Subcarrier s lies on bin
 b_s = (s - 24) mod 64, because the NCO setting includes the NPRACH half tone.
 For every subcarrier s of the configured set (offset <= s < offset + N_sc),
-with exact accumulation,
+with exact accumulation::
 
     T_g[s] = sat16( ( sum over n = 0..63 of z_g[n] * conj(tw(4 (b_s n mod 64))) ) >>> 18 )
 
-A tone of amplitude A at the shifter output gives |T| of about 5 A.
+A tone of amplitude A at the shifter output gives a tone value of magnitude about 5 A.
 
 Hop pattern
 ~~~~~~~~~~~
@@ -266,7 +266,7 @@ n_c(i), with the hop rule of TS 36.211 section 10.1.6.1:
 - n_c(4t + 2) = n_c(4t + 1) + 6 if n_c(4t + 1) < 6, else n_c(4t + 1) - 6
 - n_c(4t + 3) = n_c(4t + 2) + 1 if n_c(4t + 2) is even, else n_c(4t + 2) - 1
 
-with f(-1) = 0 and
+with f(-1) = 0 and::
 
     f(t) = ( f(t - 1) + ( sum over n = 10t+1..10t+9 of c_gold(n) 2^(n - 10t - 1) ) mod 11 + 1 ) mod 12
 
@@ -280,7 +280,7 @@ Differential products
 
 Each candidate keeps four 24-bit complex terms, one for each hop distance
 (+1, -1, +6, -6). For each pair of groups (i, i + 1) inside a repetition
-(i mod 4 = 0, 1 or 2) the extractor forms
+(i mod 4 = 0, 1 or 2) the extractor forms::
 
     P = conj(T_i[s_c(i)]) * T_(i+1)[s_c(i+1)]          (33 bits, exact)
     term_d = sat24( term_d + (P >>> (8 + log2 R)) )
@@ -299,7 +299,7 @@ queue. The engine takes carriers in queue order (carriers whose last groups end
 on the same decimated sample in ascending carrier number) and candidates in
 ascending order. For candidate c, with the timing offset K (8 bits, interface section Global
 settings) and bins b = 0 to B - 1, where B = 64 for format 0 and 256 for
-format 1 (the cyclic prefix):
+format 1 (the cyclic prefix)::
 
     e    = max(0, n - 20), n the smallest number with every component of the
            four terms in [-2^n, 2^n)
@@ -309,12 +309,12 @@ format 1 (the cyclic prefix):
     E_b  = S'_re^2 + S'_im^2                                               (40 bits, unsigned)
 
 Terms are sat24, so the block exponent e is 0 to 3 and every shifted term lies
-in [-2^20, 2^20). Because no twiddle component exceeds 32,767, |S_b| stays
+in [-2^20, 2^20). Because no twiddle component exceeds 32,767, the magnitude of S_b stays
 below 2^38 and S' never saturates, so a strong preamble keeps its peak. Since
 tw(-m) is exactly conj(tw(m)) in the table, a lane may pre-add the +d and -d
 terms and form each bin with two real products a cycle; the result is the
 same. At one repetition the timing advance is exact from an amplitude of
-about 150 at the shifter output (|T| about 750); below that S' has too few
+about 150 at the shifter output (tone values of about 750); below that S' has too few
 bits and the bin can be off by one. Tone values saturate above an amplitude
 of about 6,550. The peak b* is the smallest b with the largest E_b. The timing
 advance is b* in units of 1/(256 x 3.75 kHz) = 1.0417 us, counted from zero

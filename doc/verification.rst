@@ -20,7 +20,7 @@ u = 0 carries the first frame mark (tag 2), and every sample u that is a
 multiple of 153,600 carries a frame mark. Packet words are sent in link
 cycles that carry no sample, at the link cycles that the case gives.
 
-Input sample u is
+Input sample u is::
 
     x[u] = sat16( N[u] + sum over active preambles of p(u) )     (each component)
 
@@ -29,7 +29,7 @@ set (offset, N_sc), candidate c, cell identity, format, repetitions R, the
 input sample u_0 at which its first symbol group starts (before delay), its
 delay tau in input samples, and its amplitude A. Its group g starts at
 u_g = u_0 + 64 (g L + 9600 floor(g / 256)). For a sample u with
-v = u - tau - u_g in [0, 64 L), the preamble contributes
+v = u - tau - u_g in [0, 64 L), the preamble contributes::
 
     phase = ( (v - 64 C) * F ) mod 2^32
     F     = ( F_c + (s_c(g) - 24) * 2^20 ) mod 2^32
@@ -44,7 +44,7 @@ number. A tone of subcarrier s then lies exactly on bin
 
 The noise N[u] comes from a 32-bit xorshift generator with the case's seed
 (nonzero), advanced once for the I component and once for the Q component of
-every sample, in that order:
+every sample, in that order::
 
     x ^= x << 13;  x ^= x >> 17;  x ^= x << 5     (unsigned 32-bit)
     N  = ((x >> 16) & (2^b - 1)) - 2^(b - 1)

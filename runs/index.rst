@@ -5,15 +5,51 @@ One row for each run that decided something; the record of each is beside
 this table. Timing is at slow_1p08V_125C (setup) and the worst corner (hold),
 in ns; area is the standard-cell area in um2.
 
-=====  ==========================  ==================  =======  =====  ======  ========  =====  =========
-Run    Record                      Stage reached       WNS      TNS    Hold    Overflow  DRC    Area
-=====  ==========================  ==================  =======  =====  ======  ========  =====  =========
-r01    r01_first_synthesis.rst     synthesis           +0.15    0      n/a     n/a       n/a    1,033,390
-                                   (estimate)
-r02    r02_first_placement.rst     placement repair    +1.06    0      -0.64   n/a       n/a    2,040,227
-                                                                       (ideal)                  (with
-                                                                                                macros)
-r03    r03_first_route.rst         extracted, ECO      +1.04    0      +0.09   0         0      2,112,787
-                                                                                                (with
-                                                                                                macros)
-=====  ==========================  ==================  =======  =====  ======  ========  =====  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - r01_first_synthesis.rst
+     - synthesis (estimate)
+     - +0.15
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,033,390 (cells)
+   * - r02
+     - r02_first_placement.rst
+     - placement repair
+     - +1.06
+     - 0
+     - -0.64 (ideal clocks)
+     - n/a
+     - n/a
+     - 2,040,227 (with macros)
+   * - r03
+     - r03_first_route.rst
+     - extracted, after ECO
+     - +1.04
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 2,112,787 (with macros)
+   * - r04
+     - r04_signoff.rst
+     - sign-off (extracted)
+     - +0.851
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,314,070 (cells)

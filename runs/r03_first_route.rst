@@ -47,15 +47,15 @@ hold slack, fast (ns)       +0.093           +0.098
 
 Result of the committed flow (5 minutes from synthesis, 4 threads):
 
-==================  ==========  ========  ==========  ==============
+==================  ==========  ========  ==========  ================================
 stage               WNS (ns)    TNS       hold (ns)   notes
-==================  ==========  ========  ==========  ==============
+==================  ==========  ========  ==========  ================================
 placement repair    +1.06       0.00      -0.64       ideal clocks
 clock tree          +1.03       0.00      +0.10       2,463 hold cells
 global route        +0.63       0.00      +0.10       no overflow
-detailed route      0 markers, 0 antenna violations
+detailed route                                        0 markers, 0 antenna violations
 ECO, extracted      +1.04       0.00      +0.09
-==================  ==========  ========  ==========  ==============
+==================  ==========  ========  ==========  ================================
 
 The router leaves 25 markers among supplies and fill uncounted (first: a
 short on Metal5); the sign-off's routing and drc checks judge them.
