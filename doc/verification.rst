@@ -284,3 +284,25 @@ gate-level netlists take about 15 minutes each.
 The model's own runs above cover what the testbench cannot reach in its
 time: 32 and 128 repetitions with the 40 ms gap, the frame-number wrap, every
 subcarrier's tone placement, and levels at 128 repetitions.
+
+Mutants
+-------
+
+The sign-off's mutant check catches 26 of 30 drawn mutants and 15 of 20 in
+control logic (runs/r04_signoff.rst). The survivors were studied one by one:
+
+- Two registers of the timing engine and one of the carrier shifter that
+  lose their reset: the reset synchronizer holds a core reset over a clock
+  edge, at which these registers load values from registers that are in
+  reset, so they match the design from the first edge; the shifter's extra
+  pass writes only state words that the alignment frame rewrites.
+- A stuck bit in the channelizer's sample-ready logic and an inverted term
+  of the settings unit's FIFO pop: the channelizer never waits on a frame at
+  the specified sample rate (the longest frame took 110 of its 120 cycles),
+  so neither stall path is reached by a legal input.
+- The FIFO pointers reset by a core reset alone: words are then accepted
+  from the 5th link cycle after a short core reset instead of the 8th, which
+  the interface allows (up to 12 cycles are ignored).
+
+No test was found that the specification supports and that would catch
+them; none of them is masked by a change of the design.
