@@ -289,7 +289,7 @@ Mutants
 -------
 
 The sign-off's mutant check catches 26 of 30 drawn mutants and 15 of 20 in
-control logic (runs/r04_signoff.rst). The survivors were studied one by one:
+control logic (sign-off record r04 in runs/). The survivors were studied one by one:
 
 - Two registers of the timing engine and one of the carrier shifter that
   lose their reset: the reset synchronizer holds a core reset over a clock

@@ -20,7 +20,7 @@ grid.
 
 ## Targets and results
 
-Figures from the layout of commit `22e0d35` (later commits change no design or flow file), in the sign-off runs of runs/r04_signoff.rst and runs/signoff.csv.
+Figures from the layout of commit `22e0d35` (later commits change no design or flow file), in the sign-off runs recorded in runs/ (record r04 and signoff.csv).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Figures from the layout of commit `22e0d35` (later commits change no design or f
 | hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.083 ns slack at fast, both modes | sign-off slack |
 | link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns | sign-off crossings, constrained |
 | report latency, 8 aligned carriers | at most 460,800 core cycles | 397,563 | bench, workload case |
-| cells | about 32,000 placed | 60,969 synthesized, 72,229 placed; planned size corrected (plan, section Size and lane count) | runs/r01_first_synthesis.rst |
+| cells | about 32,000 placed | 60,969 synthesized, 72,229 placed; planned size corrected (plan, section Size and lane count) | runs/, record r01 |
 | SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | sign-off macros |
 | outline | 3:2, 53% at the start | 2,492.48 x 1,664.30 um, 52.2% | floorplan check |
 | keep-out | north-east, a fifth of the width | 498.5 um square, empty | floorplan check |
@@ -37,15 +37,15 @@ Figures from the layout of commit `22e0d35` (later commits change no design or f
 | layer RC before routing | within 5% of the extracted block | within 2.1% | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
 | bench | every run passes | 11 of 11 | sign-off bench |
-| coverage | 90% lines and branches | 97.6% lines, 95.2% branches | sign-off coverage |
+| coverage | 90% lines and branches | 97.6% lines, 95.6% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | sign-off mutants |
 | scan | 8 chains, chain 7 on clk_link | 7 x 1,529 to 1,530 and 331 flops, shift simulation passes | make own-checks |
 | power | (not a target) | 62.1 mW on the workload | sign-off power |
 
 ## Status
 
-Closed: specification (doc/plan.rst, doc/interface.rst), design review table
-(doc/design_review.rst), reference model and model checks, RTL of every unit
+Closed: specification (the plan and the interface in doc/), design review
+table, integration notes, reference model and model checks, RTL of every unit
 (frozen), self-checking testbench, constraints by mode, technology set-up,
 synthesis, floorplan, grid, scan, placement, clock tree, routing, GDS,
 hand-off views, correlation tables, the project's own checks and CI.
@@ -53,7 +53,7 @@ hand-off views, correlation tables, the project's own checks and CI.
 Open:
 
 - No single whole sign-off run has been made. Every check passed in three
-  runs on the same design (runs/r04_signoff.rst); the gate-level simulations
+  runs on the same design (runs/, record r04); the gate-level simulations
   (88 runs of about 15 minutes) ran on the netlist before the eight scan
   output buffers were added.
 - The bench's eleven runs take about 300 s against the sign-off's guide of
