@@ -9,7 +9,7 @@ Run                    Checks                                       Verdict
 =====================  ===========================================  ===================
 full3                  every check but mutants and gatesim          27 passed, 5 N/A
 mut2                   bench, mutants                               passed
-gate2                  gatesim                                      see below
+gate2                  gatesim                                      22 of 22 passed
 =====================  ===========================================  ===================
 
 No single whole run has been made, so the block is not signed off. Two
@@ -45,6 +45,14 @@ static IR drop (% of supply)        3.0           0.060
 report latency (core cycles)        460,800       397,563
 wire on TopMetal1 and TopMetal2     0             0
 ==================================  ============  ==========
+
+gate2 ran the bench's eleven runs on the synthesized and the final netlist,
+from three random starts and from all ones (88 runs, 7,088 s on 9 cores)::
+
+    PASS  gatesim      22 of 22 items passed, 7088 s
+
+Its final netlist is that of the layout before the eight scan-output buffers
+were added (commit ffbd525); the synthesized netlist is the same.
 
 The deck ran without its extra rules, as a release does for a block over
 10,000 cells; a run with them had no verdict after 70 minutes on one core.
