@@ -85,3 +85,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 460800
+
+# outline at rtl freeze: 3:2 with the north-east keep-out, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4148300
