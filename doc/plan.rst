@@ -64,7 +64,7 @@ timing engine         48 candidates x 8 carriers x 256 bins x 4 terms         46
 Sample writes stall the MAC read stream by one cycle each, so a frame takes at
 most 112 cycles of its 120 and the channelizer keeps a margin of 7% against
 clock tolerance. Coefficient writes use only the cycles in which the MAC
-stream issues no read (idle and stall cycles, about 24 in 120), so they never
+stream issues no read (idle and stall cycles, 24 in every 120), so they never
 slow the channelizer.
 
 The engine load of 393,216 lane-cycles is 85% of the 4 ms (460,800-cycle)
@@ -525,12 +525,22 @@ The RTL is frozen at the netlist of the first full synthesis: 60,969 cells
 outline of the block:
 
 ==================  ==========================
-die                 2,492.48 x 1,664.30 um
-die area            4.148 mm2
-core                10.08 to 2,482.08 um by 11.34 to 1,651.86 um
-keep-out            498.5 um square at the north-east corner
-utilization         52.2% at the start
+die                 2,472.32 x 1,649.18 um
+die area            4.077 mm2
+core                10.08 to 2,461.92 um by 11.34 to 1,636.74 um
+keep-out            494.46 um square at the north-east corner
+utilization         53.1% at the start
 ==================  ==========================
+
+The floorplan script finds the die width whose core, less the keep-out, holds
+the cell and macro area at 53%, and rounds the core to whole sites and rows.
+Its first version added the 10 um core margin on each side a second time after
+that search, which made the die 20 um wider and, through the 3:2 aspect,
+13 um taller. The core then held the same cells at 52.2%. With the margin
+counted once the die area fell from 4.148 to 4.077 mm2. The remaining 0.1
+point above 53% comes from the rows, which start on the 3.78 um row grid at
+11.34 um rather than at the margin, so the core holds one row fewer than the
+search assumed.
 
 Changes after the freeze are made as ECOs on the routed database.
 

@@ -45,7 +45,8 @@ while {$high - $low > 0.01} {
     set free [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($keepout - $margin) ** 2}]
     if {$free < $needed} { set low $width } else { set high $width }
 }
-set width [expr {ceil($high / $site_width) * $site_width + 2 * $margin}]
+# the search's width includes the margins: round the core's width up to whole sites
+set width [expr {ceil(($high - 2 * $margin) / $site_width) * $site_width + 2 * $margin}]
 set height [expr {ceil(($width / $settings(aspect) - 2 * $margin) / $row_height) * $row_height + 2 * $margin}]
 set keepout [expr {$width * $settings(keepout_fraction)}]
 puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, die %.2f x %.2f um, keep-out %.2f um" \
