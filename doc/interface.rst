@@ -114,9 +114,11 @@ exceeds 48 never starts an occasion.
 Coefficient loads
 ~~~~~~~~~~~~~~~~~
 
-COEF_WRITE words enter an 8-word write buffer, which drains into the loading
-bank only in cycles when the channelizer's MAC stream is idle (about 8 in
-every 120 cycles). The sustained rate that is always accepted is one
+COEF_WRITE words enter an 8-word write buffer, which drains one word a cycle
+into the loading bank in every core cycle in which the channelizer's MAC
+stream issues no coefficient read. A frame issues 96 reads in its 120 cycles,
+so 24 cycles of every 120 are free for the buffer, idle and stall cycles
+alike. The sustained rate that is always accepted is one
 COEF_WRITE word in 16 link cycles, with bursts of up to 8 words. A
 COEF_WRITE that finds the buffer full is dropped and counted; the link is
 never stalled. A COEF_SWAP after a load with dropped words is refused: the
@@ -127,7 +129,12 @@ to drain is dropped and counted against the next load, because the buffer
 holds only words of the load that the swap makes live.
 
 A COEF_SWAP takes effect after the buffer has drained, between two
-channelizer frames.
+channelizer frames. A COEF_WRITE right behind a COEF_SWAP therefore has one of
+two outcomes. If the buffer still held words when the swap arrived, the swap
+waits, and the write is dropped and counted against the next load. If the
+buffer was empty, the swap is passed to the channelizer at once, and the write
+is kept in the buffer until the swap has taken effect. It is then written into
+the new loading bank as the first word of the next load.
 
 Report stream
 -------------
