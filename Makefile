@@ -1,4 +1,5 @@
 THREADS = 4
+TOP = nprach_bank
 BUILD = build
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
@@ -15,13 +16,15 @@ FLOW_COMMON = flow/open.tcl flow/settings.tcl $(TECH_DIR)/setup.tcl $(SDC)
 
 # Content stamps: files come back with new dates in a later session, so dates
 # decide nothing. A stamped step runs only when the bytes of its inputs differ
-# from those of its last run, whose hash is kept beside its output.
+# from those of its last run, whose hash is kept beside its output. Each run's
+# wall time is added to times.txt in the output's folder.
 input_hash = sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum | cut -d ' ' -f 1
 stamped = @if [ -e $@ ] && [ "$$($(input_hash))" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
         echo "$@: inputs unchanged"; \
     else \
         echo "$@: new inputs, running: $(1)"; \
-        rm -f $@.sha256 && { $(1); } && $(input_hash) > $@.sha256; \
+        rm -f $@.sha256 && start=$$(date +%s) && { $(1); } && $(input_hash) > $@.sha256 && \
+        echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(dir $@)times.txt; \
     fi
 
 STAMPED = $(NETLIST) $(foreach stage,1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place \
@@ -131,13 +134,14 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
 
-# every stage through the hand-off views, then the sign-off command and the
-# project's own checks on the final layout, all of them even when one fails
+# every stage through the hand-off views, then the sign-off command, the
+# project's own checks on the final layout and the hand-off set with the
+# correlation tables, all of them even when one fails
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/nprach_bank.toml || status=1; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
-	$(MAKE) correlation || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # own checks: scan shift through every chain, no unknown control output after
@@ -339,3 +343,39 @@ picture-routed: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	$(call view,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
+
+# the hand-off set: routed database, views, extracted timing of each mode at
+# its corners, the technology set-up's outputs and the correlation tables,
+# with the views check run on the set itself
+.PHONY: handoff timing-reports
+
+HANDOFF_DIR = $(BUILD)/handoff
+TIMING_DIR = $(HANDOFF_DIR)/timing
+TIMING_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/func_$(corner).rpt) \
+    $(TIMING_DIR)/shift_slow_1p08V_125C.rpt $(TIMING_DIR)/shift_fast_1p32V_m40C.rpt
+
+# each mode and corner in a session of its own
+$(TIMING_DIR)/%.rpt: $(FLOW_DIR)/final.def $(VIEW_FILES) flow/timing_reports.tcl $(FLOW_COMMON)
+	mkdir -p $(TIMING_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) REPORT_DIR=$(TIMING_DIR) \
+	    $(call layout,flow/timing_reports.tcl,$(TIMING_DIR)/$*.log)
+	sed -n '1,7p' $@
+
+timing-reports: $(TIMING_REPORTS)
+
+handoff: views timing-reports correlation
+	mkdir -p $(HANDOFF_DIR)/setup
+	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp $(TECH_DIR)/setup.tcl $(TECH_DIR)/dont_use.txt $(TECH_DIR)/cells.txt $(TECH_DIR)/layer_rc.tcl $(HANDOFF_DIR)/setup/
+	cp $(FLOW_DIR)/correlation.rst $(HANDOFF_DIR)/
+	VIEWS_DIR=$(HANDOFF_DIR) $(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) > $(HANDOFF_DIR)/views_check.log 2>&1; \
+	status=$$?; grep -e '^FAIL' -e '^views' $(HANDOFF_DIR)/views_check.log; \
+	{ echo "hand-off set of $(TOP), built by make handoff"; cat $(HANDOFF_DIR)/contents.txt; \
+	  echo "$(TOP).odb  routed database"; echo "$(TOP).def  routed DEF"; \
+	  echo "timing/  extracted timing of each mode at its corners: summary, clock latency, worst paths"; \
+	  echo "setup/  technology set-up: cell lists, layer rc, stage margins"; \
+	  echo "correlation.rst  layer rc and stage margins against the extracted routed block"; } > $(HANDOFF_DIR)/contents.new; \
+	mv $(HANDOFF_DIR)/contents.new $(HANDOFF_DIR)/contents.txt; \
+	exit $$status

@@ -132,4 +132,22 @@ append text "set tech(hold_margin) $settings(hold_margin)\n"
 
 write_text [file join $out setup.tcl] $text
 write_text [file join $out dont_use.txt] "[join $dont_use \n]\n"
+
+# cell lists by class, for the hand-off
+set classes [list \
+    "latches, barred" $latches \
+    "tri-state drivers, barred" $tristates \
+    "drive-1 inverters and buffers, barred" $weak \
+    "delay cells, hold repair only" $delays \
+    "clock gates, instantiated by hand only" $gates \
+    "bus keepers, barred" $keepers \
+    "clock tree buffers" $clock_buffers \
+    "clock tree inverters" $clock_inverters \
+    "flops and their scan twins" $scan_pairs \
+    "fill, decap and antenna cells" $physical]
+set lists ""
+foreach {class cells} $classes {
+    append lists "# $class\n[join $cells \n]\n\n"
+}
+write_text [file join $out cells.txt] $lists
 puts "tech setup: [llength $dont_use] cells barred, [llength $clock_buffers] clock buffers, [llength $clock_inverters] clock inverters, [expr {[llength $scan_pairs] / 2}] scan pairs"

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $::env(TECH_DIR) setup.tcl]
+set_thread_count $settings(threads)
+set flow_dir $::env(FLOW_DIR)
+set views_dir $::env(VIEWS_DIR)
+set ::view_mode $::env(MODE)
+set ::view_corner $::env(CORNER)
+set ::view_report [file join $::env(REPORT_DIR) ${::view_mode}_$::view_corner.rpt]
+file mkdir $::env(REPORT_DIR)
+
+# one corner a session, so that clock latencies and views mix no corners
+set ::view_key ""
+foreach key $tech(corners) {
+    if {[string match *_$::view_corner.lib [lindex $tech(libs,$key) 0]]} { set ::view_key $key }
+}
+if {$::view_key eq ""} { error "timing reports: no cell library of corner $::view_corner" }
+
+read_lef $tech(tech_lef)
+read_lef $tech(cell_lef)
+foreach lef $tech(macro_lefs) { read_lef $lef }
+foreach lib $tech(libs,$::view_key) { read_liberty $lib }
+read_db [file join $flow_dir final.odb]
+read_spef [file join $views_dir $settings(top)_$::view_corner.spef]
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc [file join $views_dir $settings(top)_$::view_mode.sdc]
+set_propagated_clock [all_clocks]
+
+# summary, clock arrival at the registers, then the worst paths
+set channel [open $::view_report w]
+puts $channel "mode $::view_mode, corner $::view_corner ($::view_key libraries), extracted parasitics of the routed block"
+close $channel
+
+sta::redirect_file_append_begin $::view_report
+puts "\nsummary"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+puts "\nclock latency at the registers"
+report_clock_latency -digits 3
+puts "\nslew, capacitance and fanout limits"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "\nworst setup paths"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+puts "\nworst hold paths"
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
