@@ -72,6 +72,7 @@
       "+case=reset_link",
       "+case=reset_core",
       "+case=backpressure",
+      "+case=reset_busy",
       "+case=coef_rate",
       "+case=config_mid",
       "+case=ghost",

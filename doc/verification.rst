@@ -85,7 +85,8 @@ Word   Contents
 8      number of expected report words NE
 9      latency reference link cycle, 0 when the case gives no latency figure
 10     flags: bit 0 back-pressure case, bit 1 rpt_ready from a random pattern
-11-15  0
+11     packet words in the first link cycle after a reset ends
+12-15  0
 =====  ======================================================================
 
 The records follow in this order:
@@ -198,11 +199,17 @@ workload      18.5 ms     eight aligned carriers, format 1, 48 subcarriers, one 
 reset_link    24.5 ms     rst_link_n in an occasion with a packet in flight, a packet
                           in the first cycle after it, FRAME again, realignment and a
                           detected occasion at the next mark
-reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse, each followed by
-                          a packet in the first cycle after it and a full reload, then
-                          a detected occasion
+reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse right behind a
+                          burst of TIMING_OFFSET writes, each followed by a packet in
+                          the first cycle after it and a full reload, then a detected
+                          occasion
 backpressure  15.9 ms     eight carriers at threshold 0, rpt_ready low for 1 ms while
                           they report
+reset_busy    17.8 ms     a misplaced frame mark (status 52), then eight carriers at
+                          threshold 0 with rpt_ready low from before their search
+                          into a core reset after it, the report FIFO full and the
+                          end-of-period words in their slots, and a packet in the
+                          first cycle after the reset
 coef_rate     14.5 ms     a half-gain prototype loaded at the rate bound and swapped, a
                           write while that swap waits, which refuses the next swap
                           (status 51 with 1), a load far over the bound refused
@@ -274,7 +281,45 @@ rpt_valid and rpt_data hold until taken, that rpt_valid is 0 in a core
 reset, and that no report output is unknown after reset. The stimulus of
 every case was compared sample by sample with the model's test signal.
 
-The eleven runs take about 300 s of simulation together in the sign-off's
+A reset event of kind 1 or 2 at link cycle c for d cycles is released 1 ns
+after the clk_link edge of cycle c + d, so the first link cycle after it is
+c + d + 1, and after a 3 ns pulse it is c + 1. The testbench checks every
+packet word at the clk_link edge that samples it. A packet word sampled while
+rst_core_n or rst_link_n is low fails the run. Packet words sampled at the
+first clk_link edge after either reset port rises are printed with their time
+after the release and counted, and the count must equal header word 11, which
+the generator takes from the case's packets and events. On the earlier
+reset_link file, which placed that packet at c + d, the run failed with
+``packet word 07000000 sampled in reset at link cycle 557257``. With the packet
+of the current file moved one cycle later, it failed with ``0 packet words in
+the first link cycle after a reset, the case gives 1``.
+
+The reset_busy case holds rpt_ready low from 2,000 link cycles before the end
+of the last symbol group into a core reset that starts 4,000 link cycles after
+the 4 ms search bound, and ends the hold halfway through the reset. The report
+FIFO is then full and the eight end-of-period words wait in their slots. The
+model drops such words only when a ready hold runs from before the first of
+them to the reset and the search bound has passed, and stops with an error for
+any other core reset while words may wait. The only expected word is the
+misplaced-mark word at 3 ms, checked in strict order, so a held word that leaves
+after the reset fails the run. With the carrier slots' valid flags left out of
+the core reset in a copy of the report formatter, the run failed with ``word
+18000000 at link cycle 1090510, none expected`` and seven more, and reset_core
+passed on that copy.
+
+Before the 3 ns core reset pulse of reset_core, the link carries a
+TIMING_OFFSET write of 8'h10 in every free link cycle from 16 cycles before
+the pulse up to its own cycle. A word pushed before the pulse and decoded after it would move the detection at
+the next mark from bin 20 to bin 2. In a copy of the link FIFO whose read
+pointer and run and write-pointer synchronizers are reset by the core reset
+alone, the read pointer restarts at 0 while the write pointer keeps its value,
+and the run failed with ``word 0 is 05014ae5, expected 050a4ae5`` and
+``detection 05014ae5: bin 2, preamble 1 delay is 20.00 bins``. The earlier
+reset_core file gave its expected words on that copy. With both pointer resets
+taken from rst_core_n alone, the case passes, because both pointers restart at
+0 together.
+
+The twelve runs take about 300 s of simulation together in the sign-off's
 Verilator build, against the sign-off's guide of 40 s. Every case needs at
 least the 8 ms start time of an occasion after its first frame mark, the
 preamble itself and up to 4 ms of search, about 14 ms of link time, and the

@@ -523,6 +523,7 @@ class Occasion:
         self.settings = dict(settings)
         self.groups = groups
         self.end_cycle = end_cycle
+        self.discarded = False
         self.result = None
         self.terms = None
 
@@ -550,6 +551,7 @@ class Bank:
         self.core_reset()
         self.epochs = []
         self.reports = []
+        self.holds = [(cycle, cycle + duration) for cycle, kind, duration in case["events"] if kind == 4]
 
     def core_reset(self):
         for c in range(8):
@@ -701,13 +703,34 @@ class Bank:
         self.frame_valid = False
         self.frame_pending = None
 
+    def latest(self, start, stop):
+        # link cycle by which words made from start to stop have surely left
+        latest = stop + 2000
+        for hold_start, hold_stop in sorted(self.holds):
+            if hold_start <= latest and hold_stop >= start - 64:
+                latest = max(latest, hold_stop + 2000)
+        return latest
+
+    def held(self, start, stop, cycle):
+        # words that a core reset clears: every one made before it and none taken, because a ready
+        # hold runs from before the first of them to the reset
+        if cycle < start - 64 or self.latest(start, stop) < cycle:
+            return False
+        for hold_start, hold_stop in self.holds:
+            if hold_start <= start - 64 and hold_stop >= cycle and stop + 2000 < cycle:
+                return True
+        raise CaseError("core reset at %d while report words may wait" % cycle)
+
     def core_reset_event(self, cycle):
         for c in self.settle(cycle, "core reset"):
             occasion = self.busy[c]
             occasion.epoch.occasions.remove(occasion)
-        for start, stop, kind, words in self.reports:
-            if start <= cycle <= stop + 2000:
-                raise CaseError("core reset at %d while report words may wait" % cycle)
+        self.reports = [entry for entry in self.reports if not self.held(entry[0], entry[1], cycle)]
+        for epoch in self.epochs:
+            for occasion in epoch.occasions:
+                end = occasion.end_cycle
+                if not occasion.discarded and self.held(end, end + ENGINE_BOUND, cycle):
+                    occasion.discarded = True
         if self.epoch is not None:
             self.epoch.end_u = self.sample_before(cycle)
         self.core_reset()
@@ -717,9 +740,10 @@ class Bank:
 
     def run(self):
         resets = []
+        # a reset ends at the first link edge after its release
         for cycle, kind, duration in self.case["events"]:
             if kind in (1, 2):
-                resets.append((cycle, cycle + duration, "link" if kind == 1 else "core"))
+                resets.append((cycle, cycle + duration + 1, "link" if kind == 1 else "core"))
             elif kind in (3, 5):
                 resets.append((cycle, cycle + 1, "core" if kind == 3 else "link"))
         items = []
@@ -737,6 +761,8 @@ class Bank:
             if kind in ("packet", "mark", "misplaced"):
                 ignored = False
                 for start, stop, domain in resets:
+                    if kind == "packet" and start < cycle < stop:
+                        raise CaseError("packet at %d while a reset is asserted" % cycle)
                     if start <= cycle <= stop:
                         ignored = True
                     elif stop < cycle < stop + RESET_GUARD:
@@ -874,8 +900,19 @@ class Bank:
                 words.append(status_word(occasion.carrier, 48, 0, min(found, 16383)))
                 work += occasion.settings["count"] * SEARCH_BINS[occasion.settings["format"]] * 4
             estimate = int((40000 + 1.2 * work) / CORE_PER_LINK)
+            if occasions[0].discarded:
+                words = []
             entries.append((end_cycle, end_cycle + ENGINE_BOUND, "search", words, estimate, occasions))
         entries.sort(key=lambda entry: entry[0])
+
+        # without back-pressure checking, every expected word must leave unhindered
+        if not self.case["flags"] & 1:
+            for entry in entries:
+                if not entry[3]:
+                    continue
+                for hold_start, hold_stop in self.holds:
+                    if hold_start <= entry[1] + 2000 and hold_stop >= entry[0] - 64:
+                        raise CaseError("ready hold at %d over the words of %d" % (hold_start, entry[0]))
         for entry in entries:
             if entry[2] != "status":
                 continue

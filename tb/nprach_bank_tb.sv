@@ -60,6 +60,7 @@ module nprach_bank_tb;
     int latency_cycle;
     bit backpressure_case;
     bit random_ready;
+    int first_words_expected;
     int preamble_base;
     int packet_base;
     int event_base;
@@ -117,6 +118,9 @@ module nprach_bank_tb;
     real latency_end;
     bit latency_seen;
     bit finished;
+    bit reset_released;
+    real release_time;
+    int first_words;
 
     // events
     longint link_zero_ps;
@@ -319,6 +323,7 @@ module nprach_bank_tb;
         latency_cycle = case_mem[9];
         backpressure_case = case_mem[10][0];
         random_ready = case_mem[10][1];
+        first_words_expected = case_mem[11];
         preamble_base = 16;
         packet_base = preamble_base + 10 * preamble_count;
         event_base = packet_base + 2 * packet_count;
@@ -548,6 +553,9 @@ module nprach_bank_tb;
         spec_checks = 0;
         spec_skips = 0;
         latency_seen = 1'b0;
+        reset_released = 1'b0;
+        release_time = 0.0;
+        first_words = 0;
         latency_start = 0.0;
         latency_end = 0.0;
         ready_hold = 1'b0;
@@ -628,6 +636,7 @@ module nprach_bank_tb;
     always @(posedge clk_link) begin
         if (link_started) begin
             link_cycle++;
+            check_link_word();
             if (link_cycle == total_cycles) begin
                 end_checks();
                 finish_run();
@@ -635,6 +644,27 @@ module nprach_bank_tb;
             drive_link(link_cycle + 1);
         end
     end
+
+    // packet words at the edges around a reset
+    always @(posedge rst_core_n or posedge rst_link_n) begin
+        if (link_started) begin
+            reset_released = 1'b1;
+            release_time = $realtime;
+        end
+    end
+
+    task automatic check_link_word();
+        if (link_tag === 2'd3) begin
+            if (rst_core_n !== 1'b1 || rst_link_n !== 1'b1) begin
+                fail($sformatf("packet word %08h sampled in reset at link cycle %0d", link_data, link_cycle));
+            end else if (reset_released) begin
+                first_words++;
+                $display("bench: packet word %08h at link cycle %0d, first edge after a reset, %0.3f ns after release",
+                         link_data, link_cycle, $realtime - release_time);
+            end
+        end
+        reset_released = 1'b0;
+    endtask
 
     // report stream
     always @(posedge clk_core) begin
@@ -900,6 +930,9 @@ module nprach_bank_tb;
             if (rpt_valid === 1'b1 && !ready_hold)
                 fail($sformatf("word %08h is offered at the end", rpt_data));
         end
+        if (first_words != first_words_expected)
+            fail($sformatf("%0d packet words in the first link cycle after a reset, the case gives %0d",
+                           first_words, first_words_expected));
         for (int c = 0; c < 8; c++)
             if (period_detections[c] != 0)
                 fail($sformatf("carrier %0d has %0d detections without an end-of-period word",
