@@ -1,5 +1,9 @@
 THREADS = 4
 TOP = nprach_bank
+
+# make alone builds the hand-off set
+.DEFAULT_GOAL := handoff
+
 BUILD = build
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
@@ -147,7 +151,8 @@ signoff: $(FLOW_DIR)/final.gds views
 # own checks: scan shift through every chain, no unknown control output after
 # reset, utilization and size, and the supply feed model; on the placed design
 # unless CHECKED_DEF names another (the final one once it is built). The
-# utilization target is a starting figure, so it is always measured placed.
+# utilization target is a starting figure, so it is measured on the floorplan
+# after scan replacement, and the size on the placed design.
 .PHONY: own-checks own-checks-faults feeds
 
 include tools/sim.mk
@@ -155,6 +160,7 @@ include tools/sim.mk
 CHECKS_DIR = $(BUILD)/checks
 CHECKED_DEF = $(FLOW_DIR)/6_detail_place.def
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
+START_DEF = $(FLOW_DIR)/2_scan_swap.def
 FEEDS = signoff/feeds.toml
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -191,6 +197,7 @@ $(LAYOUT_NETLIST): $(CHECKED_DEF) checks/netlist.tcl
 
 # a stage's DEF is written with its database
 $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
+$(FLOW_DIR)/2_scan_swap.def: $(FLOW_DIR)/2_scan_swap.odb
 
 # feed points of the chip's straps, written into the committed feed model
 feeds: $(CHECKED_DEF)
@@ -199,11 +206,12 @@ feeds: $(CHECKED_DEF)
 	    { tail -n 5 $(CHECKS_DIR)/feeds_write.log; exit 1; }
 	grep '^feeds' $(CHECKS_DIR)/feeds_write.log
 
-own-checks: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
+own-checks: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF) $(START_DEF)
 	@status=0; \
 	$(call own_check,scan_shift,$(call simulate,scan_shift_tb,$(CELL_MODELS) $(LAYOUT_NETLIST) checks/scan_shift_tb.sv +chains=$(CHAINS))); \
 	$(call own_check,reset_x_layout,$(call simulate,reset_x_tb,$(CELL_MODELS) $(LAYOUT_NETLIST) checks/reset_x_tb.sv)); \
 	$(call own_check,reset_x_synth,$(call simulate,reset_x_tb,$(CELL_MODELS) $(NETLIST) checks/reset_x_tb.sv)); \
+	$(call own_check,start_utilization,$(call check,flow/check_floorplan.tcl,$(START_DEF))); \
 	$(call own_check,size,NETLIST=$(NETLIST) $(call check,checks/size.tcl,$(PLACED_DEF))); \
 	$(call own_check,feeds,FEEDS=$(FEEDS) $(call check,checks/feeds_check.tcl,$(CHECKED_DEF))); \
 	echo "own-checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
