@@ -83,9 +83,10 @@ proc hang {inst root net} {
 }
 
 # Each SRAM clock pin hangs on the tree net whose arrival is nearest to that of
-# its request registers less the early offset. This turns the SRAM input hold
-# (about 1 ns slow) into setup slack on the address paths. A second pick
-# corrects the wire delay by what the first one measured.
+# its request registers less the early offset. The address paths, which have
+# setup time to spare, give it to the SRAM input hold (about 1 ns slow), and the
+# read data leaves that much earlier. A second pick, made only when the first
+# lands outside the tolerance, corrects the wire delay by what the first measured.
 set aims {}
 foreach {inst old_net} $macro_clocks {
     set root [$old_net getName]
