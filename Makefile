@@ -138,12 +138,13 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
 
-# every stage through the hand-off views, then the sign-off command, the
-# project's own checks on the final layout and the hand-off set with the
-# correlation tables, all of them even when one fails
+# every stage through the hand-off views, then the sign-off command (with
+# SIGNOFF_FLAGS, for example -j 14), the project's own checks on the final
+# layout and the hand-off set with the correlation tables, all of them even
+# when one fails
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
-	signoff run signoff/nprach_bank.toml || status=1; \
+	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
