@@ -1,0 +1,478 @@
+NPRACH detector bank flow
+=========================
+
+The flow builds the NPRACH detector bank (``nprach_bank``) from its RTL to a
+routed, extracted block and the views that chip integration takes. It is a
+set of Tcl scripts, one for each stage, driven by make. Each layout stage
+opens the database that the stage before it saved, does one step of the
+implementation and saves its own database, so any stage can be run again from
+its predecessor's checkpoint. A technology set-up script, run at build time,
+reads the installed IHP SG13G2 kit and writes the cell lists, layer RC and
+stage margins that every later step reads. It only removes cells from use or
+adds margin, so the kit's rule decks apply unchanged.
+
+The layout scripts use OpenROAD commands and variables only. The notes in
+tools/ list which tool runs each step and its version. The figures in this
+manual come from run r05, one run of the whole flow at 4 threads on the
+layout of the current head, with the outline corrected to 53% starting
+utilization (die 2,472.32 x 1,649.18 um).
+
+Stages
+------
+
+Every layout stage sources flow/open.tcl. It reads flow/settings.tcl and
+the set-up, reads the technology, cell and SRAM LEF views and the slow and
+fast Liberty views, and opens the previous database with
+constraints/func.sdc. A stage saves NAME.odb and NAME.def in build/flow and
+logs to NAME.log there. The checks and pictures read the DEF, because the
+checker can't read the layout tool's database.
+
+=====================  ========================  ==========================================  ==============
+Script                 Checkpoint                Work                                        Target
+=====================  ========================  ==========================================  ==============
+flow/tech_setup.tcl    build/tech/setup.tcl      cell lists, layer RC and margins from the   make tech
+                                                 installed kit
+tools/synth.tcl        build/synth/              synthesis to kit cells, with the count by   make synth
+                       nprach_bank.v             unit in runs/cell_counts.rst
+flow/floorplan.tcl     1_floorplan.odb           outline at 53%, keep-out, rows, macros,     make floorplan
+                                                 halos and pins
+flow/scan_swap.tcl     2_scan_swap.odb           every flop replaced by its scan twin, SCE
+                                                 on scan_en
+flow/pdn.tcl           3_pdn.odb                 Metal1 rails, Metal5 and TopMetal1
+                                                 stripes, grid cut and routing blocked in
+                                                 the keep-out
+flow/place.tcl         4_global_place.odb        timing-driven global placement at a
+                                                 density of 0.62
+flow/scan_stitch.tcl   5_scan_stitch.odb         eight chains by location, gated scan
+                                                 outputs, incremental placement
+flow/detail_place.tcl  6_detail_place.odb        electrical repair, legal rows, mirroring    make place
+flow/place_repair.tcl  7_place_repair.odb        port buffers, electrical and setup repair
+                                                 with ideal clocks
+flow/cts.tcl           8_cts.odb                 clock trees, early SRAM clocks, setup and
+                                                 hold repair at both corners
+flow/shift_hold.tcl    9_shift_hold.odb          hold repair under constraints/shift.sdc     make cts
+flow/route.tcl         10_global_route.odb,      global route and repair, antenna diodes,    make route
+                       11_route.odb              fill, detailed route on Metal1 to Metal5
+flow/eco.tcl           12_eco.odb                extraction, repair to the sign-off limits,  make eco
+                                                 routing again
+flow/finish.tcl        13_final.odb, final.def   fill, grid and antenna checks, final        make final
+                                                 netlist, SDC and SPEF
+flow/gds.py            final.gds                 layout merged with the kit's cells and      make gds
+                                                 macros
+flow/views.tcl         views/                    LEF, and Liberty and SPEF at each corner    make views
+=====================  ========================  ==========================================  ==============
+
+A stage without a target of its own is built by naming its database, for
+example ``make build/flow/3_pdn.odb``. The shift-hold stage reads
+constraints/shift.sdc in place of the functional constraints, and marks the
+cells it adds as do-not-touch, so that the later repairs, which see no hold
+on those paths, keep them. The routing stage saves 10_global_route.odb
+between global and detailed routing. No stage starts from it. The finish
+stage also writes final.odb, final.v, final.sdc and final.spef, and writes
+the vias of final.def as plain shapes, so that the DEF reads with any
+technology LEF of the kit.
+
+Rebuilding
+----------
+
+make decides by content rather than by date, because a checkout or a copied
+build folder carries new dates. Each stamped target keeps a file
+TARGET.sha256 beside it, holding one hash over the bytes of all its
+prerequisites. The netlist, every stage database, final.def, final.gds and
+the LEF and Liberty views are stamped. make always enters their recipes, and
+a recipe runs its step only when the target is missing or the hash differs
+from the stamp. Otherwise it prints "inputs unchanged". The stamp is removed
+before the step and written only after the step succeeds, so a stage that
+failed runs again next time.
+
+A layout stage depends on the database it starts from, its script,
+flow/open.tcl, flow/settings.tcl, build/tech/setup.tcl and
+constraints/func.sdc. A change to any of the last four runs every layout
+stage again. The set-up itself is an ordinary date rule, rewritten whenever
+flow/tech_setup.tcl or flow/settings.tcl is newer, and the stages after it
+run only if its bytes changed. When the set-up was rewritten for the
+hand-off build of run r05, synthesis and every stage reported their inputs
+unchanged.
+
+One stage is run again by deleting its stamp, or by changing one of its
+inputs, and naming its target::
+
+    rm build/flow/8_cts.odb.sha256
+    make build/flow/8_cts.odb
+
+A later stage then runs again only when the database it starts from has
+changed. The thread count is 4, set as THREADS in the Makefile for every tool
+session and again as settings(threads) in flow/settings.tcl, which every
+layout session applies. It stays fixed because the placer, the repairs and
+the router share their work between threads and the result can depend on
+that division. At a fixed count the same inputs give the same layout, so a
+run repeats exactly.
+
+Technology set-up
+-----------------
+
+flow/tech_setup.tcl runs in tclsh (``make tech``) and writes into
+build/tech. It reads the kit under $PDK_ROOT/ihp-sg13g2/libs.ref and stops
+with an error when a view it needs is missing. It takes the technology and
+cell LEF of sg13g2_stdcell, one LEF for each of the three SRAMs
+(RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist and
+RM_IHPSG13_1P_512x64_c2_bm_bist) and the Liberty views by corner:
+
+======  ================  ================  ==================================
+Corner  Cell Liberty      SRAM Liberty      Used for
+======  ================  ================  ==================================
+slow    slow_1p08V_125C   slow_1p08V_125C   every layout stage, views, reports
+typ     typ_1p20V_25C     typ_1p20V_25C     views and reports only
+fast    fast_1p32V_m40C   fast_1p32V_m55C   every layout stage, views, reports
+======  ================  ================  ==================================
+
+The kit has no -40 C SRAM view, so the fast corner pairs the -40 C cells with
+the SRAMs' -55 C view. Cell names are taken from the slow cell Liberty, so
+the lists follow the kit's library. Every plain flop must have a scan twin,
+and a negative stage margin stops the set-up. The extraction rules are the
+kit's IHP_rcx_patterns.rules (libs.tech/librelane/openrcx), named in
+flow/settings.tcl and used by the ECO, the finish stage and the correlation.
+They are nominal only. Slow and fast parasitics are the nominal capacitance
+times 1.12 and 0.88 (settings(rc_scale)), as the sign-off scales them, with
+the resistance unchanged.
+
+=============  ==================================================================
+File           Contents
+=============  ==================================================================
+setup.tcl      the tech() array that every step sources: LEF and Liberty paths
+               by corner, barred cells, hold cells, clock buffers, inverters and
+               gates, scan pairs, fillers, tie cells, site, the path of
+               layer_rc.tcl, and the setup and hold margins
+dont_use.txt   the 19 barred cells, one a line
+cells.txt      every list by class, for the hand-off
+layer_rc.tcl   set_layer_rc for Metal1 to Metal5 at the slow and fast corners,
+               and set_wire_rc for signals (Metal3 across, Metal2 up) and clocks
+               (Metal5 across, Metal4 up)
+=============  ==================================================================
+
+The layer values are those of settings(layer_rc), per unit length at the
+nominal corner, fitted to the extracted routed block of this design (section
+Correlation). The platform values used before had five times the extracted
+resistance, and the LEF's capacitance was 30 to 40% low, so the estimates on
+global routes were 1.26 ns optimistic (run r03, First routed layout).
+
+Cell lists
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Class
+     - Cells
+     - Use and reason
+   * - latches
+     - sg13g2_dlhq_1, sg13g2_dlhr_1, sg13g2_dlhrq_1, sg13g2_dllr_1,
+       sg13g2_dllrq_1
+     - Barred. The clock gates are cells of their own, so the design needs
+       no latch anywhere.
+   * - tri-state drivers
+     - sg13g2_ebufn_2, sg13g2_ebufn_4, sg13g2_ebufn_8, sg13g2_einvn_2,
+       sg13g2_einvn_4, sg13g2_einvn_8
+     - Barred. The block has no shared bus, and a net whose drivers are all
+       off floats.
+   * - drive-1 inverters and buffers
+     - sg13g2_buf_1, sg13g2_inv_1
+     - Barred. Buffers and inverters are placed to drive load, and on this
+       die the repairs put them on long wires, where a drive-1 cell gives the
+       slowest edges and turns an error in wire RC into the largest delay
+       error. Logic cells of drive 1 stay in use.
+   * - delay cells
+     - sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1
+     - Barred except during hold repair, where each repair_timing -hold is
+       wrapped in unset_dont_use and set_dont_use. Run r05 holds 1,848.
+   * - clock gates
+     - sg13g2_lgcp_1, sg13g2_slgcp_1
+     - Barred from synthesis and repair. They are instantiated only by hand
+       through the clock_gate wrapper (78 sg13g2_slgcp_1).
+   * - bus keeper
+     - sg13g2_sighold
+     - Barred. No net is tri-stated, so none needs a keeper.
+   * - clock-tree buffers
+     - sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16
+     - The tree's buffer list, with sg13g2_buf_16 at the root. The trees of
+       run r05 hold 1,369, 421 and 139 of them.
+   * - clock-tree inverters
+     - sg13g2_inv_4, sg13g2_inv_8, sg13g2_inv_16
+     - Listed for the tree. The tree stage passes only the buffers, so run
+       r05 has no clock inverter.
+   * - flops and scan twins
+     - sg13g2_dfrbp_1 and sg13g2_sdfrbp_1, sg13g2_dfrbp_2 and
+       sg13g2_sdfrbp_2, sg13g2_dfrbpq_1 and sg13g2_sdfrbpq_1,
+       sg13g2_dfrbpq_2 and sg13g2_sdfrbpq_2
+     - Scan replacement, and the floorplan's area count after replacement.
+   * - fill, decap and antenna cells
+     - sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4, sg13g2_fill_8,
+       sg13g2_decap_4, sg13g2_decap_8, sg13g2_antennanp
+     - Fill is placed before detailed routing and again at the finish. Decap
+       cells are left out because they break the kit's Metal1 spacing rule.
+       The diode serves antenna repair. The size check counts neither fill
+       nor decap.
+
+The tie cells are sg13g2_tiehi and sg13g2_tielo. The repairs and the port
+buffers use sg13g2_buf_2 and stronger.
+
+Stage margins
+-------------
+
+Each setup margin is the slack that the repairs of its stage must leave on
+every path. It must cover the loss of worst slack from the end of that stage
+to extracted routed timing. The hold repairs keep the setup margin of their
+stage, so a hold cell can't take a path below it.
+
+==============================  =======  ===================================================
+Setting                         Value    Used by
+==============================  =======  ===================================================
+settings(setup_margin,place)    0.70 ns  setup repair after placement
+settings(setup_margin,cts)      0.70 ns  setup and hold repair of the clock tree and
+                                         shift-hold stages
+settings(setup_margin,route)    0.15 ns  setup and hold repair on the global routes
+settings(hold_margin)           0.10 ns  hold repair of the clock tree, shift-hold and
+                                         routing stages
+settings(eco_hold_margin)       0.05 ns  hold repair of the ECO, which repairs setup with
+                                         no margin
+==============================  =======  ===================================================
+
+The worst slack (WNS) is taken over both corners at the end of each stage in
+run r05. The correlation table takes the routed block, extracted, in the ECO
+session before its repairs as the reference (0.970 ns, at
+u_shift/u_mac_im.product_low[24]). The hand-off report times the final block
+one corner at a time and finds 0.796 ns at the slow corner, on the output
+path to rpt_data[30]. Both are given:
+
+============  ======  ========  ======================  ======================
+Stage         Margin  WNS (ns)  Loss to extracted       Loss to the hand-off
+                                (0.970 ns)              report (0.796 ns)
+============  ======  ========  ======================  ======================
+placement     0.70    1.020     0.050                   0.224
+clock tree    0.70    1.110     0.140                   0.314
+global route  0.15    0.530     -0.440                  -0.266
+============  ======  ========  ======================  ======================
+
+The worst slack is a weak probe of what these margins protect. At placement
+and after the tree the worst endpoint is a read register of an extractor bank
+(u_hop/u_bank3.rdata_q[41], then u_hop/u_bank0.rdata_q[2]), whose slack the
+SRAM access time sets, while the extracted block's worst path is a carrier
+shifter product. The paths that lose most when the tree is built are not the
+worst at any stage. The margin is sized for what the tree changes:
+
+- The SRAM clock pins are taken 0.50 ns ahead of their request registers
+  (settings(macro_clock_early)), and a landing within 0.15 ns of that aim is
+  accepted (settings(macro_clock_tolerance)). Placement times with ideal
+  clocks, so each request path (register to SRAM address, data or enable)
+  loses up to 0.65 ns when the tree is built. The placement margin is that
+  figure, rounded up. In run r05 the filter-state macro landed 0.30 ns before
+  its aim, 0.80 ns ahead of its registers, and these request paths still met
+  because they are short. Every path had at least 1.11 ns at the end of the
+  tree stage.
+- The tree adds skew and derated insertion delay. In run r05 clk_core has
+  10,708 sinks, 1.60 to 1.74 ns of insertion delay at the registers and
+  0.14 ns of skew. The constraints' 5% derates apply to that delay once it
+  exists, and clock reconvergence pessimism removal gives back only the
+  common part.
+- A clock gate sits higher in the tree than the registers that launch its
+  enable. The tree stage's report_clock_skew shows 1.51 ns of setup skew on
+  clk_core, from u_shift/late_valid (2.13 ns) to the clock-gate cell of
+  u_shift/u_datapath_gate (0.84 ns), uncertainty included.
+
+After the tree the early SRAM clocks are in the timing, and what is left to
+lose is wire (detailed routes against estimates) and the ECO's hold cells.
+Run r05 measured 0.14 ns for this. The tree stage keeps the placement margin
+of 0.70 ns, which is larger than these data require. A margin near the
+measured loss would leave too little slack for the detours around the SRAM
+strips, where the requirements expect estimated and extracted RC to part,
+and for a layer RC that drifts within its 5% limit as the layout changes. It
+would also save nothing measurable. The placement repair with the 0.70 ns
+margin ended with less cell area than it started with (report_design_area
+2,043,691 um2 before, 2,040,410 um2 after).
+
+The routing margin is small because the estimate on global routes is
+pessimistic for this block. The loss is -0.44 ns in run r05, and -0.41 ns in
+run r03 against the block after its ECO. The 0.15 ns covers what detailed
+routing adds over the global routes, and the ECO then repairs setup on the
+extracted block with no margin.
+
+The hold margin covers the loss of hold slack from the estimates to the
+extracted block:
+
+=========================================  ==============
+Point in run r05                           Worst hold (ns)
+=========================================  ==============
+clock tree stage, functional               0.100
+shift-hold stage, shift mode               0.100
+global route, functional                   0.100
+routed, extracted, before the ECO          0.060
+after the ECO                              0.080
+hand-off report, func, fast corner         0.076
+hand-off report, shift, fast corner        0.048
+=========================================  ==============
+
+Functional hold loses 0.04 ns to extraction, and the ECO repairs it again
+with its own margin. Shift-mode hold is repaired only in its own stage and
+loses 0.052 ns by the hand-off report, so the margin covers it with about
+half to spare.
+
+Correlation
+-----------
+
+``make correlation`` checks both measured results of the flow.
+flow/correlation.tcl reads the LEF views and build/flow/final.def, extracts the block with the
+kit's rules (extract_parasitics) and writes correlation.spef.
+flow/correlation.py then reads each routed net's length on each of Metal1 to
+Metal5 and its via count from the DEF, and the sum of its resistors and its
+total capacitance from the SPEF. Nets shorter than 5 um are left out. The R
+and C per unit length of each layer, and per via, are fitted by least
+squares, each net weighted by the inverse of its length, since the scatter
+grows with length. The fitted capacitance is scaled by corner as the
+sign-off scales it, and each layer's R and C in layer_rc.tcl must lie within
+5% of the fit. The margin table takes the last worst slack of
+7_place_repair.log and 8_cts.log, the first of 11_route.log (after repair on
+the global routes) and the first of 12_eco.log after the extraction. A stage
+fails when its margin is smaller than its loss or a figure is missing. The
+script writes build/flow/correlation.rst and ends with an error on any
+failure. It is not stamped, so each run extracts again (77.5 s in run r05).
+
+Layer RC of run r05, fitted over 63,371 routed nets of 5 um and longer, with
+20.07 ohm and 0.044 fF per via:
+
+========  ======  =========  ========  ========  ======  ========  ========  ======
+Layer     Corner  Wire (mm)  R ohm/um  R fitted  R off   C fF/um   C fitted  C off
+========  ======  =========  ========  ========  ======  ========  ========  ======
+Metal1    fast    85.5       0.6960    0.7119    -2.2%   0.0924    0.0910    1.6%
+Metal2    fast    1060.7     0.4370    0.4460    -2.0%   0.1135    0.1147    -1.0%
+Metal3    fast    1507.0     0.4410    0.4392    0.4%    0.1390    0.1372    1.3%
+Metal4    fast    697.1      0.4340    0.4378    -0.9%   0.1250    0.1259    -0.7%
+Metal5    fast    560.3      0.4400    0.4402    -0.0%   0.1162    0.1113    4.4%
+Metal1    slow    85.5       0.6960    0.7119    -2.2%   0.1176    0.1158    1.6%
+Metal2    slow    1060.7     0.4370    0.4460    -2.0%   0.1445    0.1460    -1.0%
+Metal3    slow    1507.0     0.4410    0.4392    0.4%    0.1770    0.1746    1.3%
+Metal4    slow    697.1      0.4340    0.4378    -0.9%   0.1590    0.1602    -0.7%
+Metal5    slow    560.3      0.4400    0.4402    -0.0%   0.1478    0.1416    4.4%
+========  ======  =========  ========  ========  ======  ========  ========  ======
+
+Because the rules are nominal only, the slow and fast rows are one fit scaled
+and deviate alike. Metal5 capacitance, at 4.4%, is nearest the limit.
+
+The second table of correlation.rst holds each stage's margin, WNS and loss
+against the extracted block before the ECO. For run r05 these are the
+margin, WNS and first loss columns of the table in section Stage margins,
+and every stage is covered.
+
+Run time
+--------
+
+The run time of each step is taken from the modification times of the stamps
+and databases in build/flow, from the end of the step before, so it includes
+starting the tool and reading the libraries. Run r05 ran from the set-up to
+the views in one make call at 4 threads, in 220 s (576 s of user CPU time).
+
+==========================  ===========  ================================================
+Step                        Seconds      Notes
+==========================  ===========  ================================================
+set-up and synthesis        24.4         the set-up takes under 1 s
+floorplan                   1.5
+scan replacement            0.4
+power grid                  1.0
+global placement            1.6
+scan stitching              1.4
+detailed placement          4.3
+placement repair            11.6
+clock tree                  31.6
+shift-mode hold             3.3
+routing                     59.4         global route and repair 14.6, detailed route
+                                         and antenna check 44.8
+ECO                         30.5         two extractions and detailed routing again
+finish                      12.2
+GDS                         13.7
+views and views check       23.2         one session a view
+total                       220.1
+correlation                 77.5         a separate make call
+==========================  ===========  ================================================
+
+Own checks
+----------
+
+The project's own checks hold the layout to the targets that the sign-off
+command does not measure. check-floorplan, check-place and
+check-place-faults run in continuous integration on every landing. Each
+check passes only on exit status 0, and its fault target passes only when
+every broken input is refused with its own message.
+
+===================  =============================================  ======================================
+Target               Holds the layout to                            Broken input refused
+===================  =============================================  ======================================
+check-floorplan      3:2 outline and 53% at the start within one    one 512x64 strip of the placed DEF
+                     point, then on the placed DEF an empty         turned a quarter
+                     keep-out blocked on every routing layer, pin
+                     sides, macro rows and orientations, a strip
+                     gap of 100 um, clear halos, nothing on
+                     TopMetal2, eight balanced chains by clock
+check-place          global placement against constraints/func.sdc  see check-place-faults
+                     with every query matched and every endpoint
+                     and port timed, legal macros, supply pins on
+                     VDD and VSS, a connected grid
+check-place-faults   check-place on copies from                     a port that does not exist, report
+                     tests/cases/place_faults.py                    outputs without delay, a 256x32 macro
+                                                                    in the keep-out, an open SRAM supply
+own-checks           scan shift through every chain, no control     see own-checks-faults
+                     output unknown after reset (layout and
+                     synthesized netlists), utilization and cell
+                     counts, feed points on their stripes
+own-checks-faults    own-checks on broken copies                    chain 3 cut, the flop behind rpt_valid
+                                                                    without reset, the channelizer four
+                                                                    times, no netlist, feed points 25 um
+                                                                    east, no feed model
+feeds                writes signoff/feeds.toml, where the chip's    checked by own-checks
+                     TopMetal2 straps fall on the block's stripes
+===================  =============================================  ======================================
+
+own-checks runs on the placed design unless CHECKED_DEF names another, and
+``make signoff`` runs it on final.def. The scan and reset checks run in the
+simulator named in tools/.
+
+Hand-off set
+------------
+
+``make handoff`` builds the views, the timing reports and the correlation
+tables, and collects them in build/handoff. The views check then runs on
+the collected set itself, and contents.txt names every file. ``make
+signoff`` builds the set after the sign-off command and the own checks.
+
+===============================================  ==============================================
+File                                             Contents
+===============================================  ==============================================
+nprach_bank.odb, nprach_bank.def                 routed database and DEF (final.odb, final.def)
+nprach_bank.gds                                  layout merged with the kit's cells and macros
+nprach_bank.lef                                  abstract
+nprach_bank.v                                    final netlist with scan
+nprach_bank_CORNER.lib, nprach_bank_CORNER.spef  timing view and extracted parasitics for
+                                                 slow_1p08V_125C, typ_1p20V_25C and
+                                                 fast_1p32V_m40C
+nprach_bank_func.sdc, nprach_bank_shift.sdc      constraints of each mode
+timing/MODE_CORNER.rpt                           extracted timing: summary, clock latency,
+                                                 slew, capacitance and fanout violators, worst
+                                                 setup and hold paths
+setup/                                           setup.tcl, dont_use.txt, cells.txt,
+                                                 layer_rc.tcl
+correlation.rst                                  layer RC and stage margin tables
+contents.txt                                     list of the set
+===============================================  ==============================================
+
+The timing reports cover the functional mode at all three corners and shift
+mode at the slow and fast corners, each in a session of its own. Run r05
+gives:
+
+=====  ================  ==============  =============
+Mode   Corner            Setup WNS (ns)  Hold WNS (ns)
+=====  ================  ==============  =============
+func   slow_1p08V_125C   0.796           0.239
+func   typ_1p20V_25C     2.537           0.162
+func   fast_1p32V_m40C   3.375           0.076
+shift  slow_1p08V_125C   25.309          0.239
+shift  fast_1p32V_m40C   27.759          0.048
+=====  ================  ==============  =============
