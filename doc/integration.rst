@@ -2,47 +2,63 @@ NPRACH detector bank integration notes
 ======================================
 
 The NPRACH detector bank (``nprach_bank``) is one flat hard block on IHP
-SG13G2 with eight kit SRAMs. Its die is 2,492.48 x 1,664.30 um with a square
-keep-out of 498.5 um at the north-east corner. It runs on two asynchronous
+SG13G2 with eight kit SRAMs. Its die is 2,472.32 x 1,649.18 um with a square
+keep-out of 494.46 um at the north-east corner. It runs on two asynchronous
 clocks, takes the front end's samples and packets on a 32-bit link at its west
 edge, and delivers report words on a valid/ready stream at its east edge.
 These notes give what the chip needs to place, connect, supply and time it.
-The ports, settings and report words are specified in the NPRACH detector
-bank interface, and the function in the NPRACH detector bank plan.
+Every figure taken from the layout is that of sign-off run r05, the layout of
+the current head, as measured from its hand-off set. The ports, settings and
+report words are specified in the NPRACH detector bank interface, and the
+function in the NPRACH detector bank plan.
 
 Pins
 ----
 
 Signal pins use Metal2 on the south edge and Metal3 on the west and east
-edges. The positions below are those of the current layout, measured in um
-from the block's south-west corner. The LEF view is the reference.
+edges. There are none on the north edge. Each pin is 0.2 um wide and reaches
+0.72 um into the block from its edge. The positions below are pin centres in
+um from the block's south-west corner, x on the south edge and y on the west
+and east edges. The LEF view is the reference.
 
-=============  =====  =====  =====  =========  ===================================
-Port           Dir    Width  Edge   Layer      Position
-=============  =====  =====  =====  =========  ===================================
-link_data      in     32     west   Metal3     y 1,343.6 to 1,408.7
-link_tag       in     2      west   Metal3     y 1,410.8 to 1,412.9
-rpt_valid      out    1      east   Metal3     y 554.0
-rpt_ready      in     1      east   Metal3     y 556.1
-rpt_data       out    32     east   Metal3     y 558.2 to 623.3
-scan_in        in     8      south  Metal2     x 11.5 to 760.3
-rst_link_n     in     1      south  Metal2     x 613.9
-rst_core_n     in     1      south  Metal2     x 616.3
-scan_mode      in     1      south  Metal2     x 618.7
-scan_out       out    8      south  Metal2     x 678.7 to 695.5
-scan_en        in     1      south  Metal2     x 738.7
-clk_link       in     1      south  Metal2     x 1,607.5
-clk_core       in     1      south  Metal2     x 1,609.9
+=============  =====  =====  =====  =========  =========================
+Port           Dir    Width  Edge   Layer      Position (um)
+=============  =====  =====  =====  =========  =========================
+scan_in[5:0]   in     6      south  Metal2     x 11.52 to 23.52
+rst_link_n     in     1      south  Metal2     x 573.12
+scan_mode      in     1      south  Metal2     x 575.52
+rst_core_n     in     1      south  Metal2     x 577.92
+scan_out       out    8      south  Metal2     x 652.32 to 669.12
+scan_en        in     1      south  Metal2     x 712.32
+scan_in[7:6]   in     2      south  Metal2     x 738.72 to 741.12
+clk_link       in     1      south  Metal2     x 1,588.32
+clk_core       in     1      south  Metal2     x 1,590.72
+link_data      in     32     west   Metal3     y 1,291.08 to 1,356.18
+link_tag       in     2      west   Metal3     y 1,358.28 to 1,360.38
+rpt_valid      out    1      east   Metal3     y 553.98
+rpt_ready      in     1      east   Metal3     y 556.08
+rpt_data       out    32     east   Metal3     y 558.18 to 623.28
 VDD, VSS       inout  1      top    TopMetal1  stripes (section Supply)
-=============  =====  =====  =====  =========  ===================================
+=============  =====  =====  =====  =========  =========================
+
+Within a group the pins are 2.40 um apart on Metal2 and 2.10 um apart on
+Metal3, without gaps. The pin placer did not keep the bits of a bus in index
+order. From the low coordinate to the high one the bits are:
+
+==========  ==============================================================
+Bus         Bits in order of position
+==========  ==============================================================
+scan_in     0 to 7
+scan_out    2, 0, 1, 4, 3, 5, 6, 7
+link_data   0, 10 to 14, 16, 17, 19, 1, 15, 18, 20 to 29, 2, 30, 31, 3 to 9
+link_tag    0, 1
+rpt_data    9 down to 3, 31, 30, 2, 29 down to 20, 1, 19 down to 10, 0
+==========  ==============================================================
 
 The block's timing assumes that every input is driven by a sg13g2_buf_4 (the
 clocks by a sg13g2_buf_8) and that every output drives 20 fF. Signals must
 reach the pins on Metal5 or below, because TopMetal1 carries the block's grid
 and TopMetal2 belongs to the chip.
-
-In functional mode scan_en and scan_mode must be 0. Each scan output is
-gated with scan_mode, so it is 0 in functional mode.
 
 Clocks
 ------
@@ -56,26 +72,74 @@ clk_link    61.44 MHz (16.276 ns)  25 MHz (40 ns)   asynchronous
 
 The two clocks have no phase or frequency relation, and the chip needs no
 balancing between them. The block builds its own clock trees from the two
-clock pins. Its constraints assume 0.26 ns of setup and 0.05 ns of hold
-uncertainty on clk_core, and 0.49 ns on clk_link.
+clock pins, and the constraints assume no source latency. They assume 0.26 ns
+of setup and 0.05 ns of hold uncertainty on clk_core, and 0.49 ns of both on
+clk_link. The clock pins load the chip's driver with 0.156 pF (clk_core) and
+0.159 pF (clk_link) at the slow corner, and 0.129 pF and 0.132 pF at the fast
+corner.
+
+The insertion delay of each tree is given below for the chip's clock
+balancing. The figures are network latencies at the rising edge, from the
+extracted routed block with the 5% derate of the constraints (early for the
+minimum, late for the maximum). The shift reports at the slow and fast
+corners give the same figures.
+
+==========  ===============  =============  =============  ==========
+Clock       Corner           Minimum (ns)   Maximum (ns)   Skew (ns)
+==========  ===============  =============  =============  ==========
+clk_core    slow_1p08V_125C  0.760          1.941          1.180
+clk_core    typ_1p20V_25C    0.479          1.212          0.732
+clk_core    fast_1p32V_m40C  0.321          0.800          0.478
+clk_link    slow_1p08V_125C  0.837          0.971          0.134
+clk_link    typ_1p20V_25C    0.550          0.644          0.093
+clk_link    fast_1p32V_m40C  0.388          0.458          0.070
+==========  ===============  =============  =============  ==========
+
+The minimum of clk_core is the clock pin of the filter-state SRAM
+(u_shift/u_state), because the tree takes the SRAM clock pins about 0.5 ns
+ahead of their request registers on purpose, for the SRAMs' input hold times.
+The report gives no separate minimum for the registers. Its skew therefore
+holds that offset and is not the skew between registers. The maximum of
+clk_core is a register in the wrapper of history macro 1
+(u_chan/u_hist1.write_q). Both extremes of clk_link are registers of the link
+FIFO.
 
 The port budgets that the chip must meet count from the mean arrival of the
-clock at the block's registers, so the chip adds the insertion delay of the
-block's clock tree when it times these ports:
+clock at the block's registers (a reference register whose latency is nearest
+the mean). The Liberty views carry the clock trees in their arcs, so a chip
+that times the block with them adds nothing. A chip that works from the
+budgets alone adds the insertion delay above.
 
-==============================  =====================  ==========================
-Ports                           Functional             Scan shift
-==============================  =====================  ==========================
-link_data, link_tag (clk_link)  input delay 7.3 ns     10 ns of the 40 ns cycle
-rpt_data, rpt_valid (clk_core)  output delay 3.5 ns    10 ns of the 40 ns cycle
-rpt_ready (clk_core)            input delay 3.5 ns     10 ns of the 40 ns cycle
-scan ports                      3.5 ns either way      10 ns of the 40 ns cycle
-==============================  =====================  ==========================
+==============================  ===========================  ==========================
+Ports                           Functional                   Scan shift
+==============================  ===========================  ==========================
+link_data, link_tag (clk_link)  input delay 7.3 ns           10 ns of the 40 ns cycle
+rpt_data, rpt_valid (clk_core)  output delay 3.5 ns          10 ns of the 40 ns cycle
+rpt_ready (clk_core)            input delay 3.5 ns           10 ns of the 40 ns cycle
+scan_in, scan_out               3.5 ns either way            10 ns of the 40 ns cycle
+rst_core_n, rst_link_n          input delay 3.5 ns in their  10 ns of the 40 ns cycle
+                                own domain, path bound
+                                8.68 ns, no hold check
+scan_en, scan_mode              held at 0                    held at 1
+==============================  ===========================  ==========================
 
 The 7.3 ns link budget allows for the front end on the far side of the die.
 The report stream assumes that the L1 processor sits next to the east edge.
-Chain 7 shifts on clk_link and chains 0 to 6 on clk_core, so scan_in[7] and
-scan_out[7] are timed to clk_link.
+scan_in[7] and scan_out[7] are timed to clk_link and the other scan ports to
+clk_core.
+
+The hand-off timing reports give these worst slacks, with no negative slack
+in any mode or corner:
+
+=====  ===============  ================  ===============
+Mode   Corner           Setup (ns)        Hold (ns)
+=====  ===============  ================  ===============
+func   slow_1p08V_125C  0.796             0.239
+func   typ_1p20V_25C    2.537             0.162
+func   fast_1p32V_m40C  3.375             0.076
+shift  slow_1p08V_125C  25.309            0.239
+shift  fast_1p32V_m40C  27.759            0.048
+=====  ===============  ================  ===============
 
 Reset sequencing
 ----------------
@@ -87,12 +151,16 @@ follow these rules:
 
 - At power-up both resets are asserted together. This is the only event that
   resets the link FIFO pointers.
-- The resets may be released in either order. Link words are ignored for up
-  to 12 link cycles after the later release, while the start handshake runs.
+- The resets may be released in either order. Link words are ignored while
+  either reset is asserted and for up to 12 link cycles after the later
+  release, while the start handshake runs.
 - Either reset may be asserted alone at any time, for any length. A link
-  reset aborts busy carriers and keeps the settings. A core reset clears the
-  settings and every report, and holds rpt_valid at 0 while it lasts.
-- rpt_ready is not sampled while rst_core_n is asserted.
+  reset empties the link FIFO, aborts busy carriers, clears the alignment and
+  the frame number, and keeps the settings. A core reset clears the settings
+  and every report, empties the link FIFO, and holds rpt_valid at 0 while it
+  lasts.
+- rpt_ready is not sampled while rst_core_n is asserted. It is sampled again
+  from the first core cycle after the release, with rpt_valid at 0.
 - After a scan test both resets are asserted together again, as at power-up,
   because shifting leaves every register, the FIFO pointers included, at an
   arbitrary value.
@@ -100,30 +168,83 @@ follow these rules:
 With scan_mode at 1 the synchronizers are bypassed and the tester drives the
 resets directly. During shift both resets are held inactive.
 
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on one of eight chains. Chain 7 holds
+the clk_link flip-flops and chains 0 to 6 the clk_core flip-flops, so no chain
+changes clock. The lengths below are traced through the routed layout:
+
+=======  ========================  ========  ============
+Chain    Ports                     Clock     Flip-flops
+=======  ========================  ========  ============
+0        scan_in[0], scan_out[0]   clk_core  1,529
+1        scan_in[1], scan_out[1]   clk_core  1,530
+2        scan_in[2], scan_out[2]   clk_core  1,530
+3        scan_in[3], scan_out[3]   clk_core  1,529
+4        scan_in[4], scan_out[4]   clk_core  1,530
+5        scan_in[5], scan_out[5]   clk_core  1,530
+6        scan_in[6], scan_out[6]   clk_core  1,530
+7        scan_in[7], scan_out[7]   clk_link  331
+=======  ========================  ========  ============
+
+The chains hold 11,039 flip-flops in all, and none inverts the shifted data.
+A full load takes 1,530 shift cycles, 61.2 us at 25 MHz.
+
+The shift mode holds scan_en and scan_mode at 1 and runs both clocks at 25 MHz
+(40 ns), each scan port with 10 ns of the cycle. Both clocks must run during
+shift, because chain 7 shifts on clk_link. The last flip-flop of each chain
+reaches its scan_out pin through an AND gate with scan_mode (sg13g2_and2_1)
+and a buffer (sg13g2_buf_2, on chain 7 a delay cell that hold repair put in),
+so every scan output is 0 while scan_mode is 0. In functional mode scan_en and
+scan_mode must be 0. The shift constraints time the shift itself only
+(scan_en at 1).
+
 Keep-out
 --------
 
-The keep-out is the square of 498.5 um at the north-east corner, from x =
-1,993.98 um and y = 1,165.80 um to the die corner. It is reserved for the
-chip's process monitor. The block places no cell, wire, supply stripe or pin
-there. The layout holds an obstruction on every routing layer over the
-keep-out to keep the block's own router out, and the area belongs to the chip
-on every layer.
+The keep-out is the square at the north-east corner from x = 1,977.855 um and
+y = 1,154.715 um to the die corner, 494.465 um on a side. That is one fifth of
+the die width with its edges moved onto the 5 nm manufacturing grid. It is
+reserved for the chip's process monitor. The block places no cell, wire,
+supply stripe or pin there. The routed DEF holds a routing blockage on every
+layer from Metal1 to TopMetal2 over the keep-out, which kept the block's own
+router out.
+
+The LEF abstract obstructs Metal1 to Metal5 over the rest of the die, in two
+rectangles:
+
+=============  ==================  ====================
+Layers         x (um)              y (um)
+=============  ==================  ====================
+Metal1 to 5    0 to 1,977.855      0 to 1,649.18
+Metal1 to 5    1,977.855 to        0 to 1,154.715
+               2,472.32
+=============  ==================  ====================
+
+The LEF has no obstruction in the keep-out on any layer, so that area belongs
+to the chip. Above Metal5 the abstract holds only the block's TopMetal1 supply
+stripes, which are its VDD and VSS pins. TopMetal2 is free over the whole
+block.
 
 Supply
 ------
 
 The block has one supply net of each kind, VDD and VSS, at the core voltage
-(1.2 V typical). Its pins are the TopMetal1 stripes of its grid, 5 um wide
-and vertical:
+(1.2 V typical). Its pins are the TopMetal1 stripes of its grid, 5 um wide,
+vertical and 100 um apart on each net. VDD has 24 stripes and VSS 25. The
+stripes east of the keep-out's west edge end at its south edge:
 
-=====  ==========================  ========  ======================================
-Net    Stripe centres              Stripes   Extent in y
-=====  ==========================  ========  ======================================
-VDD    x = 110.08 + 100 k um       24        about 11 to 1,652 um, and to 1,165.8 um
-                                             east of the keep-out edge
-VSS    x = 60.08 + 100 k um        25        the same
-=====  ==========================  ========  ======================================
+=====  ============================  ========  =====================
+Net    Stripe centres x (um)         Stripes   Extent in y (um)
+=====  ============================  ========  =====================
+VDD    110.08 to 1,910.08            19        11.12 to 1,636.96
+VDD    2,010.08 to 2,410.08          5         11.12 to 1,154.715
+VSS    60.08 to 560.08               6         10.71 to 1,637.37
+VSS    660.08                        1         10.71 to 1,636.96
+VSS    760.08 to 1,960.08            13        11.12 to 1,636.96
+VSS    2,060.08 to 2,460.08          5         11.12 to 1,154.715
+=====  ============================  ========  =====================
 
 The chip feeds these stripes from horizontal TopMetal2 straps with a via array
 at every crossing. The block is signed off for these straps:
@@ -140,18 +261,37 @@ VSS centres     y = 200 + 200 k um from the block's south edge
 
 The chip places the block so that its straps fall on these lines. A crossing
 where the strap lies entirely on a stripe of its net is a feed point. There
-are 182 on VDD and 185 on VSS. They are listed in signoff/feeds.toml, which
-``make feeds`` writes from the layout and the sign-off configuration includes
-as the supply sources of the IR-drop analysis. ``make own-checks`` fails when
-the file is missing or a point misses the stripes of its net. A chip that uses
-another strap pitch, width or offset must change them in checks/feeds.tcl,
-write the file again and repeat the analysis.
+are 182 on VDD and 185 on VSS. Each full-height stripe has eight (VDD at y =
+100 to 1,500 um, VSS at y = 200 to 1,600 um). The stripes east of the
+keep-out have six on VDD (y = 100 to 1,100 um) and five on VSS (y = 200 to
+1,000 um). They are listed in signoff/feeds.toml, which ``make feeds`` writes
+from the layout and the sign-off configuration includes as the supply sources
+of the IR-drop analysis. ``make own-checks`` fails when the file is missing or
+a point misses the stripes of its net. A chip that uses another strap pitch,
+width or offset must change them in checks/feeds.tcl, write the file again and
+repeat the analysis.
 
-The specification limits the static IR drop of the block to 3% of the supply
-on each rail, measured from these feed points. In the chip the drops of the
-levels add. The drop from the chip's supply pads through its own grid and
-straps to the feed points comes on top of the block's 3%, and the chip must
-budget its own share in addition.
+The specification limits the static IR drop to 3% of the supply on each
+rail. The drops of the levels add, so the 3% is shared between the block,
+from its feed points to its cells, and the chip, from its supply pads through
+its own grid and straps to the feed points. The block's share, measured by
+the sign-off at the workload's power (63.0 mW, run r05) with ideal supplies at
+the feed points, is:
+
+=====  ================  ===================================================
+Rail   Block's drop      Worst point
+=====  ================  ===================================================
+VDD    0.070% (0.84 mV)  a channelizer cell at the west edge (28, 1,217 um)
+VSS    0.078% (0.94 mV)  a coefficient read register below the north macro
+                         row (639, 1,531 um)
+=====  ================  ===================================================
+
+The chip's pads, grid and straps may therefore drop the remaining 2.92% of
+the supply. The block's figure is measured on one workload, so the chip
+should budget the block at 0.5% and keep 2.5% for itself, which leaves the
+block six times its measured drop. The sign-off holds the block to the whole
+3%, because its limit can't be set below the specification's in the block's
+own configuration.
 
 Alias rejection
 ---------------
@@ -215,25 +355,80 @@ offset is then set so that zero delay gives bin 0.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into
-build/flow/views/, where contents.txt names each file and its corner.
+``make handoff`` builds the hand-off set from a clean checkout into
+build/handoff/, where contents.txt names each file and its corner. It runs
+the views check on the set itself and keeps its log there
+(views_check.log). ``make views`` builds the views alone into
+build/flow/views/.
 
-=========  =================================  ======================================
-View       File                               Contents
-=========  =================================  ======================================
-GDS        nprach_bank.gds                    merged with the kit's cells and macros
-LEF        nprach_bank.lef                    abstract: pins on their edges,
-                                              obstructions on Metal1 to Metal5,
-                                              supply pins on TopMetal1
-Liberty    nprach_bank_CORNER.lib             slow_1p08V_125C, typ_1p20V_25C,
-                                              fast_1p32V_m40C, functional mode
-netlist    nprach_bank.v                      final netlist with scan
-SPEF       nprach_bank_CORNER.spef            extracted, capacitance scaled by
-                                              corner (1.12 slow, 1.0 typ, 0.88 fast)
-SDC        nprach_bank_func.sdc, _shift.sdc   constraints of each mode
-=========  =================================  ======================================
+==============  =====================================  ======================================
+View            File                                   Contents
+==============  =====================================  ======================================
+database        nprach_bank.odb, nprach_bank.def       routed block
+GDS             nprach_bank.gds                        merged with the kit's cells and macros
+LEF             nprach_bank.lef                        abstract: signal pins on their edges,
+                                                       obstructions on Metal1 to Metal5
+                                                       outside the keep-out, supply pins on
+                                                       TopMetal1
+Liberty         nprach_bank_CORNER.lib                 slow_1p08V_125C, typ_1p20V_25C,
+                                                       fast_1p32V_m40C, functional mode
+netlist         nprach_bank.v                          routed netlist with scan
+SPEF            nprach_bank_CORNER.spef                extracted, capacitance scaled by
+                                                       corner (1.12 slow, 1.0 typ, 0.88 fast)
+SDC             nprach_bank_func.sdc,                  constraints of each mode
+                nprach_bank_shift.sdc
+timing          timing/MODE_CORNER.rpt                 func at slow, typ and fast, shift at
+                                                       slow and fast: summary, clock latency
+                                                       at the registers, worst paths
+set-up          setup/setup.tcl, dont_use.txt,         technology set-up: cell lists, layer
+                cells.txt, layer_rc.tcl                RC, stage margins
+correlation     correlation.rst                        layer RC and stage margins against the
+                                                       extracted routed block
+==============  =====================================  ======================================
 
-The Liberty views leave out the internal crossing bounds (set_max_delay
-between the link FIFO's registers), which do not reach the ports. The fast
-view uses the kit's fast SRAM view, which is characterized at -55 C, with the
--40 C cells, because the kit has no -40 C SRAM view.
+Each Liberty view is written in a session of its own, one corner at a time,
+because with several corners loaded every view would take the slow corner's
+clock-to-output. The session reads the routed database, the corner's cell
+and SRAM libraries and the functional constraints of the routed block
+without their driving cells. Those name the slow library, and the model would
+count the clock port's driver into every arc. The clocks are propagated. The
+parasitics are the flow's extraction with the capacitance scaled by corner
+through the SPEF's capacitance unit (resistance is not scaled), and the
+timing model is then written from the timer (write_timing_model). Every arc
+therefore includes the block's clock tree, and each output arc has a late
+table and an early one (the group with an sdf_cond).
+
+The Liberty views leave out the following:
+
+- The internal crossing bounds (set_max_delay between the link FIFO's
+  registers), which do not reach the ports.
+- The shift mode. It is in no Liberty view, because every view holds scan_en
+  and scan_mode at 0. scan_en, scan_mode and scan_out have no arcs, and
+  scan_in has only the functional setup and hold arcs (clk_link for
+  scan_in[7], clk_core for the others). Shift is timed from the netlist, the
+  SPEF and nprach_bank_shift.sdc, as in timing/shift_*.rpt.
+- Hold on the reset pins. rst_core_n and rst_link_n have setup arcs to both
+  clocks and no hold arcs, because the constraints bound the reset inputs by
+  set_max_delay and exempt them from hold.
+- Power. The views hold no leakage or internal power.
+- A -40 C SRAM view. The fast view uses the kit's fast SRAM view, which is
+  characterized at -55 C, with the -40 C cells, because the kit has no -40 C
+  SRAM view.
+
+What the chip provides
+----------------------
+
+- clk_core at 115.2 MHz and clk_link at 61.44 MHz, unrelated, each within the
+  uncertainty above (0.26 ns setup and 0.05 ns hold on clk_core, 0.49 ns on
+  clk_link), each driven as by a sg13g2_buf_8 into a pin load of about
+  0.16 pF, and both at 25 MHz for scan shift.
+- rst_core_n and rst_link_n, sequenced as in section Reset sequencing.
+- Drivers as strong as sg13g2_buf_4 on every other input, no more than 20 fF
+  on every output, and the port budgets of section Clocks.
+- TopMetal2 straps 10 um wide every 200 um on each net, VDD at y = 100 +
+  200 k um and VSS at y = 200 + 200 k um from the block's south edge, with a
+  via array on each stripe they cross, and the chip's own share of the
+  IR drop.
+- The process monitor in the keep-out, which is free on every layer.
+- Scan access from the tester to scan_in, scan_out, scan_en and scan_mode,
+  with scan_en and scan_mode at 0 in functional mode.
