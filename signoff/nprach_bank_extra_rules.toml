@@ -1,0 +1,64 @@
+include = ["signoff/nprach_bank.limits.toml", "signoff/feeds.toml"]
+design = "design.json"
+patience = 40
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
+
+# the main configuration with the deck's extra rules, for one run of the drc
+# check on the final GDS, with patience for their run time
+[decks]
+extra_rules = true
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lfifo.read_gray", "u_lfifo.ready", "u_lfifo.run", "u_lfifo.write_gray"]
+reason = "link FIFO Gray pointers and the run/ready handshake flags, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_link_rst.first", "u_link_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
+reason = "asynchronous link reset, released through a reset synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_rst.first", "u_core_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
+reason = "asynchronous core reset, released through a reset synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lfifo.storage"]
+to = ["u_lfifo.head_word"]
+reason = "FIFO storage words are read only behind the synchronized write pointer"
