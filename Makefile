@@ -227,6 +227,8 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 	$(call own_fault,scan_break,$(call simulate,scan_shift_tb,$(CELL_MODELS) $(CHECKS_DIR)/faults/scan_break.v checks/scan_shift_tb.sv +chains=$(CHAINS)),chain 3. [0-9]+ flops.* [1-9][0-9]* errors); \
 	python3 tests/cases/unreset_flop.py $(NETLIST) $(CHECKS_DIR)/faults/unreset_flop.v rpt_valid || status=1; \
 	$(call own_fault,unreset_flop,$(call simulate,reset_x_tb,$(CELL_MODELS) $(CHECKS_DIR)/faults/unreset_flop.v checks/reset_x_tb.sv),rpt_valid unknown in [1-9]); \
+	python3 tests/cases/unreset_pointers.py $(NETLIST) $(CHECKS_DIR)/faults/unreset_pointers.v || status=1; \
+	$(call own_fault,unreset_pointers,$(call simulate,reset_x_tb,$(CELL_MODELS) $(CHECKS_DIR)/faults/unreset_pointers.v checks/reset_x_tb.sv),misplaced-mark words 0 of 1); \
 	python3 tests/cases/oversize_netlist.py $(NETLIST) $(CHECKS_DIR)/faults/oversize.v || status=1; \
 	$(call own_fault,oversize,NETLIST=$(CHECKS_DIR)/faults/oversize.v $(call check,checks/size.tcl,$(PLACED_DEF)),FAIL synthesized cells over the ceiling); \
 	$(call own_fault,no_count,NETLIST=$(CHECKS_DIR)/faults/missing.v $(call check,checks/size.tcl,$(PLACED_DEF)),FAIL no synthesized count); \

@@ -7,6 +7,8 @@ module reset_x_tb;
     localparam RESET_CYCLES = 8;
     localparam IDLE_CYCLES = 2000;
     localparam STREAM_CYCLES = 6000;
+    localparam MARK_SAMPLE = 100;
+    localparam MARK_WORD = 32'h1a000000;
 
     reg         clk_core = 1'b0;
     reg         clk_link = 1'b0;
@@ -43,6 +45,7 @@ module reset_x_tb;
     integer link_cycle = 0;
     integer unknown_valid = 0;
     integer unknown_scan = 0;
+    integer mark_words = 0;
     reg [31:0] noise = 32'h1357_9bdf;
 
     // samples of small noise in one link cycle of four, the first a frame mark
@@ -52,14 +55,21 @@ module reset_x_tb;
             noise = noise ^ (noise << 13);
             noise = noise ^ (noise >> 17);
             noise = noise ^ (noise << 5);
+            // A second mark on an ordinary sample must come out as one status
+            // word. FIFO pointers left unknown by the power-up reset pass no word.
             if (link_cycle % 4 == 3) begin
-                link_tag <= (link_cycle == 3) ? 2'd2 : 2'd1;
+                link_tag <= (link_cycle == 3 || link_cycle == 3 + 4 * MARK_SAMPLE) ? 2'd2 : 2'd1;
                 link_data <= {{6{noise[31]}}, noise[31:22], {6{noise[15]}}, noise[15:6]};
             end else begin
                 link_tag <= 2'd0;
                 link_data <= 32'd0;
             end
         end
+    end
+
+    always @(posedge clk_core) begin
+        if (rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data === MARK_WORD)
+            mark_words = mark_words + 1;
     end
 
     initial begin
@@ -86,9 +96,9 @@ module reset_x_tb;
             end
         end
 
-        $display("reset x: %0d core cycles, rpt_valid unknown in %0d, scan_out unknown in %0d",
-                 cycle, unknown_valid, unknown_scan);
-        if (unknown_valid != 0 || unknown_scan != 0)
+        $display("reset x: %0d core cycles, rpt_valid unknown in %0d, scan_out unknown in %0d, misplaced-mark words %0d of 1",
+                 cycle, unknown_valid, unknown_scan, mark_words);
+        if (unknown_valid != 0 || unknown_scan != 0 || mark_words != 1)
             $error("reset x: FAIL");
         else
             $display("reset x: PASS");
