@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below was
 shown with a failing case and checked against the plan and the kit. A second
 set of cases (S1 to S5) came from a later reading of the plan and the
-requirements. The last column names the bench run (tb, with its case), model
-check (model, in model/checks.py) or flow run that covers the finding; a
-cover that does not exist yet is marked open.
+requirements, and a third (F1 to F7) from a review of the landed design. The
+last column names the bench run (tb, with its case), model check (model, in
+model/checks.py) or flow run that covers the finding; a cover that does not
+exist yet is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ cover that does not exist yet is marked open.
      - high
      - The first repetition writes the product and zero to the other 6-hop
        term. The engine reads only candidates in the configured set.
-     - tb ghost; gate-level simulation from random fills (open)
+     - tb ghost; gate-level simulation from three random fills and all ones
+       (sign-off gatesim, run r05)
    * - R2
      - From the second repetition the hop depends on a Gold sequence seeded
        with the cell identity, and the format sets the group length; neither
@@ -163,3 +165,79 @@ cover that does not exist yet is marked open.
      - A link reset clears the frame number and the alignment; no occasion
        starts until FRAME is written again and a new mark has aligned the bank.
      - tb reset_link
+   * - F1
+     - In reset_link and the long reset of reset_core, the reset was released
+       1 ns after the clk_link edge of its last cycle, and the packet meant
+       for the first cycle after the reset was sampled at that same edge, in
+       reset. An RTL that accepted a word in the first cycle after a reset
+       could pass.
+     - medium
+     - The packet is at the first edge after the release. The testbench fails
+       on any packet word sampled in a reset, and counts the words sampled at
+       the first edge after a release against the case's header. Seen to
+       fail on the earlier reset_link case file.
+     - tb reset_link, reset_core, reset_busy
+   * - F2
+     - Both core resets of reset_core fell while the report FIFO and the
+       status slots were empty, so the interface's outcome of a core reset
+       on a busy report stream (FIFO and slots cleared, no word sent) was
+       never exercised.
+     - medium
+     - New case reset_busy: eight carriers at threshold 0, rpt_ready low from
+       before their search into a core reset after it, with the FIFO full
+       and the end-of-period words waiting, and an access in the first cycle
+       after the reset. No held word may appear after the reset. Seen to fail
+       on a copy of the report formatter whose slots survive a core reset.
+     - tb reset_busy
+   * - F3
+     - The mutant record was not committed, the documents' survivor counts did
+       not add up, and the FIFO-pointer survivor had no test.
+     - low
+     - runs/ holds the mutant excerpt of the whole sign-off run, and the
+       verification document explains each survivor. A burst of
+       TIMING_OFFSET writes up to a core reset pulse catches link FIFO
+       pointers reset by the core reset alone. The survivor actually drawn
+       (pointers never reset) is equivalent in two-state simulation.
+     - tb reset_core; sign-off mutants
+   * - F4
+     - The interface said that the coefficient write buffer drains only in
+       idle cycles of the MAC stream, about 8 in every 120, while the plan
+       said about 24 and the RTL drains in every cycle without a coefficient
+       read, stall cycles included. The outcome of a COEF_WRITE right behind
+       a COEF_SWAP was not stated.
+     - low
+     - The interface and the plan give one figure, 24 of every 120 core
+       cycles (96 reads a frame), and state both outcomes of a write behind
+       a swap: dropped and counted when the swap waits for the buffer, kept
+       for the next load when the buffer was empty.
+     - tb coef_rate; interface document
+   * - F5
+     - The eleven bench runs take about 300 s against the sign-off's guide
+       of 40 s, which makes the mutant and gate-level checks long.
+     - low
+     - Not met. Every case needs the 8 ms start time of its first occasion,
+       the occasion and up to 4 ms of search, so each simulates 14 to 44 ms
+       of link time, and the generator already ends each case 2,000 link
+       cycles after its last search. About two thirds of the simulator's
+       time goes to the 78 clock gates, whose kit latch models are evaluated
+       on every edge, and a tenth to the bench itself. Nothing was cut.
+     - signoff/pending, row bench_runtime
+   * - F6
+     - The integration notes put the chip's drop from its pads to the feed
+       points on top of the block's 3%, but the drops of the levels add, so
+       the 3% must be shared out.
+     - medium
+     - The integration notes share the 3% out. The block's measured share
+       from its feed points is 0.078% (0.94 mV, VSS) at the workload's power,
+       so the chip may drop 2.92%. The notes budget the block at 0.5% and the
+       chip at 2.5%. The sign-off still holds the block to the whole 3%.
+     - sign-off ir; integration notes
+   * - F7
+     - The floorplan aims at 53% starting utilization, but the floorplan
+       check measured 52.2%.
+     - low
+     - The floorplan script added the core margin a second time after its
+       search, so the die was 20 um wider and 13 um taller than 53% needs.
+       Counted once, the die is 2,472.32 x 1,649.18 um (4.077 mm2, was
+       4.148 mm2) at 53.1%.
+     - floorplan check

@@ -13,9 +13,9 @@ adds margin, so the kit's rule decks apply unchanged.
 
 The layout scripts use OpenROAD commands and variables only. The notes in
 tools/ list which tool runs each step and its version. The figures in this
-manual come from run r05, one run of the whole flow at 4 threads on the
-layout of the current head, with the outline corrected to 53% starting
-utilization (die 2,472.32 x 1,649.18 um).
+manual come from run r05, the whole sign-off run of commit 5bf5e73 from a
+fresh clone with an empty build folder (runs/, record r05), whose outline is
+corrected to 53% starting utilization (die 2,472.32 x 1,649.18 um).
 
 Stages
 ------
@@ -90,9 +90,9 @@ flow/open.tcl, flow/settings.tcl, build/tech/setup.tcl and
 constraints/func.sdc. A change to any of the last four runs every layout
 stage again. The set-up itself is an ordinary date rule, rewritten whenever
 flow/tech_setup.tcl or flow/settings.tcl is newer, and the stages after it
-run only if its bytes changed. When the set-up was rewritten for the
-hand-off build of run r05, synthesis and every stage reported their inputs
-unchanged.
+run only if its bytes changed. When the set-up script gained the cell lists
+by class, its setup.tcl kept its bytes, and synthesis and every stage
+reported their inputs unchanged.
 
 One stage is run again by deleting its stamp, or by changing one of its
 inputs, and naming its target::
@@ -335,7 +335,7 @@ sign-off scales it, and each layer's R and C in layer_rc.tcl must lie within
 the global routes) and the first of 12_eco.log after the extraction. A stage
 fails when its margin is smaller than its loss or a figure is missing. The
 script writes build/flow/correlation.rst and ends with an error on any
-failure. It is not stamped, so each run extracts again (77.5 s in run r05).
+failure. It is not stamped, so each run extracts again (about 80 s).
 
 Layer RC of run r05, fitted over 63,371 routed nets of 5 um and longer, with
 20.07 ohm and 0.044 fF per via:
@@ -366,32 +366,33 @@ and every stage is covered.
 Run time
 --------
 
-The run time of each step is taken from the modification times of the stamps
-and databases in build/flow, from the end of the step before, so it includes
-starting the tool and reading the libraries. Run r05 ran from the set-up to
-the views in one make call at 4 threads, in 220 s (576 s of user CPU time).
+make writes the wall time of each stamped step into times.txt beside its
+output. In run r05, a fresh clone built with ``make signoff`` at 4 threads
+while two other sign-off runs shared the machine, the steps took:
 
 ==========================  ===========  ================================================
 Step                        Seconds      Notes
 ==========================  ===========  ================================================
-set-up and synthesis        24.4         the set-up takes under 1 s
-floorplan                   1.5
-scan replacement            0.4
-power grid                  1.0
-global placement            1.6
-scan stitching              1.4
-detailed placement          4.3
-placement repair            11.6
-clock tree                  31.6
-shift-mode hold             3.3
-routing                     59.4         global route and repair 14.6, detailed route
-                                         and antenna check 44.8
-ECO                         30.5         two extractions and detailed routing again
-finish                      12.2
-GDS                         13.7
-views and views check       23.2         one session a view
-total                       220.1
-correlation                 77.5         a separate make call
+synthesis                   30           the set-up takes under 1 s
+floorplan                   3
+scan replacement            1
+power grid                  1
+global placement            3
+scan stitching              3
+detailed placement          9
+placement repair            15
+clock tree                  37
+shift-mode hold             4
+routing                     83           global route and repair, detailed route and
+                                         antenna check
+ECO                         36           two extractions and detailed routing again
+finish                      16
+GDS                         16
+LEF and Liberty views       23           one session a view
+total to the views          280
+sign-off command            7,314        at 14 cores, most of it the 96 gate-level runs
+own checks                  22
+correlation                 about 80     a new extraction of the routed block
 ==========================  ===========  ================================================
 
 Own checks
@@ -420,10 +421,12 @@ check-place-faults   check-place on copies from                     a port that 
                      tests/cases/place_faults.py                    outputs without delay, a 256x32 macro
                                                                     in the keep-out, an open SRAM supply
 own-checks           scan shift through every chain, no control     see own-checks-faults
-                     output unknown after reset (layout and
-                     synthesized netlists), utilization and cell
-                     counts, feed points on their stripes
+                     output unknown after reset and one status
+                     word for a misplaced frame mark (layout and
+                     synthesized netlists), 53% at the start,
+                     cell counts, feed points on their stripes
 own-checks-faults    own-checks on broken copies                    chain 3 cut, the flop behind rpt_valid
+                                                                    without reset, the link FIFO pointers
                                                                     without reset, the channelizer four
                                                                     times, no netlist, feed points 25 um
                                                                     east, no feed model

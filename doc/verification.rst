@@ -309,8 +309,8 @@ passed on that copy.
 
 Before the 3 ns core reset pulse of reset_core, the link carries a
 TIMING_OFFSET write of 8'h10 in every free link cycle from 16 cycles before
-the pulse up to its own cycle. A word pushed before the pulse and decoded after it would move the detection at
-the next mark from bin 20 to bin 2. In a copy of the link FIFO whose read
+the pulse up to its own cycle. A word pushed before the pulse and decoded
+after it would move the detection at the next mark from bin 20 to bin 2. In a copy of the link FIFO whose read
 pointer and run and write-pointer synchronizers are reset by the core reset
 alone, the read pointer restarts at 0 while the write pointer keeps its value,
 and the run failed with ``word 0 is 05014ae5, expected 050a4ae5`` and
@@ -319,12 +319,32 @@ reset_core file gave its expected words on that copy. With both pointer resets
 taken from rst_core_n alone, the case passes, because both pointers restart at
 0 together.
 
-The twelve runs take about 300 s of simulation together in the sign-off's
-Verilator build, against the sign-off's guide of 40 s. Every case needs at
-least the 8 ms start time of an occasion after its first frame mark, the
-preamble itself and up to 4 ms of search, about 14 ms of link time, and the
-RTL simulates about 1.1 ms of link time a second. The same runs on the
-gate-level netlists take about 15 minutes each.
+The twelve runs take 276 to 466 s of simulation together in the sign-off's
+Verilator build, depending on the load of the machine, against the
+sign-off's guide of 40 s. Every case needs at least the 8 ms start time of an
+occasion after its first frame mark, the preamble itself and up to 4 ms of
+search, 14 to 44 ms of link time, and the generator already ends each case
+2,000 link cycles after its last search. A profile of the smoke run's
+simulator shows about two thirds of the time in the evaluation of the 78
+clock gates, whose kit latch models are evaluated on every clock edge, and
+about a tenth outside the design, the bench included, so no change to the
+bench can bring the runs near the guide. The same runs on the gate-level
+netlists take 3 to 39 minutes each, 12 on average (run r05).
+
+The testbench asserts both resets from time 0. In a two-state simulation that
+starts every register at a random value, the second flop of the core reset
+synchronizer can start at 0, so the synchronized reset never falls, and
+registers with an asynchronous reset behind a clock gate that stays closed in
+reset keep their random start. Carrier 0's active NCO word is one of them,
+and it turns the carrier's phase in the four frames after the alignment mark,
+before the first settings copy. Seeds 12, 15, 7 and 21 of
++verilator+rand+reset+2 then give power values one or two steps off, and one
+timing bin off in cells. The flops reset on the level in silicon, and a
+four-state simulation sees the start from unknown to 0 as a falling edge, so
+the design is not at fault. The sign-off's gate-level runs from three random
+starts and from all ones passed. Starting with both resets high for four link
+cycles and then asserting them makes every seed pass. This change is not yet
+in the testbench.
 
 The model's own runs above cover what the testbench cannot reach in its
 time: 32 and 128 repetitions with the 40 ms gap, the frame-number wrap, every
@@ -333,21 +353,49 @@ subcarrier's tone placement, and levels at 128 repetitions.
 Mutants
 -------
 
-The sign-off's mutant check catches 26 of 30 drawn mutants and 15 of 20 in
-control logic (sign-off record r04 in runs/). The survivors were studied one by one:
+The sign-off draws 30 mutants over all modules and 20 more in control logic,
+and its bars are 26 of 30 (85%) and 14 of 20 (70%). In the whole sign-off run
+r05 the bench caught 26 of 30 and 15 of 20, with one drawn mutant set aside
+by the sign-off. runs/r05_mutants.rst lists the survivors from that run's
+mutants.csv. Each survivor was built by hand in a copy of the RTL, run on the
+cases named below and traced:
 
-- Two registers of the timing engine and one of the carrier shifter that
-  lose their reset: the reset synchronizer holds a core reset over a clock
-  edge, at which these registers load values from registers that are in
-  reset, so they match the design from the first edge; the shifter's extra
-  pass writes only state words that the alignment frame rewrites.
-- A stuck bit in the channelizer's sample-ready logic and an inverted term
-  of the settings unit's FIFO pop: the channelizer never waits on a frame at
-  the specified sample rate (the longest frame took 110 of its 120 cycles),
-  so neither stall path is reached by a legal input.
-- The FIFO pointers reset by a core reset alone: words are then accepted
-  from the 5th link cycle after a short core reset instead of the 8th, which
-  the interface allows (up to 12 cycles are ignored).
+- sum_valid and det_pending of the timing engine and mix_active of the
+  carrier shifter, never reset. The reset synchronizer holds every core reset
+  over at least one clock edge, at which these registers load 0 or, for
+  mix_active, start one pass that writes only state words that the alignment
+  frame rewrites. Report words were identical in value and link cycle on
+  reset_core and reset_link, so no test can reach them.
+- A stuck bit in the channelizer's sample-ready logic and an inverted term of
+  the settings unit's FIFO pop. Both change only what happens while the
+  channelizer makes the link FIFO wait, which needs a third frame to close
+  while one streams and one waits. On all twelve cases the longest frame
+  stream took 110 cycles of the 120 between frame closes and no cycle had a
+  waiting frame, so only an input faster than about 16.7 Msps, against the
+  specified 15.36 Msps, could reach them. The interface gives no outcome for
+  such an input.
+- take_sample inverted in the channelizer's staged index. It differs only
+  for the alignment sample when the sample count is not 0 at a realignment
+  after a link reset alone, and then writes that sample to a history slot
+  that is read only in the 12 frames after the mark, long before any
+  occasion. Two copies of reset_link with the reset moved off a multiple of
+  512 samples reached the changed condition and gave identical words.
+- fetch_more stuck at 1 and bit 3 of fetch_batch stuck at 0 in the timing
+  engine. Both prefetch one extra batch of record words at a carrier's last
+  batch. The reads have no side effect, and on the workload case (eight
+  carriers of 48 candidates) the latency stayed at 397,563 core cycles with
+  identical words, so a check of the 460,800-cycle bound can't catch them.
+- rst_link_n stuck at 1 in the pointer reset, so the link FIFO pointers and
+  their synchronizers are never reset. After both resets the core side still
+  copies the write pointer while it is not accepting, so a two-state
+  simulation recovers from any power-up value, and the sign-off's runs from
+  all ones read stale words of all ones, which are ignored packets. In a
+  four-state simulation the pointers stay unknown and no word passes. The
+  project's four-state reset check now sends a misplaced frame mark after
+  power-up and requires its status word, and refuses a netlist with these
+  pointers unreset (``make own-checks-faults``, fault unreset_pointers). The
+  sign-off's mutant check doesn't run that check, so the mutant still counts
+  as a survivor there.
 
-No test was found that the specification supports and that would catch
-them; none of them is masked by a change of the design.
+A mutant built by hand, whose link FIFO read pointer and synchronizers follow
+the core reset alone, is caught by reset_core (section Testbench).

@@ -53,3 +53,12 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,314,070 (cells)
+   * - r05
+     - r05_whole_signoff.rst
+     - whole sign-off, fresh clone (SIGNOFF PASS)
+     - +0.991
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,310,278 (cells)
