@@ -64,6 +64,11 @@ capacitance, against 5%; every stage margin covers its loss.
 Figures
 -------
 
+runs/signoff.csv was then renewed from the same build by a sign-off run with
+--record of the checks that give its figures (bench, size, placement,
+routing, power, slack, sdc, exceptions, constrained). Its figures equal those
+of r05 below.
+
 ==========================================  ================  ==================
 Figure                                      Limit             Measured
 ==========================================  ================  ==================
