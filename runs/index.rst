@@ -62,3 +62,21 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,310,278 (cells)
+   * - r06
+     - r06_drc_extra_rules.rst
+     - drc with the deck's extra rules (no verdict)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - open
+     - n/a
+   * - r07
+     - r07_release.rst
+     - release 1.0, release bars (SIGNOFF PASS)
+     - +0.991
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,310,278 (cells)

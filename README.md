@@ -16,16 +16,19 @@ the north edge, the four 512x64 strips facing one channel in the south-east,
 the process-monitor keep-out at the north-east corner, Metal5 and TopMetal1
 grid.
 
-**Signed off:** the whole sign-off run r05 on commit `5bf5e73`, rebuilt from a
-fresh clone with an empty build folder, ends in SIGNOFF PASS, and the
+**Release 1.0, signed off.** Commit `5bf5e73`, rebuilt from a fresh clone with
+an empty build folder: `make signoff` ends in SIGNOFF PASS (record r05), the
 project's own checks and both measured results (layer RC, stage margins) are
-inside their limits. See Status for what is open.
+inside their limits, and the sign-off with the release bars on the same build
+ends in SIGNOFF PASS (record r07). See Status for what is open.
 
 ## Targets and results
 
-Figures of the whole sign-off run r05 on commit `5bf5e73`, rebuilt from a
-fresh clone with an empty build folder (runs/, record r05). Later commits
-change documents, records and the project's own checks only.
+Figures of release 1.0: the whole sign-off run r05 on commit `5bf5e73`,
+rebuilt from a fresh clone with an empty build folder, and the release run r07
+on the same build, which measured the same figures (runs/, records r05 and r07,
+and runs/signoff.csv). Later commits change documents, records, the tools
+notes and the project's own checks only.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -38,7 +41,7 @@ change documents, records and the project's own checks only.
 | outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), 53.1% | sign-off goals, floorplan check |
 | keep-out | north-east, a fifth of the width | 494.46 um square, empty | floorplan check |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | sign-off routing |
-| DRC and LVS | clean | clean (main rules); the deck's extra rules in a separate run (open) | sign-off drc, lvs |
+| DRC and LVS | clean | clean (main rules); the deck's extra rules without a verdict after five and a half hours (record r06, open) | sign-off drc, lvs |
 | static IR drop | 3% per rail, shared with the chip | 0.078% (0.94 mV) on VSS, 0.070% on VDD, from the chip's strap crossings; the chip keeps 2.5% (integration notes) | sign-off ir |
 | layer RC before routing | within 5% of the extracted block | within 2.2% (Metal1 to Metal4), 4.4% (Metal5 capacitance) | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
@@ -57,16 +60,14 @@ by mode, technology set-up, synthesis, floorplan with the outline corrected
 to 53%, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views
 and the hand-off set (`make handoff`), the flow's reference manual
 (doc/flow.rst), integration notes, correlation tables (runs/correlation.rst),
-the project's own checks and CI, and the whole sign-off run r05 (SIGNOFF
-PASS).
+the project's own checks and CI, the whole sign-off run r05 and the release
+run r07 (both SIGNOFF PASS).
 
 Open:
 
-- Release 1.0: the sign-off run with the release bars on the build of r05
-  is not yet recorded.
 - The deck's extra DRC rules, which the sign-off leaves out for a block over
-  10,000 cells, run on the final GDS in a separate sign-off run without a
-  verdict yet.
+  10,000 cells, ran on the final GDS for five and a half hours without a
+  verdict (record r06).
 - The bench's twelve runs take 276 to 466 s against the sign-off's guide of
   40 s (signoff/pending, row bench_runtime). Every case needs the 8 ms start
   time of an occasion, and most of the simulator's time goes to the 78 clock
@@ -84,6 +85,9 @@ Open:
   power-up (verification document, section Testbench).
 - The report stream's output paths are the worst setup paths (+0.991 ns):
   the read mux drives a long wire to the east-edge buffers.
+- The abstract obstructs Metal1 to Metal5 over the whole die outside the
+  keep-out, the edge pins included, and the bus bits are not in index order
+  along the edges (integration notes).
 
 Items that fail sign-off are listed in signoff/pending with their figures.
 
