@@ -75,6 +75,28 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# scan capture at 25 mhz, where it is timed as a mode of its own
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
+[[timing.clock]]
+name = ["clk_link"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.49, 0.49]
+optional = true
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+optional = true
+
 # drivers and loads in every mode
 [[timing.port]]
 name = ["*"]
