@@ -238,6 +238,45 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 	echo "own-checks-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
+# the bench from random power-up values: a short case in Verilator, the
+# simulator of the sign-off's bench, in two states from each fixed seed's
+# random start; every run must pass
+.PHONY: bench-powerup
+
+POWERUP_DIR = $(BUILD)/powerup/bench
+POWERUP_CASE = smoke
+POWERUP_SEEDS = 1 2 7 12 15 21
+POWERUP_JOBS = 4
+BENCH_TB = tb/nprach_bank_tb.sv
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POWERUP_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+    --build-jobs $(THREADS) +define+FUNCTIONAL --top-module nprach_bank_tb
+
+bench-powerup:
+	@rm -rf $(POWERUP_DIR)
+	@mkdir -p $(POWERUP_DIR)
+	@echo "bench-powerup: building $(BENCH_TB)"
+	@$(POWERUP_BUILD) -Mdir $(POWERUP_DIR)/obj -o bench $(CELL_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	    > $(POWERUP_DIR)/build.log 2>&1 || \
+	    { tail -n 20 $(POWERUP_DIR)/build.log; echo "bench-powerup: FAIL, the bench did not build"; exit 1; }
+	@echo "bench-powerup: case $(POWERUP_CASE), seeds $(POWERUP_SEEDS), $(POWERUP_JOBS) at a time"
+	@echo $(POWERUP_SEEDS) | tr ' ' '\n' | xargs -P $(POWERUP_JOBS) -I SEED sh -c \
+	    'timeout 900 $(POWERUP_DIR)/obj/bench +case=$(POWERUP_CASE) +verilator+rand+reset+2 +verilator+seed+SEED \
+	    > $(POWERUP_DIR)/seed_SEED.log 2>&1; echo $$? > $(POWERUP_DIR)/seed_SEED.status'
+	@status=0; \
+	for seed in $(POWERUP_SEEDS); do \
+	    log=$(POWERUP_DIR)/seed_$$seed.log; \
+	    if [ "$$(cat $(POWERUP_DIR)/seed_$$seed.status)" = 0 ] && grep -q '^BENCH PASS' $$log \
+	            && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "seed $$seed: pass"; \
+	    else \
+	        echo "seed $$seed: FAIL"; status=1; \
+	        grep -m 3 '^BENCH FAIL' $$log || tail -n 3 $$log; \
+	    fi; \
+	done; \
+	echo "bench-powerup: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
 # continuous integration: every step runs, also after one fails, and the last
 # line counts them; CI_CHECKS are the sign-off checks on the sources
 .PHONY: ci signoff-function model-checks check-place check-place-faults signoff-early
@@ -246,7 +285,7 @@ include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = signoff-function model-checks place check-floorplan check-place check-place-faults equivalence signoff-early
+CI_STEPS = signoff-function bench-powerup model-checks place check-floorplan check-place check-place-faults equivalence signoff-early
 GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
 PLACE_FAULTS = $(CI_DIR)/faults
 

@@ -331,24 +331,65 @@ about a tenth outside the design, the bench included, so no change to the
 bench can bring the runs near the guide. The same runs on the gate-level
 netlists take 3 to 39 minutes each, 12 on average (run r05).
 
-The testbench asserts both resets from time 0. In a two-state simulation that
-starts every register at a random value, the second flop of the core reset
-synchronizer can start at 0, so the synchronized reset never falls, and
-registers with an asynchronous reset behind a clock gate that stays closed in
-reset keep their random start. Carrier 0's active NCO word is one of them,
-and it turns the carrier's phase in the four frames after the alignment mark,
-before the first settings copy. Seeds 12, 15, 7 and 21 of
-+verilator+rand+reset+2 then give power values one or two steps off, and one
-timing bin off in cells. The flops reset on the level in silicon, and a
-four-state simulation sees the start from unknown to 0 as a falling edge, so
-the design is not at fault. The sign-off's gate-level runs from three random
-starts and from all ones passed. Starting with both resets high for four link
-cycles and then asserting them makes every seed pass. This change is not yet
-in the testbench.
-
 The model's own runs above cover what the testbench cannot reach in its
 time: 32 and 128 repetitions with the 40 ms gap, the frame-number wrap, every
 subcarrier's tone placement, and levels at 128 repetitions.
+
+Power-up
+~~~~~~~~
+
+The testbench starts with both resets released, asserts them together 1 ns
+after the fourth rising edge of clk_link, and releases them together 12 link
+cycles later, as at the chip's power-up. Link cycle 0 follows 16 link cycles
+after the release.
+
+The release before the first assertion matters in a two-state simulation that
+starts every register at a random value. The second flop of the core reset
+synchronizer can start at 0, and with both resets asserted from time 0 the
+synchronized reset then never falls. Registers with an asynchronous reset
+behind a clock gate that stays closed in reset keep their random start.
+Carrier 0's active NCO word is one of them, and it turns the carrier's phase
+in the four frames after the alignment mark, before the first settings copy.
+With the resets released first, each synchronizer shifts in a 1 before the
+assertion, so every synchronized reset falls. The flops reset on the level in
+silicon, and a four-state simulation sees the start from unknown to 0 as a
+falling edge, so the design is not at fault.
+
+``make bench-powerup`` builds the testbench in Verilator, the simulator of the
+sign-off's bench check, and runs the smoke case in two states from the random
+start of six fixed seeds (``+verilator+rand+reset+2``), four runs at a time.
+It fails unless every run ends in BENCH PASS, takes about one and a half
+minutes, and is a step of ``make ci``. BENCH_TB names another testbench file.
+Its fault case is the testbench of the release (record r07), which asserted
+both resets from time 0:
+
+====  ==================================================  ==============
+Seed  Testbench of the release                            This testbench
+====  ==================================================  ==============
+1     pass                                                pass
+2     pass                                                pass
+7     pass                                                pass
+12    fail, ``word 0 is 02804e2f, expected 02804e2e``     pass
+15    fail, the same word                                 pass
+21    fail, the same word                                 pass
+====  ==================================================  ==============
+
+Word 0 is carrier 0's detection in bin 0, and its power field is one step
+high (559 x 2^19 against 558 x 2^19). Of the 18 seeds tried on smoke with the
+release's testbench (1 to 17 and 21), only these three fail. Seed 7 fails
+three longer cases there: delays (two words with the power one step off),
+levels (one word, two steps) and cells (16 words, one or two steps, three of
+them also one bin off). Seed 12 fails delays as well. Single runs of these
+four with this testbench pass.
+
+Because link cycle 0 now comes four link periods later, which is 7.5 core
+periods, the phase of clk_core at a given link cycle has moved by half a
+period. The workload case's latency figure changed from 397,563 to 397,562
+core cycles for that reason. All twelve cases pass the sign-off's bench check
+with this testbench. The two copies of the RTL built by hand in section
+Testbench (link FIFO pointers on the core reset alone, report slots' valid
+flags out of the core reset) still fail reset_core and reset_busy with the
+messages given there.
 
 Mutants
 -------

@@ -584,8 +584,8 @@ module nprach_bank_tb;
     // stimulus
     initial begin
         clear_state();
-        rst_core_n = 1'b0;
-        rst_link_n = 1'b0;
+        rst_core_n = 1'b1;
+        rst_link_n = 1'b1;
         rpt_ready = 1'b1;
         scan_en = 1'b0;
         scan_mode = 1'b0;
@@ -615,6 +615,14 @@ module nprach_bank_tb;
         join_none
 
         // power-up reset
+        // Both resets start released and are asserted after four link edges, as at
+        // a chip's power-up. A two-state start can leave a reset synchronizer's
+        // output at 0, and with no falling edge on it the registers behind a
+        // closed clock gate keep their random start.
+        repeat (4) @(posedge clk_link);
+        #1;
+        rst_core_n = 1'b0;
+        rst_link_n = 1'b0;
         repeat (12) @(posedge clk_link);
         monitor_on = 1'b1;
         #1;
