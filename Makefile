@@ -79,7 +79,7 @@ $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.
 place: $(FLOW_DIR)/6_detail_place.odb
 
 # floorplan and scan targets: utilization at the start, then the placed design;
-# a strip turned a quarter must be refused
+# a strip turned a quarter and a bus out of order must be refused
 check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	$(call check,flow/check_floorplan.tcl,$(FLOW_DIR)/2_scan_swap.def)
 	$(call check,flow/check_floorplan.tcl,$(FLOW_DIR)/6_detail_place.def)
@@ -88,6 +88,12 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	    echo "check-floorplan: the turned strip was refused"; \
 	else \
 	    echo "check-floorplan: the turned strip was not refused"; exit 1; \
+	fi
+	python3 tests/cases/bus_swap.py $(FLOW_DIR)/6_detail_place.def $(FLOW_DIR)/bus_swap.def
+	if $(call check,flow/check_floorplan.tcl,$(FLOW_DIR)/bus_swap.def) | grep "bus rpt_data out of order"; then \
+	    echo "check-floorplan: the swapped bus was refused"; \
+	else \
+	    echo "check-floorplan: the swapped bus was not refused"; exit 1; \
 	fi
 
 picture: $(FLOW_DIR)/placed.png

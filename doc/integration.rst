@@ -24,36 +24,26 @@ and east edges. The LEF view is the reference.
 =============  =====  =====  =====  =========  =========================
 Port           Dir    Width  Edge   Layer      Position (um)
 =============  =====  =====  =====  =========  =========================
-scan_in[5:0]   in     6      south  Metal2     x 11.52 to 23.52
-rst_link_n     in     1      south  Metal2     x 573.12
-scan_mode      in     1      south  Metal2     x 575.52
-rst_core_n     in     1      south  Metal2     x 577.92
-scan_out       out    8      south  Metal2     x 652.32 to 669.12
-scan_en        in     1      south  Metal2     x 712.32
-scan_in[7:6]   in     2      south  Metal2     x 738.72 to 741.12
-clk_link       in     1      south  Metal2     x 1,588.32
-clk_core       in     1      south  Metal2     x 1,590.72
-link_data      in     32     west   Metal3     y 1,291.08 to 1,356.18
-link_tag       in     2      west   Metal3     y 1,358.28 to 1,360.38
-rpt_valid      out    1      east   Metal3     y 553.98
-rpt_ready      in     1      east   Metal3     y 556.08
-rpt_data       out    32     east   Metal3     y 558.18 to 623.28
+rst_link_n     in     1      south  Metal2     x 10.08
+rst_core_n     in     1      south  Metal2     x 12.48
+scan_mode      in     1      south  Metal2     x 14.88
+scan_en        in     1      south  Metal2     x 17.28
+scan_in[n]     in     8      south  Metal2     x 19.68 + 4.80 n
+scan_out[n]    out    8      south  Metal2     x 22.08 + 4.80 n
+clk_link       in     1      south  Metal2     x 701.76
+clk_core       in     1      south  Metal2     x 721.92
+link_data      in     32     west   Metal3     y 1,406.58 to 1,471.68
+link_tag       in     2      west   Metal3     y 1,473.78 to 1,475.88
+rpt_valid      out    1      east   Metal3     y 991.20
+rpt_ready      in     1      east   Metal3     y 993.30
+rpt_data       out    32     east   Metal3     y 995.40 to 1,060.50
 VDD, VSS       inout  1      top    TopMetal1  stripes (section Supply)
 =============  =====  =====  =====  =========  =========================
 
 Within a group the pins are 2.40 um apart on Metal2 and 2.10 um apart on
-Metal3, without gaps. The pin placer did not keep the bits of a bus in index
-order. From the low coordinate to the high one the bits are:
-
-==========  ==============================================================
-Bus         Bits in order of position
-==========  ==============================================================
-scan_in     0 to 7
-scan_out    2, 0, 1, 4, 3, 5, 6, 7
-link_data   0, 10 to 14, 16, 17, 19, 1, 15, 18, 20 to 29, 2, 30, 31, 3 to 9
-link_tag    0, 1
-rpt_data    9 down to 3, 31, 30, 2, 29 down to 20, 1, 19 down to 10, 0
-==========  ==============================================================
+Metal3, without gaps. Every bus runs in index order, bit 0 at the low
+coordinate, and the scan ports alternate by chain (scan_in[0], scan_out[0],
+scan_in[1] and so on).
 
 The block's timing assumes that every input is driven by a sg13g2_buf_4 (the
 clocks by a sg13g2_buf_8) and that every output drives 20 fF. Signals must
@@ -74,35 +64,53 @@ The two clocks have no phase or frequency relation, and the chip needs no
 balancing between them. The block builds its own clock trees from the two
 clock pins, and the constraints assume no source latency. They assume 0.26 ns
 of setup and 0.05 ns of hold uncertainty on clk_core, and 0.49 ns of both on
-clk_link. The clock pins load the chip's driver with 0.156 pF (clk_core) and
-0.159 pF (clk_link) at the slow corner, and 0.129 pF and 0.132 pF at the fast
-corner.
+clk_link. Each clock pin drives one sg13g2_buf_16 on the first row above it,
+and the tree is built below that buffer, so the pins load the chip's driver
+with 0.020 pF at the slow corner.
 
 The insertion delay of each tree is given below for the chip's clock
 balancing. The figures are network latencies at the rising edge, from the
-extracted routed block with the 5% derate of the constraints (early for the
-minimum, late for the maximum). The shift reports at the slow and fast
-corners give the same figures.
+extracted routed block with the constraints' sg13g2_buf_8 at the pin and
+their 5% derate (early for the minimum, late for the maximum). The registers
+and the SRAM clock pins are listed apart, because the tree takes the SRAM
+clock pins about 0.5 ns ahead of their request registers on purpose, for the
+SRAMs' input hold times. The register range is the one to balance against.
 
-==========  ===============  =============  =============  ==========
-Clock       Corner           Minimum (ns)   Maximum (ns)   Skew (ns)
-==========  ===============  =============  =============  ==========
-clk_core    slow_1p08V_125C  0.760          1.941          1.180
-clk_core    typ_1p20V_25C    0.479          1.212          0.732
-clk_core    fast_1p32V_m40C  0.321          0.800          0.478
-clk_link    slow_1p08V_125C  0.837          0.971          0.134
-clk_link    typ_1p20V_25C    0.550          0.644          0.093
-clk_link    fast_1p32V_m40C  0.388          0.458          0.070
-==========  ===============  =============  =============  ==========
+==========  ===============  ==================  ====================
+Clock       Corner           Registers (ns)      SRAM clock pins (ns)
+==========  ===============  ==================  ====================
+clk_core    slow_1p08V_125C  1.383 to 1.917      0.862 to 1.094
+clk_core    typ_1p20V_25C    0.903 to 1.248      0.574 to 0.767
+clk_core    fast_1p32V_m40C  0.622 to 0.882      0.410 to 0.573
+clk_link    slow_1p08V_125C  0.713 to 0.828
+clk_link    typ_1p20V_25C    0.478 to 0.561
+clk_link    fast_1p32V_m40C  0.344 to 0.410
+==========  ===============  ==================  ====================
 
-The minimum of clk_core is the clock pin of the filter-state SRAM
-(u_shift/u_state), because the tree takes the SRAM clock pins about 0.5 ns
-ahead of their request registers on purpose, for the SRAMs' input hold times.
-The report gives no separate minimum for the registers. Its skew therefore
-holds that offset and is not the skew between registers. The maximum of
-clk_core is a register in the wrapper of history macro 1
-(u_chan/u_hist1.write_q). Both extremes of clk_link are registers of the link
-FIFO.
+The insertion delay depends on the chip's driver through the slew it makes
+at the pin. Without the pin buffer the pin carried 0.156 pF of trunk wire, so
+that slew, and the insertion delay with it, followed the driver's strength.
+The late register arrivals of clk_core at the slow corner, with the driver
+given 0.1 ns at its input, were:
+
+=============  ===============  ==============  ===============  ==============
+Chip driver    Pin slew,        Registers,      Pin slew,        Registers,
+               no buffer (ns)   no buffer (ns)  buffer (ns)      buffer (ns)
+=============  ===============  ==============  ===============  ==============
+sg13g2_buf_1   0.986            2.426 to 2.777  0.137            1.697 to 2.056
+sg13g2_buf_2   0.501            1.971 to 2.322  0.079            1.622 to 1.981
+sg13g2_buf_4   0.260            1.730 to 2.081  0.058            1.586 to 1.945
+sg13g2_buf_8   0.142            1.590 to 1.942  0.039            1.560 to 1.919
+sg13g2_buf_16  0.074            1.524 to 1.875  0.032            1.550 to 1.909
+=============  ===============  ==============  ===============  ==============
+
+Over these drivers the register arrivals move by 0.15 ns, against 0.90 ns
+without the buffer. For a given slew at the pin the tree is no less sensitive
+than before: from 0.05 to 0.5 ns of pin slew the register arrivals of clk_core
+rise by 0.170 ns at the slow corner and 0.090 ns at the fast corner (0.150 ns
+and 0.079 ns without the buffer), and those of clk_link by 0.170 ns and
+0.090 ns. A chip driver of sg13g2_buf_4 or stronger keeps the pin slew under
+0.06 ns, where the arrivals are within 0.03 ns of the table above.
 
 The port budgets that the chip must meet count from the mean arrival of the
 clock at the block's registers (a reference register whose latency is nearest

@@ -499,15 +499,18 @@ are given in the section Outline below.
 - The four 512x64 strips form two rows of two in the south-east, below the
   keep-out. The top row is R0 with pins facing south, the bottom row MX with
   pins facing north, so all pin edges face one horizontal channel that opens
-  onto the east edge. The extractor, bank mux, engine and report formatter
-  sit in that channel, and the report pins are on the east edge at its height.
+  onto the east edge. The extractor, bank mux and engine sit in that channel.
+  The report formatter is placed above the top row, between it and the
+  keep-out, and the report pins are on the east edge at its height.
   A vertical gap of at least 100 um between the strip columns carries
-  north-south wires and the clock.
-- The three 256x32 macros sit in a row along the north edge west of the
-  keep-out, pins facing south onto the MAC lanes. The 64x64 sits below that
-  row, pins facing the carrier shifter.
-- The link pins are on the west edge at the height of the link receiver, next
-  to the channelizer. Clocks, resets and scan pins are on the south edge.
+  north-south wires.
+- The three 256x32 macros sit in a row along the north edge from the west
+  corner, pins facing south onto the MAC lanes. The 64x64 sits east of that
+  row and below the north edge, pins facing south, and the carrier shifter is
+  placed around it.
+- The link pins are on the west edge just below the history row, next to the
+  link receiver, the link FIFO and the MAC lanes. Clocks, resets and scan pins
+  are on the south edge, the clocks just west of the strips.
 - Macro orientations are R0 and MX only, because the macros' supply pins run
   upright on Metal4 and must be crossed by Metal5 stripes. Macros have a 40 um
   halo.
@@ -515,6 +518,83 @@ are given in the section Outline below.
   horizontal stripes (also over every macro) and TopMetal1 vertical stripes,
   which carry the block's supply pins. Nothing of the block is on TopMetal2.
   Static IR drop is at most 3% on VDD and on VSS.
+
+Channelizer memories
+~~~~~~~~~~~~~~~~~~~~
+
+Every cycle of a frame each MAC lane takes one word from each history macro
+and from the coefficient macro, and the product goes into the one-cycle
+40-bit accumulation loop. In release 1.0 the three 256x32 macros stood on the
+north edge against the keep-out (x 688 to 1,938 um), while the placer put the
+lanes near x 350 um, so the read data crossed up to 1.2 mm of the die. The row
+now starts at the west corner (x 10 to 1,260 um). The lanes are placed below
+it at x 29 to 530 um, with the link receiver and the link FIFO between them
+and the link pins. The filter-state macro keeps its place east of the row,
+where the carrier shifter is placed around it (centre 1,533, 1,420 um).
+
+The two rows were compared at placement (before the placement repair), both
+with the pins of the section Pins, and after the clock tree and its repair,
+release 1.0 against the present layout. Slacks are at the slow corner with
+estimated parasitics:
+
+==========================================  ==========  ==========  ==========  ==========
+Figure                                      Placement   Placement   Tree        Tree
+                                            north-east  west        1.0         west
+==========================================  ==========  ==========  ==========  ==========
+signal wire length, HPWL (m)                3.269       3.235       3.202       3.139
+worst setup slack, all paths (ns)           -0.606      -0.051      1.112       1.034
+MAC accumulation loop (ns)                  0.591       0.922       1.344       1.193
+read register to MAC lane (ns)              0.046       -0.051      1.190       1.174
+SRAM request into 256x32 pins (ns)          7.168       7.342       6.488       6.744
+256x32 read data to read register (ns)      1.859       2.187       2.144       2.554
+power, vectorless (mW)                      120         155         175         170
+==========================================  ==========  ==========  ==========  ==========
+
+The west row shortens the wiring by 1% at placement and 2% after the tree,
+gives the MAC loop 0.33 ns more at placement and the SRAM read paths 0.3 to
+0.4 ns more. The read register to lane path loses 0.1 ns at placement, because
+u_hist1, the east macro of the row, stays about 1 mm from the lanes, and the
+worst path of the placement moves from the timing engine to it at -0.05 ns,
+which the placement repair takes up. After the tree every one of these paths
+is above the repair margin, so the differences there are the repair's rather
+than the floorplan's. At sign-off the worst setup slack of the functional mode
+at slow_1p08V_125C rose from 0.991 to 1.226 ns. The vectorless power is not a
+basis for the choice, because its activity propagation moves with the netlist
+(the macros alone, which placement does not change, read 3.4 mW in one run and
+5.9 mW in another). The die, the keep-out and the four strips are unchanged.
+
+Pins
+~~~~
+
+Every pin is placed by position, not by the pin placer, so that every bus
+runs in index order from the low coordinate up. The groups are placed as
+follows (pitch 2.40 um on Metal2 and 2.10 um on Metal3):
+
+=====  ==========================================  =====================================
+Edge   Order from the low coordinate up            Position
+=====  ==========================================  =====================================
+east   rpt_valid, rpt_ready, rpt_data[0] to [31]    centred between the top strip row's
+                                                    halo and the keep-out
+west   link_data[0] to [31], link_tag[0], [1]       last pin at the history row's halo
+south  rst_link_n, rst_core_n, scan_mode,           from the west corner of the core
+       scan_en, then scan_in[n], scan_out[n]
+       for n = 0 to 7
+south  clk_link, clk_core                           20 and 40 um west of the strip halo
+=====  ==========================================  =====================================
+
+The report group follows the formatter. In release 1.0 the report pins stood
+at y 554 to 623 um in the strip channel while the first placement put the
+formatter at y 899 to 1,123 um, above the top strip row, and the output
+rpt_data[30] was the block's worst path. The group is now centred on that
+strip (y 991 to 1,061 um), and the formatter is placed at y 937 to 1,236 um.
+The link group ends at the halo of the history row, so that the receiver and
+the link FIFO sit between the pins and the MAC lanes. The clock pins are
+placed where rows reach the south edge, because each clock pin has a buffer
+on the first row above it (NPRACH detector bank integration notes, section
+Clocks).
+
+With the 1.0 macros, the ordered pins alone move the worst report output at
+placement from +1.683 to +2.221 ns and the wire length from 3.271 to 3.269 m.
 
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -116,6 +116,7 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 
 # pin sides
+set pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -132,9 +133,58 @@ foreach bterm [$block getBTerms] {
         if {[$box yMin] <= [$die yMin]} { set edge south }
         if {[$box yMax] >= [$die yMax]} { set edge north }
         if {$edge ne $wanted} { fail "pin $name on the $edge edge, planned $wanted" }
+        set centre [expr {$edge in {south north} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+        dict set pins $name [list $edge $centre]
     }
 }
 pass "pin sides checked"
+
+# buses in index order from the low coordinate up
+proc bus_bits {bus} {
+    set bits {}
+    foreach name [dict keys $::pins "$bus\\\[*"] {
+        regexp {\[(\d+)\]$} $name all bit
+        lappend bits [list $bit $name]
+    }
+    lmap item [lsort -integer -index 0 $bits] { lindex $item 1 }
+}
+set disordered 0
+foreach bus {rpt_data link_data link_tag scan_in scan_out} {
+    set last ""
+    foreach name [bus_bits $bus] {
+        set position [lindex [dict get $pins $name] 1]
+        if {$last ne "" && $position <= $last} {
+            fail "bus $bus out of order at $name"
+            incr disordered
+            break
+        }
+        set last $position
+    }
+}
+
+# groups that must be neighbours on their edge: no other pin between them
+set ranked {}
+dict for {name place} $pins { lappend ranked [list {*}$place $name] }
+set rank {}
+foreach item [lsort -index 0 [lsort -integer -index 1 $ranked]] {
+    lassign $item edge position name
+    dict set rank $name [list $edge [dict size $rank]]
+}
+proc together {group} {
+    set places [lmap name $group { dict get $::rank $name }]
+    set edges [lsort -unique [lmap place $places { lindex $place 0 }]]
+    set ranks [lsort -integer [lmap place $places { lindex $place 1 }]]
+    expr {[llength $edges] == 1 && [lindex $ranks end] - [lindex $ranks 0] == [llength $group] - 1}
+}
+set groups [list [concat rpt_valid rpt_ready [bus_bits rpt_data]] [concat [bus_bits link_data] [bus_bits link_tag]]]
+for {set chain 0} {$chain < $settings(chains)} {incr chain} { lappend groups [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
+foreach group $groups {
+    if {![together $group]} {
+        fail "pins [lindex $group 0] to [lindex $group end] not side by side"
+        incr disordered
+    }
+}
+if {!$disordered} { pass "buses in index order, stream and chain pins side by side" }
 
 # macros: orientation, rows, gap and halos
 set halo [expr {round($settings(halo) * $dbu)}]

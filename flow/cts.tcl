@@ -5,6 +5,40 @@ set_max_fanout $settings(max_fanout) [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A buffer on the first row above each clock pin drives the trunk, and the
+# tree is built below it. The chip's driver then sees one buffer input and not
+# the trunk, so the insertion delay hardly depends on its slew.
+set port_buffer [[ord::get_db] findMaster $settings(clock_port_buffer)]
+foreach clock {clk_core clk_link} {
+    set port [$block findBTerm $clock]
+    set pin [$port getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} continue
+        if {$row eq "" || [$box yMin] < [[$row getBBox] yMin]} { set row $candidate }
+    }
+    if {$row eq ""} { error "cts: no row above the $clock pin" }
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$row_x + (($pin_x - [$port_buffer getWidth] / 2 - $row_x) / $site_width) * $site_width}]
+
+    set buffer [odb::dbInst_create $block $port_buffer "${clock}_pin_buffer"]
+    set trunk [odb::dbNet_create $block "${clock}_trunk"]
+    $trunk setSigType CLOCK
+    foreach iterm [[$port getNet] getITerms] {
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm X] connect $trunk
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus FIRM
+    puts [format "cts: %s buffered by %s at %.2f %.2f" $clock [$port_buffer getName] [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+}
+
 # the SRAM clock pins leave their net while the tree is built for the registers
 set macro_clocks {}
 foreach inst [$block getInsts] {

@@ -135,17 +135,19 @@ foreach inst $strips place $places {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
-# history and coefficient macros along the north edge, west of the keep-out, pins south
+# history and coefficient macros in a row along the north edge from the west
+# corner, pins south onto the MAC lanes and next to the link pins
 set band_width [expr {[[[lindex $bands 0] getMaster] getWidth] / double($dbu)}]
 set band_height [expr {[[[lindex $bands 0] getMaster] getHeight] / double($dbu)}]
 set band_y [expr {$core_top - ceil($band_height / $row_height) * $row_height}]
-set x [snap [expr {$keepout_x - $halo - 3 * $band_width}] $site_width]
+set x [expr {ceil($core_left / $site_width - 1e-6) * $site_width}]
 foreach inst $bands {
     place_macro -macro_name [$inst getName] -location [list $x $band_y] -orientation R0
     set x [expr {$x + $band_width}]
 }
 
-# filter state below them, pins south to the carrier shifter
+# filter state against the keep-out, a read lane below the row, pins south to
+# the carrier shifter
 set state [lindex $states 0]
 set state_width [expr {[[$state getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[$state getMaster] getHeight] / double($dbu)}]
@@ -167,23 +169,57 @@ foreach inst $macros {
 # no rows under the macros and their halos, nor in slivers beside them that the grid can't reach
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {2 * $halo}]
 
-# pins: link west at the channelizer, reports east at the channel, clocks, resets and scan south
-set link_low [expr {$state_y - $halo}]
-set link_high $core_top
-set report_low [expr {$bottom_y + $strip_height + $halo}]
-set report_high [expr {$top_y - $halo}]
-set gap_low [expr {$west_x + $strip_width + $halo / 2}]
-set gap_high [expr {$east_x - $halo / 2}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $link_low $link_high] \
-    -pin_names [get_ports {link_data[*] link_tag[*]}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $report_low $report_high] \
-    -pin_names [get_ports {rpt_data[*] rpt_valid rpt_ready}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $gap_low $gap_high] \
-    -pin_names [get_ports {clk_core clk_link}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_left [expr {$west_x - $halo}]] \
-    -pin_names [get_ports {rst_core_n rst_link_n scan_en scan_mode scan_in[*] scan_out[*]}]
-place_pins -hor_layers $settings(pin_layer_horizontal) -ver_layers $settings(pin_layer_vertical) \
-    -min_distance $settings(pin_spread)
+# Pins are placed one by one, buses in index order, so that a bus reads the
+# same way at the chip as in the RTL. Each group is centred on the logic it
+# serves: the report stream on the strip between the top strip row and the
+# keep-out, where the formatter is placed, and the link just below the history
+# row, beside the receiver, the link FIFO and the MAC lanes.
+proc pin_step {edge} {
+    global settings
+    set pitch [expr {$edge eq "south" ? 0.48 : 0.42}]
+    list $pitch [expr {ceil($settings(pin_spread) / $pitch - 1e-6) * $pitch}]
+}
+
+proc place_row {pins edge centre} {
+    global settings width
+    lassign [pin_step $edge] pitch step
+    set layer [expr {$edge eq "south" ? $settings(pin_layer_vertical) : $settings(pin_layer_horizontal)}]
+    set position [expr {round(($centre - $step * ([llength $pins] - 1) / 2.0) / $pitch) * $pitch}]
+    foreach pin $pins {
+        switch $edge {
+            south { set location [list $position 0.36] ; set size {0.2 0.72} }
+            west { set location [list 0.36 $position] ; set size {0.72 0.2} }
+            east { set location [list [expr {$width - 0.36}] $position] ; set size {0.72 0.2} }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+        set position [expr {$position + $step}]
+    }
+}
+
+proc bits {name width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+
+set report_pins [concat rpt_valid rpt_ready [bits rpt_data 32]]
+set report_low [expr {$top_y + $strip_height + $halo}]
+place_row $report_pins east [expr {($report_low + $keepout_y) / 2}]
+
+set link_pins [concat [bits link_data 32] [bits link_tag 2]]
+lassign [pin_step west] pitch step
+place_row $link_pins west [expr {$band_y - $halo - $step * ([llength $link_pins] - 1) / 2.0}]
+
+# resets, then each scan chain's input and output side by side, from the
+# south-west corner; the clocks follow just west of the strips, where rows
+# reach the edge, so that their pin buffers sit at the pins
+set south_pins {rst_link_n rst_core_n scan_mode scan_en}
+for {set chain 0} {$chain < $settings(chains)} {incr chain} { lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]" }
+lassign [pin_step south] pitch step
+place_row $south_pins south [expr {$core_left + $step * ([llength $south_pins] - 1) / 2.0}]
+set clock_x [expr {$west_x - $halo - $settings(clock_pin_gap)}]
+place_row clk_core south $clock_x
+place_row clk_link south [expr {$clock_x - $settings(clock_pin_gap)}]
 
 puts [format "floorplan: strips at x %.2f and %.2f, channel %.2f um, bands at y %.2f, state at %.2f %.2f" \
     $west_x $east_x $channel $band_y $state_x $state_y]

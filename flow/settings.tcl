@@ -28,6 +28,8 @@ set settings(halo) 40.0
 set settings(read_lane) 40.0
 set settings(strip_gap) 110.0
 set settings(pin_spread) 2.0
+# room for the buffer at each clock pin
+set settings(clock_pin_gap) 20.0
 
 # power grid
 set settings(rail_width) 0.44
@@ -67,6 +69,7 @@ set settings(shift_sdc) constraints/shift.sdc
 
 # clock tree: SRAM clock pins about 0.5 ns ahead of their request registers
 set settings(clock_root_buffer) sg13g2_buf_16
+set settings(clock_port_buffer) sg13g2_buf_16
 set settings(clock_max_skew) 0.25
 set settings(clock_max_slew) 0.25
 set settings(clock_max_latency) 5.0
