@@ -107,7 +107,8 @@ $(FLOW_DIR)/7_place_repair.odb: $(FLOW_DIR)/6_detail_place.odb flow/place_repair
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_place_repair.odb flow/cts.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/cts.tcl,$(FLOW_DIR)/8_cts.log))
 
-$(FLOW_DIR)/9_shift_hold.odb: $(FLOW_DIR)/8_cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc
+$(FLOW_DIR)/9_shift_hold.odb: $(FLOW_DIR)/8_cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc \
+    constraints/capture.sdc
 	$(call stamped,$(call layout,flow/shift_hold.tcl,$(FLOW_DIR)/9_shift_hold.log))
 
 cts: $(FLOW_DIR)/9_shift_hold.odb
@@ -316,7 +317,7 @@ signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES = func shift
+VIEW_MODES = func shift capture
 VIEW_FILES = $(VIEWS_DIR)/nprach_bank.gds $(VIEWS_DIR)/nprach_bank.lef $(VIEWS_DIR)/nprach_bank.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib $(VIEWS_DIR)/nprach_bank_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nprach_bank_$(mode).sdc)
@@ -363,7 +364,8 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 HANDOFF_DIR = $(BUILD)/handoff
 TIMING_DIR = $(HANDOFF_DIR)/timing
 TIMING_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/func_$(corner).rpt) \
-    $(TIMING_DIR)/shift_slow_1p08V_125C.rpt $(TIMING_DIR)/shift_fast_1p32V_m40C.rpt
+    $(TIMING_DIR)/shift_slow_1p08V_125C.rpt $(TIMING_DIR)/shift_fast_1p32V_m40C.rpt \
+    $(TIMING_DIR)/capture_slow_1p08V_125C.rpt $(TIMING_DIR)/capture_fast_1p32V_m40C.rpt
 
 # each mode and corner in a session of its own
 $(TIMING_DIR)/%.rpt: $(FLOW_DIR)/final.def $(VIEW_FILES) flow/timing_reports.tcl $(FLOW_COMMON)

@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 0.49 [get_clocks clk_link]
 set_case_analysis 1 [get_ports scan_en]
 # the tester drives the resets directly, past the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while it shifts, so no removal of a
+# bypassed reset is timed against the shift clocks.
+set_case_analysis 1 [get_ports {rst_core_n rst_link_n}]
 
 # drivers and loads
 set clock_ports [get_ports {clk_core clk_link}]

@@ -64,7 +64,7 @@ Clocks
 ------
 
 ==========  =====================  ===============  ============
-Clock       Functional             Scan shift       Relation
+Clock       Functional             Scan test        Relation
 ==========  =====================  ===============  ============
 clk_core    115.2 MHz (8.680 ns)   25 MHz (40 ns)   asynchronous
 clk_link    61.44 MHz (16.276 ns)  25 MHz (40 ns)   asynchronous
@@ -117,7 +117,7 @@ link_data, link_tag (clk_link)  input delay 7.3 ns           10 ns of the 40 ns 
 rpt_data, rpt_valid (clk_core)  output delay 3.5 ns          10 ns of the 40 ns cycle
 rpt_ready (clk_core)            input delay 3.5 ns           10 ns of the 40 ns cycle
 scan_in, scan_out               3.5 ns either way            10 ns of the 40 ns cycle
-rst_core_n, rst_link_n          input delay 3.5 ns in their  10 ns of the 40 ns cycle
+rst_core_n, rst_link_n          input delay 3.5 ns in their  held at 1
                                 own domain, path bound
                                 8.68 ns, no hold check
 scan_en, scan_mode              held at 0                    held at 1
@@ -126,7 +126,8 @@ scan_en, scan_mode              held at 0                    held at 1
 The 7.3 ns link budget allows for the front end on the far side of the die.
 The report stream assumes that the L1 processor sits next to the east edge.
 scan_in[7] and scan_out[7] are timed to clk_link and the other scan ports to
-clk_core.
+clk_core. The capture mode has the budgets of the shift mode, with scan_en
+timed (section Test modes).
 
 The hand-off timing reports give these worst slacks, with no negative slack
 in any mode or corner:
@@ -166,7 +167,8 @@ follow these rules:
   arbitrary value.
 
 With scan_mode at 1 the synchronizers are bypassed and the tester drives the
-resets directly. During shift both resets are held inactive.
+resets directly. During a scan test both resets are held inactive (section
+Test modes).
 
 Scan
 ----
@@ -197,8 +199,53 @@ shift, because chain 7 shifts on clk_link. The last flip-flop of each chain
 reaches its scan_out pin through an AND gate with scan_mode (sg13g2_and2_1)
 and a buffer (sg13g2_buf_2, on chain 7 a delay cell that hold repair put in),
 so every scan output is 0 while scan_mode is 0. In functional mode scan_en and
-scan_mode must be 0. The shift constraints time the shift itself only
-(scan_en at 1).
+scan_mode must be 0.
+
+Test modes
+----------
+
+Besides the functional mode the block is timed in two test modes, both with
+the two clocks at 25 MHz (40 ns) and the functional clock uncertainties:
+
+=======  =======================  =========  =======  ==========  ==============================
+Mode     Constraints              scan_mode  scan_en  Resets      Clocks
+=======  =======================  =========  =======  ==========  ==============================
+func     constraints/func.sdc     0          0        free        8.680 ns and 16.276 ns
+shift    constraints/shift.sdc    1          1        held at 1   40 ns, both pulsed every cycle
+capture  constraints/capture.sdc  1          timed    held at 1   40 ns, one of them pulsed
+                                                                  in each capture cycle
+=======  =======================  =========  =======  ==========  ==============================
+
+A pattern loads the chains with scan_en at 1, lowers scan_en, gives one
+capture cycle and raises scan_en again for the unload, which is also the next
+load. The tester pulses exactly one clock in a capture cycle, clk_core or
+clk_link, and never both. A pattern that captures in both domains does so in
+two capture cycles, one for each clock. The link FIFO is the only logic
+between the domains, and with one clock pulsed at a time its Gray pointers,
+run and ready flags and storage words are launched in one capture cycle and
+taken in a later one, so they cannot race. The capture constraints therefore
+bound these paths to 8.68 ns and exempt them from hold, as the functional
+constraints do. Pulsing both clocks together is not supported, because the
+two trees are not balanced against each other. At the slow corner clk_core
+reaches its registers up to about 1.1 ns later than clk_link, and a FIFO
+synchronizer could then capture a value launched in the same cycle.
+
+Both resets are held inactive (1) from the first shift cycle of a test to its
+last unload, in the capture cycles too. With scan_mode at 1 a reset pulse
+would reach the reset inputs of the registers directly, and its release
+would have to be timed against both test clocks. Capture patterns therefore
+never pulse the resets, and the reset inputs of the registers are not
+covered by them. Both resets are asserted together after the test, as in
+section Reset sequencing.
+
+The capture mode times scan_en as a clk_core input with 10 ns of the cycle,
+like every other port. Its tree reaches 11,117 scan-enable pins, the SCE pins
+of the 11,039 scan flip-flops and the test enables of the 78 clock gates
+(sg13g2_slgcp_1), with setup and hold checks at every one. The capture mode
+also times every functional path of each domain at 40 ns and the scan paths
+between the flip-flops of a chain. The shift mode holds scan_en at 1 and
+times only the shift. The flow repairs hold under the shift and the capture
+constraints after the clock tree, each in a session of its own.
 
 Keep-out
 --------
@@ -376,10 +423,12 @@ netlist         nprach_bank.v                          routed netlist with scan
 SPEF            nprach_bank_CORNER.spef                extracted, capacitance scaled by
                                                        corner (1.12 slow, 1.0 typ, 0.88 fast)
 SDC             nprach_bank_func.sdc,                  constraints of each mode
-                nprach_bank_shift.sdc
-timing          timing/MODE_CORNER.rpt                 func at slow, typ and fast, shift at
-                                                       slow and fast: summary, clock latency
-                                                       at the registers, worst paths
+                nprach_bank_shift.sdc,
+                nprach_bank_capture.sdc
+timing          timing/MODE_CORNER.rpt                 func at slow, typ and fast, shift and
+                                                       capture at slow and fast: summary,
+                                                       clock latency at the registers, worst
+                                                       paths
 set-up          setup/setup.tcl, dont_use.txt,         technology set-up: cell lists, layer
                 cells.txt, layer_rc.tcl                RC, stage margins
 correlation     correlation.rst                        layer RC and stage margins against the
@@ -402,11 +451,12 @@ The Liberty views leave out the following:
 
 - The internal crossing bounds (set_max_delay between the link FIFO's
   registers), which do not reach the ports.
-- The shift mode. It is in no Liberty view, because every view holds scan_en
-  and scan_mode at 0. scan_en, scan_mode and scan_out have no arcs, and
-  scan_in has only the functional setup and hold arcs (clk_link for
-  scan_in[7], clk_core for the others). Shift is timed from the netlist, the
-  SPEF and nprach_bank_shift.sdc, as in timing/shift_*.rpt.
+- The test modes. They are in no Liberty view, because every view holds
+  scan_en and scan_mode at 0. scan_en, scan_mode and scan_out have no arcs,
+  and scan_in has only the functional setup and hold arcs (clk_link for
+  scan_in[7], clk_core for the others). Shift and capture are timed from the
+  netlist, the SPEF and nprach_bank_shift.sdc or nprach_bank_capture.sdc, as
+  in timing/shift_*.rpt and timing/capture_*.rpt.
 - Hold on the reset pins. rst_core_n and rst_link_n have setup arcs to both
   clocks and no hold arcs, because the constraints bound the reset inputs by
   set_max_delay and exempt them from hold.
@@ -421,7 +471,7 @@ What the chip provides
 - clk_core at 115.2 MHz and clk_link at 61.44 MHz, unrelated, each within the
   uncertainty above (0.26 ns setup and 0.05 ns hold on clk_core, 0.49 ns on
   clk_link), each driven as by a sg13g2_buf_8 into a pin load of about
-  0.16 pF, and both at 25 MHz for scan shift.
+  0.16 pF, and both at 25 MHz for scan test.
 - rst_core_n and rst_link_n, sequenced as in section Reset sequencing.
 - Drivers as strong as sg13g2_buf_4 on every other input, no more than 20 fF
   on every output, and the port budgets of section Clocks.
@@ -431,4 +481,5 @@ What the chip provides
   IR drop.
 - The process monitor in the keep-out, which is free on every layer.
 - Scan access from the tester to scan_in, scan_out, scan_en and scan_mode,
-  with scan_en and scan_mode at 0 in functional mode.
+  with scan_en and scan_mode at 0 in functional mode, both resets at 1 during
+  a scan test, and one clock pulsed in each capture cycle.

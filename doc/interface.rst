@@ -16,7 +16,7 @@ clk_core       in     1                      south  core clock, 115.2 MHz
 clk_link       in     1                      south  link clock, 61.44 MHz
 rst_core_n     in     1      asynchronous    south  core reset, active low
 rst_link_n     in     1      asynchronous    south  link reset, active low
-scan_en        in     1      static a mode   south  scan shift enable
+scan_en        in     1      see scan        south  scan shift enable
 scan_mode      in     1      static a mode   south  test mode, bypasses reset synchronizers
 scan_in        in     8      see scan        south  scan chain inputs
 scan_out       out    8      see scan        south  scan chain outputs
@@ -28,7 +28,8 @@ rpt_ready      in     1      clk_core        east   report word taken
 =============  =====  =====  ==============  =====  ======================================
 
 Chain 7 is clocked by clk_link and chains 0 to 6 by clk_core. In functional
-mode scan_en and scan_mode are 0.
+mode scan_en and scan_mode are 0. In a scan test scan_mode is 1, both resets
+are 1, and scan_en is 1 while the chains shift and 0 in a capture cycle.
 
 Link
 ----

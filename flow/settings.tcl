@@ -64,6 +64,7 @@ set settings(rc_scale) {slow 1.12 fast 0.88}
 set settings(slew_margin) 10
 set settings(cap_margin) 10
 set settings(shift_sdc) constraints/shift.sdc
+set settings(capture_sdc) constraints/capture.sdc
 
 # clock tree: SRAM clock pins about 0.5 ns ahead of their request registers
 set settings(clock_root_buffer) sg13g2_buf_16

@@ -27,6 +27,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
