@@ -38,7 +38,7 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # the block is over 10,000 cells, so the deck runs as at a release: the
-# extra rules took over 70 minutes on one core without a verdict
+# extra rules take over four hours on one core
 [decks]
 extra_rules = false
 

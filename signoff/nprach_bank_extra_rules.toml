@@ -1,6 +1,6 @@
 include = ["signoff/nprach_bank.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
-patience = 40
+patience = 200
 
 [vars]
 flow = "build/flow"
@@ -27,6 +27,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
@@ -34,7 +38,8 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # the main configuration with the deck's extra rules, for one run of the drc
-# check on the final GDS, with patience for their run time
+# check on the final GDS, with patience for their run time (over four hours
+# on one core)
 [decks]
 extra_rules = true
 
