@@ -312,14 +312,18 @@ signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 
 # hand-off views of the routed block: layout, abstract, a timing view and
 # parasitics for each corner, netlist and the constraints of each mode
-.PHONY: views picture-routed
+.PHONY: views views-faults picture-routed
 
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).spef)
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nprach_bank_$(mode).sdc)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib) \
+    $(foreach mode,$(wordlist 2,$(words $(VIEW_MODES)),$(VIEW_MODES)), \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(mode)_$(corner).lib))
 VIEW_FILES = $(VIEWS_DIR)/nprach_bank.gds $(VIEWS_DIR)/nprach_bank.lef $(VIEWS_DIR)/nprach_bank.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib $(VIEWS_DIR)/nprach_bank_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/nprach_bank_$(mode).sdc)
+    $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC)
 
 export VIEWS_DIR VIEW_CORNERS VIEW_MODES
 
@@ -331,24 +335,57 @@ $(VIEWS_DIR)/nprach_bank.v: $(FLOW_DIR)/final.def
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/final.v $@
 
-$(VIEWS_DIR)/nprach_bank_%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/nprach_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nprach_bank_$(corner).lib): FORCE
+$(VIEWS_DIR)/nprach_bank.lef $(firstword $(VIEW_SPEF)) $(VIEW_SDC) $(VIEW_LIBS): FORCE
 
 $(VIEWS_DIR)/nprach_bank.lef: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
 	$(call stamped,VIEW=lef $(call layout,flow/views.tcl,$(FLOW_DIR)/views_lef.log))
 
-# each corner in a session of its own, which also writes the corner's parasitics
-$(VIEWS_DIR)/nprach_bank_%.lib: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON)
-	$(call stamped,VIEW=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log))
+# parasitics of every corner from one extraction of the routed DEF, as the
+# sign-off extracts it
+$(firstword $(VIEW_SPEF)): $(FLOW_DIR)/final.def flow/views.tcl flow/settings.tcl $(TECH_DIR)/setup.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call stamped,VIEW=spef $(call check,flow/views.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/views_spef.log 2>&1)
 
-$(VIEWS_DIR)/nprach_bank_%.spef: $(VIEWS_DIR)/nprach_bank_%.lib ;
+$(wordlist 2,$(words $(VIEW_SPEF)),$(VIEW_SPEF)): $(firstword $(VIEW_SPEF)) ;
+
+# each mode's constraints with the port budgets resolved on the extracted block;
+# the Liberty views and the timing reports read these, not constraints/
+$(VIEWS_DIR)/nprach_bank_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEW_SPEF) $(FLOW_DIR)/final.def
+	$(call stamped,MODE=$* $(call check,flow/handoff_sdc.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/views_$*_sdc.log 2>&1)
+
+# each corner and mode in a session of its own
+$(VIEW_LIBS): $(VIEWS_DIR)/nprach_bank_%.lib: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SPEF) $(VIEW_SDC)
+	$(call stamped,VIEW=$* $(call layout,flow/views.tcl,$(FLOW_DIR)/views_$*.log))
 
 views: $(VIEW_FILES) flow/views_check.tcl
 	$(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/views_check.log 2>&1; \
 	status=$$?; grep -e '^pass' -e '^FAIL' -e '^views' $(FLOW_DIR)/views_check.log; exit $$status
+
+# the views check on a broken copy of the views, which it must refuse for each
+# fault: the slow view's reset arcs back to setup, the fast view's SRAM
+# temperature unmarked, one port budget of the main mode without its clock pin
+VIEWS_FAULTS = $(FLOW_DIR)/views_faults
+FAULT_LIB = nprach_bank_$(lastword $(VIEW_CORNERS)).lib
+FAULT_RESET_LIB = nprach_bank_$(firstword $(VIEW_CORNERS)).lib
+FAULT_SDC = nprach_bank_$(firstword $(VIEW_MODES)).sdc
+
+views-faults: $(VIEW_FILES) flow/views_check.tcl
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	@for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_FAULTS)/$$file; done
+	@rm $(VIEWS_FAULTS)/$(FAULT_LIB) $(VIEWS_FAULTS)/$(FAULT_RESET_LIB) $(VIEWS_FAULTS)/$(FAULT_SDC)
+	@sed -e '/SRAM timing at/d' $(VIEWS_DIR)/$(FAULT_LIB) > $(VIEWS_FAULTS)/$(FAULT_LIB)
+	@sed -e 's/recovery_rising/setup_rising/' $(VIEWS_DIR)/$(FAULT_RESET_LIB) > $(VIEWS_FAULTS)/$(FAULT_RESET_LIB)
+	@sed -e '0,/ -reference_pin \[get_pins {[^}]*}\]/s///' $(VIEWS_DIR)/$(FAULT_SDC) > $(VIEWS_FAULTS)/$(FAULT_SDC)
+	@if VIEWS_DIR=$(VIEWS_FAULTS) $(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) > $(VIEWS_FAULTS)/views_check.log 2>&1; then \
+	    echo "views-faults: not refused, the check passed"; exit 1; \
+	fi; \
+	grep '^FAIL' $(VIEWS_FAULTS)/views_check.log; status=0; \
+	for fault in "lib $(lastword $(VIEW_CORNERS)): SRAM views .*unmarked: \\{[^}]" "lib $(firstword $(VIEW_CORNERS)): reset arcs .*setup_" \
+	    "$(FAULT_SDC): .* port delays"; do \
+	    if grep -q -E "^FAIL  $$fault" $(VIEWS_FAULTS)/views_check.log; then echo "refused: $$fault"; \
+	    else echo "not refused: $$fault"; status=1; fi; \
+	done; \
+	echo "views-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 picture-routed: $(FLOW_DIR)/routed.png
 
@@ -365,11 +402,11 @@ TIMING_DIR = $(HANDOFF_DIR)/timing
 TIMING_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/func_$(corner).rpt) \
     $(TIMING_DIR)/shift_slow_1p08V_125C.rpt $(TIMING_DIR)/shift_fast_1p32V_m40C.rpt
 
-# each mode and corner in a session of its own
+# each mode and corner in a session of its own, on the routed DEF
 $(TIMING_DIR)/%.rpt: $(FLOW_DIR)/final.def $(VIEW_FILES) flow/timing_reports.tcl $(FLOW_COMMON)
 	mkdir -p $(TIMING_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) REPORT_DIR=$(TIMING_DIR) \
-	    $(call layout,flow/timing_reports.tcl,$(TIMING_DIR)/$*.log)
+	    $(call check,flow/timing_reports.tcl,$(FLOW_DIR)/final.def) > $(TIMING_DIR)/$*.log 2>&1
 	sed -n '1,7p' $@
 
 timing-reports: $(TIMING_REPORTS)

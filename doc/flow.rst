@@ -241,17 +241,17 @@ settings(eco_hold_margin)       0.05 ns  hold repair of the ECO, which repairs s
 The worst slack (WNS) is taken over both corners at the end of each stage in
 run r05. The correlation table takes the routed block, extracted, in the ECO
 session before its repairs as the reference (0.970 ns, at
-u_shift/u_mac_im.product_low[24]). The hand-off report times the final block
-one corner at a time and finds 0.796 ns at the slow corner, on the output
-path to rpt_data[30]. Both are given:
+u_shift/u_mac_im.product_low[24]). The sign-off times the final block one
+corner at a time and finds 0.991 ns at the slow corner, on the output path to
+rpt_data[30] (section Timing figures). Both losses are given:
 
 ============  ======  ========  ======================  ======================
-Stage         Margin  WNS (ns)  Loss to extracted       Loss to the hand-off
-                                (0.970 ns)              report (0.796 ns)
+Stage         Margin  WNS (ns)  Loss to extracted       Loss to sign-off
+                                (0.970 ns)              (0.991 ns)
 ============  ======  ========  ======================  ======================
-placement     0.70    1.020     0.050                   0.224
-clock tree    0.70    1.110     0.140                   0.314
-global route  0.15    0.530     -0.440                  -0.266
+placement     0.70    1.020     0.050                   0.029
+clock tree    0.70    1.110     0.140                   0.119
+global route  0.15    0.530     -0.440                  -0.461
 ============  ======  ========  ======================  ======================
 
 The worst slack is a weak probe of what these margins protect. At placement
@@ -308,14 +308,14 @@ shift-hold stage, shift mode               0.100
 global route, functional                   0.100
 routed, extracted, before the ECO          0.060
 after the ECO                              0.080
-hand-off report, func, fast corner         0.076
-hand-off report, shift, fast corner        0.048
+sign-off, func, fast corner                0.080
+sign-off, shift, fast corner               0.074
 =========================================  ==============
 
 Functional hold loses 0.04 ns to extraction, and the ECO repairs it again
 with its own margin. Shift-mode hold is repaired only in its own stage and
-loses 0.052 ns by the hand-off report, so the margin covers it with about
-half to spare.
+loses 0.026 ns by sign-off, so the margin covers it with about three quarters
+to spare.
 
 Correlation
 -----------
@@ -453,10 +453,15 @@ nprach_bank.odb, nprach_bank.def                 routed database and DEF (final.
 nprach_bank.gds                                  layout merged with the kit's cells and macros
 nprach_bank.lef                                  abstract
 nprach_bank.v                                    final netlist with scan
-nprach_bank_CORNER.lib, nprach_bank_CORNER.spef  timing view and extracted parasitics for
+nprach_bank_CORNER.lib                           timing view of the functional mode for
                                                  slow_1p08V_125C, typ_1p20V_25C and
                                                  fast_1p32V_m40C
-nprach_bank_func.sdc, nprach_bank_shift.sdc      constraints of each mode
+nprach_bank_MODE_CORNER.lib                      timing view of each other mode (shift) at
+                                                 the same corners
+nprach_bank_CORNER.spef                          parasitics, extracted as the sign-off
+                                                 extracts them, capacitance scaled by corner
+nprach_bank_func.sdc, nprach_bank_shift.sdc      constraints of each mode with every port
+                                                 budget resolved (flow/handoff_sdc.tcl)
 timing/MODE_CORNER.rpt                           extracted timing: summary, clock latency,
                                                  slew, capacitance and fanout violators, worst
                                                  setup and hold paths
@@ -466,16 +471,92 @@ correlation.rst                                  layer RC and stage margin table
 contents.txt                                     list of the set
 ===============================================  ==============================================
 
+The views and reports are made in four steps, each in a session of its own.
+flow/views.tcl extracts the routed DEF with the kit's rules, as the sign-off
+does, and writes one SPEF a corner with the capacitance scaled through its
+unit. flow/handoff_sdc.tcl then reads constraints/MODE.sdc once for each mode
+on the extracted block with all three corners loaded and writes it out
+resolved. Each port budget there counts from a named clock pin, the register
+nearest the mean clock arrival at every corner, and nothing is sourced, so
+the file reads in any timer. The Liberty views (flow/views.tcl, one corner
+and mode a session) and the timing reports (flow/timing_reports.tcl) read
+exactly these files. constraints/ stays the input of the flow and the
+sign-off.
+
 The timing reports cover the functional mode at all three corners and shift
-mode at the slow and fast corners, each in a session of its own. Run r05
-gives:
+mode at the slow and fast corners. They time the routed DEF in OpenROAD's own
+timer. This run gives:
 
 =====  ================  ==============  =============
 Mode   Corner            Setup WNS (ns)  Hold WNS (ns)
 =====  ================  ==============  =============
-func   slow_1p08V_125C   0.796           0.239
-func   typ_1p20V_25C     2.537           0.162
-func   fast_1p32V_m40C   3.375           0.076
-shift  slow_1p08V_125C   25.309          0.239
-shift  fast_1p32V_m40C   27.759          0.048
+func   slow_1p08V_125C   0.934           0.227
+func   typ_1p20V_25C     2.580           0.158
+func   fast_1p32V_m40C   3.448           0.071
+shift  slow_1p08V_125C   25.328          0.227
+shift  fast_1p32V_m40C   27.765          0.050
 =====  ================  ==============  =============
+
+Timing figures
+--------------
+
+The figures quoted for the block are the sign-off's, from one run on the
+build of record r05 (build/signoff/base, ``signoff run signoff/nprach_bank.toml
+--only timing``). The hand-off reports are checked against it path by path.
+
+=====================================  =====================  =====================
+Figure                                 Sign-off               Hand-off report
+=====================================  =====================  =====================
+rpt_data[30], func, slow (ns)          +0.991 (6.589, 5.598)  +0.934 (6.607, 5.673)
+hold, func, fast (ns)                  +0.080                 +0.071
+hold, shift, fast (ns)                 +0.074                 +0.050
+=====================================  =====================  =====================
+
+Before this change the hand-off report gave +0.796 ns for rpt_data[30]
+(6.452, 5.656) and 0.048 ns for shift hold. Three causes were measured on the
+same routed block, one at a time:
+
+- The layout tool's timer took the reference clock of the output budgets
+  0.14 ns earlier than OpenROAD's timer does, with the same constraints,
+  parasitics and libraries (required 6.469 against 6.607 ns). The reports
+  are therefore timed in OpenROAD. The reference pin itself moved nothing:
+  the pin that the sign-off picks and the one in the hand-off constraints have
+  the same clock arrival (1.49 to 1.69 ns at the slow corner).
+- The flow's own extraction (final.spef) is not the sign-off's. With the
+  sign-off's extraction the arrival rose by 0.016 ns. The views now extract
+  the DEF as the sign-off does, and their SPEF equals its parasitics but for
+  the 0.02% that its copy of the technology LEF gives.
+- The sign-off times the standard cells and two SRAMs with the OpenROAD
+  platform's copies of the kit's Liberty (revision 0.1.3), and the flow and
+  the views with the kit's installed Liberty (revision 0.1.4). This is what
+  is left: 0.074 ns of arrival and 0.018 ns of reference clock on
+  rpt_data[30], 0.057 ns of slack in all. With the sign-off's libraries the hand-off arrival is
+  5.600 ns against its 5.598 ns.
+- Shift hold (rst_core_n into u_ptr_link_rst.first, removal at the fast
+  corner) is 0.024 ns apart. The sign-off picks a reference pin for each
+  corner, and the hand-off constraints one pin for all three, whose fast
+  clock arrival is 0.012 ns earlier (0.635 against 0.647 ns). The other
+  0.012 ns is the Liberty revision. Functional hold is 0.009 ns apart, all of
+  it the Liberty revision.
+
+The extraction rules are nominal only, so the slow corner is the nominal
+capacitance times 1.12 with nominal resistance. The kit gives aluminium
+interconnect a temperature coefficient of 0.00353 per kelvin (TC1 of
+Rparasitic in libs.tech/ngspice/models/resistors_mod.lib), which is 1.35 times
+the nominal resistance at 125 C. With the slow SPEF's resistance scaled by
+that, the worst setup paths move as follows (layout tool's timer, so the
+figures are differences):
+
+=========================================  ===========  ===========
+Endpoint                                   Nominal R    R x 1.353
+=========================================  ===========  ===========
+rpt_data[30]                               0.797        0.783
+u_shift/u_mac_im.product_low[24]           1.056        1.053
+u_chan/u_fft.u_butterfly.k2_high[25]       1.060        1.053
+u_hop/u_bank2.rdata_q[0]                   1.087        1.054
+u_hop/u_jobs.u_dft.ii_high[22]             1.067        1.061
+u_ptr_core_rst.first (recovery)            1.470        1.413
+=========================================  ===========  ===========
+
+The worst path loses 0.014 ns and no path more than 0.06 ns, well inside the
+slow corner's slack.

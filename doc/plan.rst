@@ -470,8 +470,12 @@ after the first global placement.
 Timing structure
 ----------------
 
-Every path is one cycle: 8.68 ns at slow_1p08V_125C with maximum RC, 5% OCV,
-0.26 ns of setup uncertainty and scan flip-flops in place. The MAC loop of
+Every path is one cycle: 8.68 ns at slow_1p08V_125C, 5% OCV, 0.26 ns of
+setup uncertainty and scan flip-flops in place. The kit's extraction rules
+are nominal only, so the slow corner takes the nominal capacitance times 1.12
+with nominal wire resistance, as the sign-off does (0.88 at the fast corner).
+Wire resistance at 125 C is not in these figures. The NPRACH detector bank
+flow, section Timing figures, estimates what it costs. The MAC loop of
 each lane (product into a 40-bit accumulator) is one cycle by design; its
 16 x 16 multiplier is split over two stages ahead of it, and the history and
 coefficient words are registered at their macros before the multiplier. The

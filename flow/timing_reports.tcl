@@ -8,7 +8,9 @@ set ::view_corner $::env(CORNER)
 set ::view_report [file join $::env(REPORT_DIR) ${::view_mode}_$::view_corner.rpt]
 file mkdir $::env(REPORT_DIR)
 
-# one corner a session, so that clock latencies and views mix no corners
+# One corner a session, so that clock latencies and views mix no corners. The
+# routed DEF is timed in OpenROAD's own timer, as the sign-off times it: the layout
+# tool's timer took the output budgets' reference clock 0.14 ns earlier.
 set ::view_key ""
 foreach key $tech(corners) {
     if {[string match *_$::view_corner.lib [lindex $tech(libs,$key) 0]]} { set ::view_key $key }
@@ -19,17 +21,19 @@ read_lef $tech(tech_lef)
 read_lef $tech(cell_lef)
 foreach lef $tech(macro_lefs) { read_lef $lef }
 foreach lib $tech(libs,$::view_key) { read_liberty $lib }
-read_db [file join $flow_dir final.odb]
-read_spef [file join $views_dir $settings(top)_$::view_corner.spef]
+read_def $::env(DEF)
+set spef [file join $views_dir $settings(top)_$::view_corner.spef]
+sta::set_path_divider |
+read_spef $spef
+sta::set_path_divider /
 
-# port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
+# the hand-off constraints, whose port budgets count from named clock pins
 read_sdc [file join $views_dir $settings(top)_$::view_mode.sdc]
-set_propagated_clock [all_clocks]
 
 # summary, clock arrival at the registers, then the worst paths
 set channel [open $::view_report w]
 puts $channel "mode $::view_mode, corner $::view_corner ($::view_key libraries), extracted parasitics of the routed block"
+puts $channel "constraints [file tail [file join $views_dir $settings(top)_$::view_mode.sdc]], parasitics [file tail $spef]"
 close $channel
 
 sta::redirect_file_append_begin $::view_report
