@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding below was
 shown with a failing case and checked against the plan and the kit. A second
 set of cases (S1 to S5) came from a later reading of the plan and the
-requirements, and a third (F1 to F7) from a review of the landed design. The
+requirements, a third (F1 to F7) from a review of the landed design, and a
+fourth (H1 to H11) from a reading of release 1.0's hand-off set and layout as
+a chip integration team takes them. The
 last column names the bench run (tb, with its case), model check (model, in
 model/checks.py) or flow run that covers the finding; a cover that does not
 exist yet is marked open.
@@ -241,3 +243,66 @@ exist yet is marked open.
        Counted once, the die is 2,472.32 x 1,649.18 um (4.077 mm2, was
        4.148 mm2) at 53.1%.
      - floorplan check
+   * - H2
+     - Bus bits leave the pin placer out of order (rpt_data 9..3, 31, 30,
+       2, ..., scan_out 2, 0, 1, 4, ...), and the report pins sit at y 554
+       to 623 um while the report formatter is placed at y 900 to 1,123 um.
+       The worst setup path of 1.0 is that gap (rpt_data[30], +0.991 ns).
+     - medium
+     - Every pin is placed by position, each bus in index order, the report
+       stream beside its formatter, each chain's scan_in and scan_out
+       together (plan, section Pins). At placement the worst report output
+       moved from +1.683 to +2.221 ns.
+     - floorplan check (bus order and pairing; fault bus_swap); sign-off slack
+   * - H3
+     - The three 256x32 history and coefficient macros stand on the north
+       edge east of the middle, 1.3 to 1.8 mm from the channelizer's MAC
+       lanes, whose one-cycle accumulator loop takes three 32-bit read words
+       a cycle.
+     - medium
+     - The row moved to the north-west corner beside the channelizer and the
+       link side. At placement the MAC loop slack rose from 0.591 to 0.922
+       ns, the SRAM read paths from 1.859 to 2.187 ns, and wire length fell
+       from 3.269 to 3.235 m (plan, section Channelizer memories).
+     - sign-off slack; plan table
+   * - H4
+     - The clock pins drive about 1.3 mm of wire to their root buffers
+       (0.156 pF on clk_core), so the insertion delay depends on the chip's
+       driver: 1.73 to 2.18 ns over the Liberty's input-slew range.
+     - medium
+     - A clock-tree buffer stands on the first row above each clock pin
+       and drives the trunk. The pin load fell to 0.020 pF, and the register
+       arrivals move 0.15 ns over drivers from buf_1 to buf_16 (0.90 ns
+       before). Their sensitivity to the slew at the pin itself stays about
+       0.17 ns over 0.05 to 0.5 ns (integration notes, section Clocks).
+     - integration notes table; sign-off clocks
+   * - H7
+     - scan_en is held constant in both modes, so its tree to 11,117
+       scan-enable pins (clock-gate test enables included) has no setup or
+       hold check, and the capture cycle is never timed.
+     - high
+     - A third mode, capture (scan_mode 1, scan_en timed with 10 ns budgets,
+       both clocks at 40 ns), is timed by the sign-off and repaired for hold
+       in the flow. The tester pulses one clock a capture cycle, so the link
+       FIFO crossings keep their functional bound (integration notes,
+       section Test modes).
+     - sign-off slack, capture mode
+   * - H8
+     - The shift mode times reset removal although the resets are held
+       inactive during shift, and the hold repair placed delay cells on the
+       reset inputs for it.
+     - low
+     - Both resets are held at 1 by case analysis in shift and capture. The
+       four delay cells on rst_link_n and rst_core_n are gone.
+     - sign-off constrained, slack; hand-off netlist
+   * - H11
+     - In two-state simulation from random power-up values, seeds 12, 15
+       and 21 fail the smoke case by one power step, because a reset
+       synchronizer can start at 0 and never fall, so registers behind a
+       closed clock gate keep their random start.
+     - medium
+     - The bench starts with both resets released and asserts them after
+       four link edges, as a chip's power-on does. make bench-powerup runs
+       smoke from six fixed random starts; all pass (three failed with the
+       old start). The workload latency moved by one cycle to 397,562.
+     - make bench-powerup (CI); sign-off bench
