@@ -211,16 +211,28 @@ supply stripe or pin there. The routed DEF holds a routing blockage on every
 layer from Metal1 to TopMetal2 over the keep-out, which kept the block's own
 router out.
 
-The LEF abstract obstructs Metal1 to Metal5 over the rest of the die, in two
-rectangles:
+The LEF abstract obstructs Metal1 to Metal5 over the rest of the die, except
+around the signal pins. Each pin is left open on its own layer by the layer's
+spacing to a wide shape over a run under 1 um (0.21 um on Metal2 and Metal3) on
+its three sides inside the block, so that a chip wire on the pin's layer can
+reach it from outside the block. The layers above and below each pin stay
+blocked, so the pins can't be reached by a via. The openings follow the pins
+of the database whenever the abstract is written.
 
-=============  ==================  ====================
-Layers         x (um)              y (um)
-=============  ==================  ====================
-Metal1 to 5    0 to 1,977.855      0 to 1,649.18
-Metal1 to 5    1,977.855 to        0 to 1,154.715
-               2,472.32
-=============  ==================  ====================
+==============  ==============================  ====================================
+Layers          Obstructed (um)                 Open outside the keep-out
+==============  ==============================  ====================================
+Metal1, 4, 5    x 0 to 1,977.855, y 0 to        nothing
+                1,649.18, and x 1,977.855 to
+                2,472.32, y 0 to 1,154.715
+Metal2          the same, less the openings     22 openings of 0.62 x 0.93 um, from
+                                                the south edge to 0.93 um into the
+                                                block, 0.21 um either side of a pin
+Metal3          the same, less the openings     68 openings of 0.93 x 0.62 um, from
+                                                the west or east edge to 0.93 um
+                                                into the block, 0.21 um either side
+                                                of a pin
+==============  ==============================  ====================================
 
 The LEF has no obstruction in the keep-out on any layer, so that area belongs
 to the chip. Above Metal5 the abstract holds only the block's TopMetal1 supply

@@ -10,6 +10,10 @@ check_placement -verbose
 foreach net {VDD VSS} { check_power_grid -net $net }
 check_antennas -report_file [file join $flow_dir final_antenna.rpt]
 
+# The router leaves supply wires, fill and blockages out of its own count, so
+# the finished layout is checked once more with them.
+drt::check_drc -output_file [file join $flow_dir final_drc.rpt]
+
 # Vias made from the technology LEF's generate rules are written as plain
 # shapes, so that the DEF reads with any technology LEF of the kit, also one
 # whose rules have other names.

@@ -53,7 +53,7 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
-# keep-out: the grid is cut back to its edge, and every routing layer is blocked there
+# keep-out: the grid is cut back from its edge, and every routing layer is blocked there
 set die [$block getDieArea]
 set side [expr {round([$die dx] * $settings(keepout_fraction))}]
 set keepout_box [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
@@ -62,23 +62,56 @@ lassign $keepout_box keep_left keep_bottom keep_right keep_top
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set keep_left [expr {$keep_left / $grid * $grid}]
 set keep_bottom [expr {$keep_bottom / $grid * $grid}]
+
+# A stripe that ends on the blockage's edge touches it, which the router's
+# checker reads as a short. Each shape therefore stops short of the keep-out by
+# its layer's spacing to a wide shape over the length of its cut end.
+proc keepout_spacing {layer run} {
+    global side
+    return [$layer getSpacing $side $run]
+}
+proc cut_west {layer top bottom} {
+    global keep_left grid
+    set limit [expr {$keep_left - [keepout_spacing $layer [expr {$top - $bottom}]]}]
+    return [expr {$limit / $grid * $grid}]
+}
+proc cut_south {layer left right} {
+    global keep_bottom grid
+    set limit [expr {$keep_bottom - [keepout_spacing $layer [expr {$right - $left}]]}]
+    return [expr {$limit / $grid * $grid}]
+}
+
+# A via is kept only where each of its layers keeps its spacing.
+proc via_clear {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        if {$right > [cut_west $layer $top $bottom] && $top > [cut_south $layer $left $right]} { return 0 }
+    }
+    return 1
+}
+
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box xMax] <= $keep_left || [$box yMax] <= $keep_bottom} continue
+            if {[$box isVia]} {
+                if {![via_clear $box]} { odb::dbSBox_destroy $box }
+                continue
+            }
             set layer [$box getTechLayer]
-            if {[$box isVia] || $layer eq "NULL"} { odb::dbSBox_destroy $box; continue }
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+            set west [cut_west $layer $top $bottom]
+            set south [cut_south $layer $left $right]
+            if {$right <= $west || $top <= $south} continue
             set shape [$box getWireShapeType]
-            set direction [$box getDirection]
-            set width [$box getWidth]
             odb::dbSBox_destroy $box
             # keep the part outside the keep-out: west of it, or south of it
-            if {$left < $keep_left} {
-                odb::dbSBox_create $swire $layer $left $bottom $keep_left $top $shape
-            } elseif {$bottom < $keep_bottom} {
-                odb::dbSBox_create $swire $layer $left $bottom $right $keep_bottom $shape
+            if {$left < $west} {
+                odb::dbSBox_create $swire $layer $left $bottom $west $top $shape
+            } elseif {$bottom < $south} {
+                odb::dbSBox_create $swire $layer $left $bottom $right $south $shape
             }
         }
     }
@@ -89,16 +122,19 @@ foreach bterm [$block getBTerms] {
         set kept {}
         set cut 0
         foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
-            if {$right <= $keep_left || $top <= $keep_bottom} {
-                lappend kept [list [$box getTechLayer] $left $bottom $right $top]
+            set west [cut_west $layer $top $bottom]
+            set south [cut_south $layer $left $right]
+            if {$right <= $west || $top <= $south} {
+                lappend kept [list $layer $left $bottom $right $top]
                 continue
             }
             set cut 1
-            if {$left >= $keep_left && $bottom < $keep_bottom} {
-                lappend kept [list [$box getTechLayer] $left $bottom $right $keep_bottom]
-            } elseif {$left < $keep_left && $bottom >= $keep_bottom} {
-                lappend kept [list [$box getTechLayer] $left $bottom $keep_left $top]
+            if {$left < $west} {
+                lappend kept [list $layer $left $bottom $west $top]
+            } elseif {$bottom < $south} {
+                lappend kept [list $layer $left $bottom $right $south]
             }
         }
         if {!$cut} continue

@@ -19,7 +19,7 @@ proc write_text {path text} {
 }
 
 # the abstract: pins on the edges, supplies on the top metal stripes, and the
-# signal layers blocked
+# signal layers blocked except where the chip reaches the pins
 proc write_block_lef {path} {
     global settings
     write_abstract_lef -bloat_occupied_layers $path
@@ -44,6 +44,20 @@ proc write_block_lef {path} {
             [list [$keepout xMin] [$die yMin] [$die xMax] [$keepout yMin]]]
     }
 
+    # Each signal pin is left open on its own layer by the spacing that layer
+    # asks between a wire and a wide obstruction, so that the chip's wire can
+    # come in from the edge beside the obstruction.
+    set openings [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                dict lappend openings [$layer getName] [pin_opening $layer $box $die]
+            }
+        }
+    }
+
     set layers {}
     foreach layer [[[ord::get_db] getTech] getLayers] {
         if {[$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
@@ -52,8 +66,12 @@ proc write_block_lef {path} {
     set last [lsearch $layers [lindex $settings(signal_layers) end]]
     set obstructions [list "  OBS"]
     foreach layer [lrange $layers $first $last] {
+        set blocked $rects
+        if {[dict exists $openings $layer]} {
+            foreach opening [dict get $openings $layer] { set blocked [subtract_rect $blocked $opening] }
+        }
         lappend obstructions "    LAYER $layer ;"
-        foreach rect $rects {
+        foreach rect $blocked {
             lappend obstructions "     RECT  [join [lmap value $rect { expr {$value / double($dbu)} }]] ;"
         }
     }
@@ -64,6 +82,43 @@ proc write_block_lef {path} {
     set end [lsearch -exact -start $start $lines "  END"]
     if {$start < 0 || $end < 0} { error "views: $path has no obstruction section" }
     write_text $path [join [lreplace $lines $start $end {*}$obstructions] \n]
+    puts "views: [llength [concat {*}[dict values $openings]]] pin openings on [dict keys $openings]"
+}
+
+# A pin's shape grown by its layer's spacing to a wide obstruction, over a run
+# as long as the pin and that spacing, and held inside the die. Values are
+# rounded outward onto the manufacturing grid.
+proc pin_opening {layer box die} {
+    set tech [[ord::get_db] getTech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set wide [expr {max([$die dx], [$die dy])}]
+    set run [expr {max([$box getDX], [$box getDY])}]
+    set spacing [$layer getSpacing $wide $run]
+    set spacing [$layer getSpacing $wide [expr {$run + $spacing}]]
+    set spacing [expr {($spacing + $grid - 1) / $grid * $grid}]
+    return [list [expr {max([$die xMin], [$box xMin] - $spacing)}] [expr {max([$die yMin], [$box yMin] - $spacing)}] \
+        [expr {min([$die xMax], [$box xMax] + $spacing)}] [expr {min([$die yMax], [$box yMax] + $spacing)}]]
+}
+
+# rectangles less one rectangle, as rectangles
+proc subtract_rect {rects cut} {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    set pieces {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} {
+            lappend pieces $rect
+            continue
+        }
+        set middle_x0 [expr {max($x0, $cut_x0)}]
+        set middle_x1 [expr {min($x1, $cut_x1)}]
+        foreach piece [list [list $x0 $y0 $cut_x0 $y1] [list $cut_x1 $y0 $x1 $y1] \
+            [list $middle_x0 $y0 $middle_x1 $cut_y0] [list $middle_x0 $cut_y1 $middle_x1 $y1]] {
+            lassign $piece left bottom right top
+            if {$right > $left && $top > $bottom} { lappend pieces $piece }
+        }
+    }
+    return $pieces
 }
 
 # One corner a session: with several loaded, every view would take the slow

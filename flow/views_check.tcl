@@ -121,6 +121,88 @@ set want_blocked [lsort {Metal1 Metal2 Metal3 Metal4 Metal5}]
 verdict [expr {$blocked eq $want_blocked}] "lef: obstructions on $blocked"
 verdict [expr {$keepout ne "" && $in_keepout == 0}] "lef: no obstruction in the keep-out {$keepout}"
 
+# pin access: each signal pin open on its own layer by the spacing to a wide
+# obstruction, out to the die edge, and nothing else open outside the keep-out
+proc union_area {rects} {
+    set xs [lsort -integer -unique [concat {*}[lmap rect $rects { list [lindex $rect 0] [lindex $rect 2] }]]]
+    set area 0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set spans [lsort -integer -index 0 [lmap rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$x0 > $left || $x1 < $right} continue
+            list $y0 $y1
+        }]]
+        set covered 0
+        set reached ""
+        foreach span $spans {
+            lassign $span y0 y1
+            if {$reached eq "" || $y0 > $reached} {
+                incr covered [expr {$y1 - $y0}]
+                set reached $y1
+            } elseif {$y1 > $reached} {
+                incr covered [expr {$y1 - $reached}]
+                set reached $y1
+            }
+        }
+        incr area [expr {$covered * ($right - $left)}]
+    }
+    return $area
+}
+
+set lef_tech [[ord::get_db] getTech]
+set grid [expr {[$lef_tech hasManufacturingGrid] ? [$lef_tech getManufacturingGrid] : 1}]
+set master_width [$master getWidth]
+set master_height [$master getHeight]
+set wide [expr {max($master_width, $master_height)}]
+set openings {}
+set covered_pins {}
+set pin_count 0
+foreach term [$master getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr pin_count
+    foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+            set layer [$box getTechLayer]
+            set run [expr {max([$box getDX], [$box getDY])}]
+            set spacing [$layer getSpacing $wide $run]
+            set spacing [$layer getSpacing $wide [expr {$run + $spacing}]]
+            set spacing [expr {($spacing + $grid - 1) / $grid * $grid}]
+            set opening [list [expr {max(0, [$box xMin] - $spacing)}] [expr {max(0, [$box yMin] - $spacing)}] \
+                [expr {min($master_width, [$box xMax] + $spacing)}] [expr {min($master_height, [$box yMax] + $spacing)}]]
+            dict lappend openings [$layer getName] $opening
+            lassign $opening x0 y0 x1 y1
+            foreach obstruction [$master getObstructions] {
+                if {[[$obstruction getTechLayer] getName] ne [$layer getName]} continue
+                if {[$obstruction xMax] > $x0 && [$obstruction xMin] < $x1 && [$obstruction yMax] > $y0 && [$obstruction yMin] < $y1} {
+                    lappend covered_pins [$term getName]
+                    break
+                }
+            }
+        }
+    }
+}
+set covered_pins [lsort -unique $covered_pins]
+verdict [expr {$covered_pins eq ""}] \
+    "lef: [llength $covered_pins] of $pin_count signal pins covered by an obstruction on their layer, or nearer than its spacing {[lrange $covered_pins 0 5]}"
+
+set keepout_area 0
+if {$keepout ne ""} {
+    lassign [lmap value $keepout { expr {round($value * $dbu)} }] k_x0 k_y0 k_x1 k_y1
+    set keepout_area [expr {($k_x1 - $k_x0) * ($k_y1 - $k_y0)}]
+}
+foreach layer $want_blocked {
+    set rects [lmap box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set open [expr {$master_width * $master_height - $keepout_area - [union_area $rects]}]
+    set reach 0
+    if {[dict exists $openings $layer]} { set reach [union_area [dict get $openings $layer]] }
+    verdict [expr {$open <= $reach}] [format "lef %s: %.3f um2 open outside the keep-out, %.3f um2 of openings at %d pins" \
+        $layer [expr {$open / double($dbu * $dbu)}] [expr {$reach / double($dbu * $dbu)}] \
+        [expr {[dict exists $openings $layer] ? [llength [dict get $openings $layer]] : 0}]]
+}
+
 # timing views: each reads, has the ports, and is of its corner
 set delays {}
 foreach corner $corners {
@@ -205,7 +287,7 @@ if {$failures} {
 
 # what each file is, for whoever takes the views
 set lines [list "$top.gds  layout" \
-    "$top.lef  abstract, $width x $height um, [llength [$master getMTerms]] pins, Metal1 to Metal5 blocked outside the keep-out" \
+    "$top.lef  abstract, $width x $height um, [llength [$master getMTerms]] pins, Metal1 to Metal5 blocked outside the keep-out and the pins' openings" \
     "$top.v  routed netlist"]
 foreach corner $corners {
     lappend lines "${top}_$corner.lib  timing in mode [lindex $::env(VIEW_MODES) 0] at corner $corner, [dict get $voltages $corner] V"
