@@ -409,7 +409,8 @@ views: $(VIEW_FILES) flow/views_check.tcl
 
 # the views check on a broken copy of the views, which it must refuse for each
 # fault: the slow view's reset arcs back to setup, the fast view's SRAM
-# temperature unmarked, one port budget of the main mode without its clock pin
+# temperature unmarked, one port budget of the main mode without its clock pin,
+# an obstruction over a pin of the abstract and one taken out of it
 VIEWS_FAULTS = $(FLOW_DIR)/views_faults
 FAULT_LIB = nprach_bank_$(lastword $(VIEW_CORNERS)).lib
 FAULT_RESET_LIB = nprach_bank_$(firstword $(VIEW_CORNERS)).lib
@@ -430,6 +431,15 @@ views-faults: $(VIEW_FILES) flow/views_check.tcl
 	    "$(FAULT_SDC): .* port delays"; do \
 	    if grep -q -E "^FAIL  $$fault" $(VIEWS_FAULTS)/views_check.log; then echo "refused: $$fault"; \
 	    else echo "not refused: $$fault"; status=1; fi; \
+	done; \
+	python3 tests/cases/abstract_faults.py covered $(VIEWS_DIR) $(VIEWS_FAULTS)/covered rpt_valid || status=1; \
+	python3 tests/cases/abstract_faults.py open $(VIEWS_DIR) $(VIEWS_FAULTS)/open || status=1; \
+	for fault in "covered:lef: 1 of [0-9]+ signal pins covered" "open:lef Metal3: .* open outside the keep-out"; do \
+	    folder=$${fault%%:*}; message=$${fault#*:}; \
+	    VIEWS_DIR=$(VIEWS_FAULTS)/$$folder $(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) \
+	        > $(VIEWS_FAULTS)/$$folder.log 2>&1 && { echo "not refused: $$folder abstract passed"; status=1; continue; }; \
+	    if grep -q -E "^FAIL  $$message" $(VIEWS_FAULTS)/$$folder.log; then echo "refused: $$message"; \
+	    else echo "not refused: $$message"; status=1; fi; \
 	done; \
 	echo "views-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
