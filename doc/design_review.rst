@@ -243,6 +243,18 @@ exist yet is marked open.
        Counted once, the die is 2,472.32 x 1,649.18 um (4.077 mm2, was
        4.148 mm2) at 53.1%.
      - floorplan check
+   * - H1
+     - The abstract's obstructions cover Metal1 to Metal5 over the whole die
+       outside the keep-out, so all 90 signal pins lie inside an obstruction
+       on their own layer and a chip router can't reach them without a
+       spacing error.
+     - high
+     - Each signal pin is opened on its layer from the die edge by the
+       layer's spacing to a wide obstruction (0.21 um on Metal2 and Metal3),
+       derived from the pins in the database; every other area stays
+       blocked. On the 1.0 abstract the views check reports 90 of 90 pins
+       covered.
+     - views check (pin access, open area); faults covered and open
    * - H2
      - Bus bits leave the pin placer out of order (rpt_data 9..3, 31, 30,
        2, ..., scan_out 2, 0, 1, 4, ...), and the report pins sit at y 554
@@ -276,6 +288,33 @@ exist yet is marked open.
        before). Their sensitivity to the slew at the pin itself stays about
        0.17 ns over 0.05 to 0.5 ns (integration notes, section Clocks).
      - integration notes table; sign-off clocks
+   * - H5
+     - The hand-off constraints are copies of the block's, which source a
+       file of the sign-off installation and pick each port budget's
+       reference clock pin afresh in every session, so the chip can't read
+       them and the views and reports were built against other pins.
+     - high
+     - flow/handoff_sdc.tcl writes each mode's constraints resolved: every
+       port budget names its reference clock pin, nothing is sourced, and a
+       header says how the file was generated. The Liberty views and the
+       hand-off reports are made from exactly these files.
+     - views check (generated, sources nothing, a pin in every port delay);
+       fault of a budget without its pin
+   * - H6
+     - The sign-off gives +0.991 ns for rpt_data[30] and 0.074 ns of shift
+       hold, the hand-off reports +0.796 and 0.048 ns, with no cause stated.
+     - medium
+     - Measured one cause at a time on one block: the layout tool's timer
+       took the budgets' reference 0.138 ns earlier than OpenROAD's, the
+       flow's own extraction differed by 0.016 ns, and the sign-off reads
+       an older revision of the kit's Liberty (0.1.3 against 0.1.4), about
+       0.06 ns. The reports are now timed in OpenROAD on the sign-off's
+       kind of extraction, which leaves +0.934 against +0.991 ns, the
+       Liberty revision and, for shift hold, 0.012 ns of reference pin. The
+       plan's corner wording is corrected (nominal rules, capacitance scaled
+       by 1.12 and 0.88), and a 125 C wire resistance (x1.353 from the kit's
+       temperature coefficient) costs the worst paths 0.003 to 0.033 ns.
+     - flow manual, section Timing figures; hand-off reports
    * - H7
      - scan_en is held constant in both modes, so its tree to 11,117
        scan-enable pins (clock-gate test enables included) has no setup or
@@ -295,6 +334,30 @@ exist yet is marked open.
      - Both resets are held at 1 by case analysis in shift and capture. The
        four delay cells on rst_link_n and rst_core_n are gone.
      - sign-off constrained, slack; hand-off netlist
+   * - H9
+     - Every Liberty view is functional, the reset pins carry setup arcs,
+       the views hold no leakage, and the fast view times the SRAMs with
+       the kit's -55 C model without saying so.
+     - medium
+     - Views for each mode and corner (shift and capture too, one session
+       each), reset arcs given as recovery and removal after the timer
+       shows that the resets reach only asynchronous pins, the block's
+       leakage at each corner, and a note in each view whose SRAM model is at
+       another temperature. Internal and switching power stay out, since they
+       depend on the chip's activity.
+     - views check; faults of an unmarked SRAM view and of reset arcs turned
+       back to setup
+   * - H10
+     - The router leaves 24 violations among supplies and blockages out of
+       its count, and no record names them.
+     - medium
+     - All 24 were the block's own supply stripes (14 on Metal5, 10 on
+       TopMetal1) ending exactly on the keep-out's blockage. Every grid shape
+       now stops short of it by its layer's spacing; five TopMetal1 vias that
+       could not keep it are left out. The finished layout is checked once
+       more with supplies and blockages, and finds none. The list is in the
+       tools notes.
+     - finish stage's check of the layout; sign-off routing and drc
    * - H11
      - In two-state simulation from random power-up values, seeds 12, 15
        and 21 fail the smoke case by one power step, because a reset

@@ -64,12 +64,12 @@ in ns; area is the standard-cell area in um2.
      - 1,310,278 (cells)
    * - r06
      - r06_drc_extra_rules.rst
-     - drc with the deck's extra rules (no verdict)
+     - drc with the deck's extra rules, release 1.0's GDS (PASS)
      - n/a
      - n/a
      - n/a
      - n/a
-     - open
+     - 0
      - n/a
    * - r07
      - r07_release.rst
