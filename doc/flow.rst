@@ -13,9 +13,9 @@ adds margin, so the kit's rule decks apply unchanged.
 
 The layout scripts use OpenROAD commands and variables only. The notes in
 tools/ list which tool runs each step and its version. The figures in this
-manual come from run r05, the whole sign-off run of commit 5bf5e73 from a
-fresh clone with an empty build folder (runs/, record r05), whose outline is
-corrected to 53% starting utilization (die 2,472.32 x 1,649.18 um).
+manual come from the build of release 1.1 (record r10), made from a fresh
+clone with an empty build folder, unless another run is named. Its outline is
+sized for 53% starting utilization (die 2,472.32 x 1,649.18 um).
 
 Stages
 ------
@@ -48,9 +48,11 @@ flow/scan_stitch.tcl   5_scan_stitch.odb         eight chains by location, gated
 flow/detail_place.tcl  6_detail_place.odb        electrical repair, legal rows, mirroring    make place
 flow/place_repair.tcl  7_place_repair.odb        port buffers, electrical and setup repair
                                                  with ideal clocks
-flow/cts.tcl           8_cts.odb                 clock trees, early SRAM clocks, setup and
-                                                 hold repair at both corners
+flow/cts.tcl           8_cts.odb                 clock pin buffers, clock trees, early
+                                                 SRAM clocks, setup and hold repair at
+                                                 both corners
 flow/shift_hold.tcl    9_shift_hold.odb          hold repair under constraints/shift.sdc     make cts
+                                                 and constraints/capture.sdc
 flow/route.tcl         10_global_route.odb,      global route and repair, antenna diodes,    make route
                        11_route.odb              fill, detailed route on Metal1 to Metal5
 flow/eco.tcl           12_eco.odb                extraction, repair to the sign-off limits,  make eco
@@ -59,14 +61,16 @@ flow/finish.tcl        13_final.odb, final.def   fill, grid and antenna checks, 
                                                  netlist, SDC and SPEF
 flow/gds.py            final.gds                 layout merged with the kit's cells and      make gds
                                                  macros
-flow/views.tcl         views/                    LEF, and Liberty and SPEF at each corner    make views
+flow/views.tcl         views/                    LEF, SPEF at each corner, Liberty at each   make views
+                                                 mode and corner
 =====================  ========================  ==========================================  ==============
 
 A stage without a target of its own is built by naming its database, for
 example ``make build/flow/3_pdn.odb``. The shift-hold stage reads
-constraints/shift.sdc in place of the functional constraints, and marks the
-cells it adds as do-not-touch, so that the later repairs, which see no hold
-on those paths, keep them. The routing stage saves 10_global_route.odb
+constraints/shift.sdc and then constraints/capture.sdc, each in a session of
+its own, in place of the functional constraints, and marks the cells it adds
+as do-not-touch, so that the later repairs, which see no hold on those paths,
+keep them. The routing stage saves 10_global_route.odb
 between global and detailed routing. No stage starts from it. The finish
 stage also writes final.odb, final.v, final.sdc and final.spef, and writes
 the vias of final.def as plain shapes, so that the DEF reads with any
@@ -185,7 +189,8 @@ Cell lists
    * - delay cells
      - sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1
      - Barred except during hold repair, where each repair_timing -hold is
-       wrapped in unset_dont_use and set_dont_use. Run r05 holds 1,848.
+       wrapped in unset_dont_use and set_dont_use. The build of release 1.1
+       (record r10) holds 2,079.
    * - clock gates
      - sg13g2_lgcp_1, sg13g2_slgcp_1
      - Barred from synthesis and repair. They are instantiated only by hand
@@ -196,11 +201,12 @@ Cell lists
    * - clock-tree buffers
      - sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16
      - The tree's buffer list, with sg13g2_buf_16 at the root. The trees of
-       run r05 hold 1,369, 421 and 139 of them.
+       the build of release 1.1 (record r10) hold 1,365, 310 and 127 of
+       them, and each clock pin drives one more sg13g2_buf_16.
    * - clock-tree inverters
      - sg13g2_inv_4, sg13g2_inv_8, sg13g2_inv_16
-     - Listed for the tree. The tree stage passes only the buffers, so run
-       r05 has no clock inverter.
+     - Listed for the tree. The tree stage passes only the buffers, so the
+       trees have no clock inverter.
    * - flops and scan twins
      - sg13g2_dfrbp_1 and sg13g2_sdfrbp_1, sg13g2_dfrbp_2 and
        sg13g2_sdfrbp_2, sg13g2_dfrbpq_1 and sg13g2_sdfrbpq_1,
@@ -239,83 +245,92 @@ settings(eco_hold_margin)       0.05 ns  hold repair of the ECO, which repairs s
 ==============================  =======  ===================================================
 
 The worst slack (WNS) is taken over both corners at the end of each stage in
-run r05. The correlation table takes the routed block, extracted, in the ECO
-session before its repairs as the reference (0.970 ns, at
-u_shift/u_mac_im.product_low[24]). The sign-off times the final block one
-corner at a time and finds 0.991 ns at the slow corner, on the output path to
-rpt_data[30] (section Timing figures). Both losses are given:
+the build of release 1.1 (record r10). The correlation table takes the routed
+block, extracted, in the ECO session before its repairs as the reference
+(0.930 ns, at u_hop/u_jobs.u_dft.ri_low[24]). The sign-off times the final
+block one corner at a time and finds 1.233 ns at the slow corner, on the
+engine lane path from u_eng/twiddle_cos[10] to
+u_eng/lanes[0].u_lane.product_high[29] (section Timing figures). Both losses
+are given:
 
 ============  ======  ========  ======================  ======================
 Stage         Margin  WNS (ns)  Loss to extracted       Loss to sign-off
-                                (0.970 ns)              (0.991 ns)
+                                (0.930 ns)              (1.233 ns)
 ============  ======  ========  ======================  ======================
-placement     0.70    1.020     0.050                   0.029
-clock tree    0.70    1.110     0.140                   0.119
-global route  0.15    0.530     -0.440                  -0.461
+placement     0.70    1.120     0.190                   -0.113
+clock tree    0.70    1.030     0.100                   -0.203
+global route  0.15    0.490     -0.440                  -0.743
 ============  ======  ========  ======================  ======================
 
 The worst slack is a weak probe of what these margins protect. At placement
-and after the tree the worst endpoint is a read register of an extractor bank
-(u_hop/u_bank3.rdata_q[41], then u_hop/u_bank0.rdata_q[2]), whose slack the
-SRAM access time sets, while the extracted block's worst path is a carrier
-shifter product. The paths that lose most when the tree is built are not the
-worst at any stage. The margin is sized for what the tree changes:
+the worst endpoint is a read register of an extractor bank
+(u_hop/u_bank0.rdata_q[17]), whose slack the SRAM access time sets. After the
+tree it is the engine lane product that the sign-off also finds worst, and on
+the extracted block before the ECO a product of the extractor's DFT. In
+release 1.0 (record r05) the paths that lost most when the tree was built
+were not the worst at any stage. The margin is sized for what the tree
+changes:
 
 - The SRAM clock pins are taken 0.50 ns ahead of their request registers
   (settings(macro_clock_early)), and a landing within 0.15 ns of that aim is
   accepted (settings(macro_clock_tolerance)). Placement times with ideal
   clocks, so each request path (register to SRAM address, data or enable)
   loses up to 0.65 ns when the tree is built. The placement margin is that
-  figure, rounded up. In run r05 the filter-state macro landed 0.30 ns before
-  its aim, 0.80 ns ahead of its registers, and these request paths still met
-  because they are short. Every path had at least 1.11 ns at the end of the
-  tree stage.
-- The tree adds skew and derated insertion delay. In run r05 clk_core has
-  10,708 sinks, 1.60 to 1.74 ns of insertion delay at the registers and
-  0.14 ns of skew. The constraints' 5% derates apply to that delay once it
-  exists, and clock reconvergence pessimism removal gives back only the
-  common part.
+  figure, rounded up. In the build of release 1.1 (record r10) every SRAM
+  clock landed before its aim and within the tolerance, the furthest that of
+  u_hop/u_bank0, 0.14 ns before its aim and 0.64 ns ahead of its registers.
+  Every path had at least 1.03 ns at the end of the tree stage.
+- The tree adds skew and derated insertion delay. In the build of release
+  1.1 clk_core has 10,708 sinks, 1.53 to 1.71 ns of insertion delay at the
+  registers and 0.18 ns of skew. The constraints' 5% derates apply to that
+  delay once it exists, and clock reconvergence pessimism removal gives back
+  only the common part.
 - A clock gate sits higher in the tree than the registers that launch its
-  enable. The tree stage's report_clock_skew shows 1.51 ns of setup skew on
-  clk_core, from u_shift/late_valid (2.13 ns) to the clock-gate cell of
-  u_shift/u_datapath_gate (0.84 ns), uncertainty included.
+  enable. The tree stage's report_clock_skew shows 1.39 ns of setup skew on
+  clk_core, from u_chan/u_fft.busy_valid[1] (1.80 ns) to the clock-gate cell
+  of u_chan/u_fft.u_fft_gate (0.65 ns), uncertainty included.
 
 After the tree the early SRAM clocks are in the timing, and what is left to
 lose is wire (detailed routes against estimates) and the ECO's hold cells.
-Run r05 measured 0.14 ns for this. The tree stage keeps the placement margin
-of 0.70 ns, which is larger than these data require. A margin near the
-measured loss would leave too little slack for the detours around the SRAM
-strips, where the requirements expect estimated and extracted RC to part,
-and for a layer RC that drifts within its 5% limit as the layout changes. It
-would also save nothing measurable. The placement repair with the 0.70 ns
-margin ended with less cell area than it started with (report_design_area
-2,043,691 um2 before, 2,040,410 um2 after).
+The build of release 1.1 measured 0.10 ns for this, and run r05 0.14 ns. The
+tree stage keeps the placement margin of 0.70 ns, which is larger than these
+data require. A margin near the measured loss would leave too little slack
+for the detours around the SRAM strips, where the requirements expect
+estimated and extracted RC to part, and for a layer RC that drifts within its
+5% limit as the layout changes. It would also save nothing measurable. The
+placement repair with the 0.70 ns margin ended with less cell area than it
+started with (report_design_area 2,043,223 um2 before, 2,037,456 um2 after,
+release 1.1).
 
 The routing margin is small because the estimate on global routes is
-pessimistic for this block. The loss is -0.44 ns in run r05, and -0.41 ns in
-run r03 against the block after its ECO. The 0.15 ns covers what detailed
-routing adds over the global routes, and the ECO then repairs setup on the
-extracted block with no margin.
+pessimistic for this block. The loss is -0.44 ns in the build of release 1.1
+and in run r05, and -0.41 ns in run r03 against the block after its ECO. The
+0.15 ns covers what detailed routing adds over the global routes, and the ECO
+then repairs setup on the extracted block with no margin.
 
 The hold margin covers the loss of hold slack from the estimates to the
 extracted block:
 
 =========================================  ==============
-Point in run r05                           Worst hold (ns)
+Point in the build of release 1.1          Worst hold (ns)
 =========================================  ==============
 clock tree stage, functional               0.100
 shift-hold stage, shift mode               0.100
+shift-hold stage, capture mode             0.100
 global route, functional                   0.100
-routed, extracted, before the ECO          0.060
-after the ECO                              0.080
-sign-off, func, fast corner                0.080
-sign-off, shift, fast corner               0.074
+routed, extracted, before the ECO          0.050
+after the ECO                              0.087
+sign-off, func, fast corner                0.094
+sign-off, shift, fast corner               0.094
+sign-off, capture, fast corner             0.094
 =========================================  ==============
 
-Functional hold loses 0.04 ns to extraction, and the ECO repairs it again
-with its own margin. Shift-mode hold is repaired only in its own stage and
-loses 0.026 ns by sign-off, so the margin covers it with about three quarters
-to spare.
+Functional hold loses 0.05 ns to extraction, and the ECO repairs it again
+with its own margin. Shift and capture hold are repaired only in their own
+stage. Both test modes hold the resets, so their worst hold path at sign-off
+is the functional one, the enable of the SRAM u_hop/u_bank1, about 0.01 ns
+below the stage's figure. In release 1.0 shift hold was a reset removal and
+lost 0.026 ns by sign-off (run r05). The margin covers both.
 
 Correlation
 -----------
@@ -337,63 +352,71 @@ fails when its margin is smaller than its loss or a figure is missing. The
 script writes build/flow/correlation.rst and ends with an error on any
 failure. It is not stamped, so each run extracts again (about 80 s).
 
-Layer RC of run r05, fitted over 63,371 routed nets of 5 um and longer, with
-20.07 ohm and 0.044 fF per via:
+Layer RC of the build of release 1.1 (record r10), fitted over 63,171 routed
+nets of 5 um and longer, with 20.07 ohm and 0.043 fF per via:
 
 ========  ======  =========  ========  ========  ======  ========  ========  ======
 Layer     Corner  Wire (mm)  R ohm/um  R fitted  R off   C fF/um   C fitted  C off
 ========  ======  =========  ========  ========  ======  ========  ========  ======
-Metal1    fast    85.5       0.6960    0.7119    -2.2%   0.0924    0.0910    1.6%
-Metal2    fast    1060.7     0.4370    0.4460    -2.0%   0.1135    0.1147    -1.0%
-Metal3    fast    1507.0     0.4410    0.4392    0.4%    0.1390    0.1372    1.3%
-Metal4    fast    697.1      0.4340    0.4378    -0.9%   0.1250    0.1259    -0.7%
-Metal5    fast    560.3      0.4400    0.4402    -0.0%   0.1162    0.1113    4.4%
-Metal1    slow    85.5       0.6960    0.7119    -2.2%   0.1176    0.1158    1.6%
-Metal2    slow    1060.7     0.4370    0.4460    -2.0%   0.1445    0.1460    -1.0%
-Metal3    slow    1507.0     0.4410    0.4392    0.4%    0.1770    0.1746    1.3%
-Metal4    slow    697.1      0.4340    0.4378    -0.9%   0.1590    0.1602    -0.7%
-Metal5    slow    560.3      0.4400    0.4402    -0.0%   0.1478    0.1416    4.4%
+Metal1    fast    79.5       0.6960    0.7105    -2.0%   0.0924    0.0914    1.1%
+Metal2    fast    1065.6     0.4370    0.4467    -2.2%   0.1135    0.1144    -0.8%
+Metal3    fast    1470.3     0.4410    0.4388    0.5%    0.1390    0.1385    0.4%
+Metal4    fast    654.1      0.4340    0.4371    -0.7%   0.1250    0.1230    1.6%
+Metal5    fast    552.2      0.4400    0.4406    -0.1%   0.1162    0.1132    2.7%
+Metal1    slow    79.5       0.6960    0.7105    -2.0%   0.1176    0.1163    1.1%
+Metal2    slow    1065.6     0.4370    0.4467    -2.2%   0.1445    0.1456    -0.8%
+Metal3    slow    1470.3     0.4410    0.4388    0.5%    0.1770    0.1763    0.4%
+Metal4    slow    654.1      0.4340    0.4371    -0.7%   0.1590    0.1565    1.6%
+Metal5    slow    552.2      0.4400    0.4406    -0.1%   0.1478    0.1440    2.7%
 ========  ======  =========  ========  ========  ======  ========  ========  ======
 
 Because the rules are nominal only, the slow and fast rows are one fit scaled
-and deviate alike. Metal5 capacitance, at 4.4%, is nearest the limit.
+and deviate alike. Metal5 capacitance, at 2.7%, is nearest the limit.
 
 The second table of correlation.rst holds each stage's margin, WNS and loss
-against the extracted block before the ECO. For run r05 these are the
-margin, WNS and first loss columns of the table in section Stage margins,
-and every stage is covered.
+against the extracted block before the ECO. For the build of release 1.1
+these are the margin, WNS and first loss columns of the table in section
+Stage margins, and every stage is covered.
 
 Run time
 --------
 
 make writes the wall time of each stamped step into times.txt beside its
-output. In run r05, a fresh clone built with ``make signoff`` at 4 threads
-while two other sign-off runs shared the machine, the steps took:
+output. In the build of release 1.1 (record r10), a fresh clone built with
+``make signoff`` at 4 threads while other runs shared the machine, the steps
+took:
 
 ==========================  ===========  ================================================
 Step                        Seconds      Notes
 ==========================  ===========  ================================================
-synthesis                   30           the set-up takes under 1 s
-floorplan                   3
+synthesis                   33           the set-up takes under 1 s
+floorplan                   1
 scan replacement            1
-power grid                  1
-global placement            3
+power grid                  2
+global placement            5
 scan stitching              3
-detailed placement          9
-placement repair            15
-clock tree                  37
-shift-mode hold             4
-routing                     83           global route and repair, detailed route and
+detailed placement          11
+placement repair            24
+clock tree                  44
+shift-mode hold             8            shift and capture constraints
+routing                     78           global route and repair, detailed route and
                                          antenna check
-ECO                         36           two extractions and detailed routing again
+ECO                         29           two extractions and detailed routing again
 finish                      16
-GDS                         16
-LEF and Liberty views       23           one session a view
-total to the views          280
-sign-off command            7,314        at 14 cores, most of it the 96 gate-level runs
-own checks                  22
-correlation                 about 80     a new extraction of the routed block
+GDS                         15
+LEF view                    1
+SPEF                        58           one extraction, written at three corners
+hand-off constraints        521          one session a mode, three modes
+Liberty views               159          one session a view, nine views
+total to the views          1,009
+sign-off command            7,314        run r05, at 14 cores, most of it the 96
+                                         gate-level runs
+own checks                  22           run r05
+correlation                 about 80     run r05, a new extraction of the routed block
 ==========================  ===========  ================================================
+
+The last three rows are those of run r05, because the sign-off run of the
+build of release 1.1 had not finished when these figures were taken.
 
 Own checks
 ----------
@@ -456,12 +479,13 @@ nprach_bank.v                                    final netlist with scan
 nprach_bank_CORNER.lib                           timing view of the functional mode for
                                                  slow_1p08V_125C, typ_1p20V_25C and
                                                  fast_1p32V_m40C
-nprach_bank_MODE_CORNER.lib                      timing view of each other mode (shift) at
-                                                 the same corners
+nprach_bank_MODE_CORNER.lib                      timing view of each test mode (shift and
+                                                 capture) at the same corners
 nprach_bank_CORNER.spef                          parasitics, extracted as the sign-off
                                                  extracts them, capacitance scaled by corner
-nprach_bank_func.sdc, nprach_bank_shift.sdc      constraints of each mode with every port
-                                                 budget resolved (flow/handoff_sdc.tcl)
+nprach_bank_MODE.sdc                             constraints of each mode (func, shift and
+                                                 capture) with every port budget resolved
+                                                 (flow/handoff_sdc.tcl)
 timing/MODE_CORNER.rpt                           extracted timing: summary, clock latency,
                                                  slew, capacitance and fanout violators, worst
                                                  setup and hold paths
@@ -483,69 +507,112 @@ and mode a session) and the timing reports (flow/timing_reports.tcl) read
 exactly these files. constraints/ stays the input of the flow and the
 sign-off.
 
-The timing reports cover the functional mode at all three corners and shift
-mode at the slow and fast corners. They time the routed DEF in OpenROAD's own
-timer. This run gives:
+The timing reports cover the functional mode at all three corners and the
+shift and capture modes at the slow and fast corners. They time the routed
+DEF in OpenROAD's own timer. The build of release 1.1 (record r10) gives:
 
-=====  ================  ==============  =============
-Mode   Corner            Setup WNS (ns)  Hold WNS (ns)
-=====  ================  ==============  =============
-func   slow_1p08V_125C   0.934           0.227
-func   typ_1p20V_25C     2.580           0.158
-func   fast_1p32V_m40C   3.448           0.071
-shift  slow_1p08V_125C   25.328          0.227
-shift  fast_1p32V_m40C   27.765          0.050
-=====  ================  ==============  =============
+=======  ================  ==============  =============
+Mode     Corner            Setup WNS (ns)  Hold WNS (ns)
+=======  ================  ==============  =============
+func     slow_1p08V_125C   0.992           0.237
+func     typ_1p20V_25C     3.177           0.159
+func     fast_1p32V_m40C   3.773           0.084
+shift    slow_1p08V_125C   26.797          0.237
+shift    fast_1p32V_m40C   28.513          0.084
+capture  slow_1p08V_125C   6.021           0.237
+capture  fast_1p32V_m40C   7.669           0.084
+=======  ================  ==============  =============
 
 Timing figures
 --------------
 
-The figures quoted for the block are the sign-off's, from one run on the
-build of record r05 (build/signoff/base, ``signoff run signoff/nprach_bank.toml
---only timing``). The hand-off reports are checked against it path by path.
+The figures quoted for the block are the sign-off's, from its timing of the
+build of release 1.1 (record r10). The hand-off reports time the same layout
+and are checked against it mode by mode:
 
-=====================================  =====================  =====================
-Figure                                 Sign-off               Hand-off report
-=====================================  =====================  =====================
-rpt_data[30], func, slow (ns)          +0.991 (6.589, 5.598)  +0.934 (6.607, 5.673)
-hold, func, fast (ns)                  +0.080                 +0.071
-hold, shift, fast (ns)                 +0.074                 +0.050
-=====================================  =====================  =====================
+=======  ================  ========  ========  ========  ========
+Mode     Corner            Setup,    Setup,    Hold,     Hold,
+                           sign-off  hand-off  sign-off  hand-off
+                           (ns)      (ns)      (ns)      (ns)
+=======  ================  ========  ========  ========  ========
+func     slow_1p08V_125C   1.233     0.992     0.267     0.237
+func     typ_1p20V_25C     3.234     3.177     0.170     0.159
+func     fast_1p32V_m40C   3.836     3.773     0.094     0.084
+shift    slow_1p08V_125C   26.883    26.797    0.267     0.237
+shift    fast_1p32V_m40C   28.530    28.513    0.094     0.084
+capture  slow_1p08V_125C   6.045     6.021     0.267     0.237
+capture  fast_1p32V_m40C   7.682     7.669     0.094     0.084
+=======  ================  ========  ========  ========  ========
 
-Before this change the hand-off report gave +0.796 ns for rpt_data[30]
-(6.452, 5.656) and 0.048 ns for shift hold. Three causes were measured on the
-same routed block, one at a time:
+Both find the same worst setup and hold endpoints in every mode and corner
+but one. At typ_1p20V_25C the hand-off report's worst functional setup path
+ends at u_rpt/fifo_used[3] and the sign-off's at rpt_data[24]. The block's worst
+setup path runs from u_eng/twiddle_cos[10] to
+u_eng/lanes[0].u_lane.product_high[29], through the twiddle product of an
+engine lane. Its worst hold path is the same in every mode at the fast
+corner, the enable of the SRAM u_hop/u_bank1 from u_hop/u_bank1.enable_q. The
+report outputs, the worst paths of release 1.0, have about 2.0 ns in the
+functional mode at the slow corner.
+
+The sign-off times the standard cells and two SRAMs with the OpenROAD
+platform's copies of the kit's Liberty (revision 0.1.3), and the flow, the
+views and the hand-off reports with the kit's installed Liberty (revision
+0.1.4). On the worst setup path this is the whole difference. An OpenROAD
+session on the same DEF, SPEF and hand-off constraints, with the sign-off's
+Liberty copies in place of the installed ones, gives the sign-off's figure:
+
+=====================================  ===========  ====================  ===========
+Worst setup path, func, slow (ns)      Sign-off     Hand-off constraints  Hand-off
+                                                    and Liberty 0.1.3     report
+=====================================  ===========  ====================  ===========
+slack                                  +1.233       +1.234                +0.992
+data arrival                           8.334        8.335                 8.557
+data required                          9.567        9.569                 9.548
+=====================================  ===========  ====================  ===========
+
+The revision takes 0.222 ns of arrival and 0.021 ns of required time on this
+path of 36 logic cells, 0.24 ns of slack in all. On the worst report output
+(rpt_data[24]) the same session gives +2.062 ns (arrival 4.517 ns), and the
+installed Liberty +1.977 ns (arrival 4.616 ns). The other modes and corners,
+and the hold figures, were not taken apart in the same way.
+
+Three causes of difference were measured on release 1.0's routed block
+(record r05), one at a time, on its worst path, the output rpt_data[30].
+There the hand-off report first gave +0.796 ns against the sign-off's
++0.991 ns, and after the changes below +0.934 ns:
 
 - The layout tool's timer took the reference clock of the output budgets
   0.14 ns earlier than OpenROAD's timer does, with the same constraints,
   parasitics and libraries (required 6.469 against 6.607 ns). The reports
   are therefore timed in OpenROAD. The reference pin itself moved nothing:
-  the pin that the sign-off picks and the one in the hand-off constraints have
+  the pin that the sign-off picks and the one in the hand-off constraints had
   the same clock arrival (1.49 to 1.69 ns at the slow corner).
 - The flow's own extraction (final.spef) is not the sign-off's. With the
   sign-off's extraction the arrival rose by 0.016 ns. The views now extract
   the DEF as the sign-off does, and their SPEF equals its parasitics but for
   the 0.02% that its copy of the technology LEF gives.
-- The sign-off times the standard cells and two SRAMs with the OpenROAD
-  platform's copies of the kit's Liberty (revision 0.1.3), and the flow and
-  the views with the kit's installed Liberty (revision 0.1.4). This is what
-  is left: 0.074 ns of arrival and 0.018 ns of reference clock on
-  rpt_data[30], 0.057 ns of slack in all. With the sign-off's libraries the hand-off arrival is
-  5.600 ns against its 5.598 ns.
-- Shift hold (rst_core_n into u_ptr_link_rst.first, removal at the fast
-  corner) is 0.024 ns apart. The sign-off picks a reference pin for each
-  corner, and the hand-off constraints one pin for all three, whose fast
-  clock arrival is 0.012 ns earlier (0.635 against 0.647 ns). The other
-  0.012 ns is the Liberty revision. Functional hold is 0.009 ns apart, all of
-  it the Liberty revision.
+- The Liberty revision left 0.074 ns of arrival and 0.018 ns of reference
+  clock on rpt_data[30], 0.057 ns of slack in all. With the sign-off's
+  libraries the hand-off arrival was 5.600 ns against the sign-off's
+  5.598 ns. Functional hold was 0.009 ns apart, all of it the Liberty
+  revision.
+
+Shift hold of release 1.0 was a reset removal (rst_core_n into
+u_ptr_link_rst.first at the fast corner), 0.024 ns apart. The sign-off picks
+a reference pin for each corner, and the hand-off constraints one pin for all
+three, whose fast clock arrival was 0.012 ns earlier (0.635 against
+0.647 ns). The other 0.012 ns was the Liberty revision. Release 1.1 holds
+both resets in the shift and capture modes, so that check is no longer made.
 
 The extraction rules are nominal only, so the slow corner is the nominal
 capacitance times 1.12 with nominal resistance. The kit gives aluminium
 interconnect a temperature coefficient of 0.00353 per kelvin (TC1 of
 Rparasitic in libs.tech/ngspice/models/resistors_mod.lib), which is 1.35 times
-the nominal resistance at 125 C. With the slow SPEF's resistance scaled by
-that, the worst setup paths move as follows (layout tool's timer, so the
-figures are differences):
+the nominal resistance at 125 C. The estimate below was measured on release
+1.0's routed block (record r05) and has not been repeated on release 1.1.
+With the slow SPEF's resistance scaled by 1.353, the worst setup paths of
+that block moved as follows (layout tool's timer, so the figures are
+differences):
 
 =========================================  ===========  ===========
 Endpoint                                   Nominal R    R x 1.353
@@ -558,5 +625,5 @@ u_hop/u_jobs.u_dft.ii_high[22]             1.067        1.061
 u_ptr_core_rst.first (recovery)            1.470        1.413
 =========================================  ===========  ===========
 
-The worst path loses 0.014 ns and no path more than 0.06 ns, well inside the
+The worst path lost 0.014 ns and no path more than 0.06 ns, well inside the
 slow corner's slack.

@@ -7,10 +7,10 @@ keep-out of 494.46 um at the north-east corner. It runs on two asynchronous
 clocks, takes the front end's samples and packets on a 32-bit link at its west
 edge, and delivers report words on a valid/ready stream at its east edge.
 These notes give what the chip needs to place, connect, supply and time it.
-Every figure taken from the layout is that of sign-off run r05, the layout of
-the current head, as measured from its hand-off set. The ports, settings and
-report words are specified in the NPRACH detector bank interface, and the
-function in the NPRACH detector bank plan.
+Every figure taken from the layout is that of the build of release 1.1
+(record r10), as measured from its hand-off set, unless another run is
+named. The ports, settings and report words are specified in the NPRACH
+detector bank interface, and the function in the NPRACH detector bank plan.
 
 Pins
 ----
@@ -87,6 +87,11 @@ clk_link    typ_1p20V_25C    0.478 to 0.561
 clk_link    fast_1p32V_m40C  0.344 to 0.410
 ==========  ===============  ==================  ====================
 
+The table was measured on a build of release 1.1 before its last merge. The
+hand-off reports of record r10 agree with it within 0.003 ns where they can
+be compared: the earliest SRAM clock pin and the latest register of clk_core,
+and both ends of clk_link.
+
 The insertion delay depends on the chip's driver through the slew it makes
 at the pin. Without the pin buffer the pin carried 0.156 pF of trunk wire, so
 that slew, and the insertion delay with it, followed the driver's strength.
@@ -137,20 +142,22 @@ scan_in[7] and scan_out[7] are timed to clk_link and the other scan ports to
 clk_core. The capture mode has the budgets of the shift mode, with scan_en
 timed (section Test modes).
 
-The sign-off gives these worst slacks (build/signoff/base, on the build of
-run r05), with no negative slack in any mode or corner. The hand-off timing
-reports give the same paths, and the NPRACH detector bank flow, section Timing
-figures, lists what differs between the two and why.
+The sign-off gives these worst slacks on the build of release 1.1 (record
+r10), with no negative slack in any mode or corner. The hand-off timing
+reports find the same worst endpoints but one, and the NPRACH detector bank
+flow, section Timing figures, lists what differs between the two and why.
 
-=====  ===============  ================  ===============
-Mode   Corner           Setup (ns)        Hold (ns)
-=====  ===============  ================  ===============
-func   slow_1p08V_125C  0.991             0.248
-func   typ_1p20V_25C    2.615             0.167
-func   fast_1p32V_m40C  3.474             0.080
-shift  slow_1p08V_125C  25.365            0.248
-shift  fast_1p32V_m40C  27.789            0.074
-=====  ===============  ================  ===============
+=======  ===============  ================  ===============
+Mode     Corner           Setup (ns)        Hold (ns)
+=======  ===============  ================  ===============
+func     slow_1p08V_125C  1.233             0.267
+func     typ_1p20V_25C    3.234             0.170
+func     fast_1p32V_m40C  3.836             0.094
+shift    slow_1p08V_125C  26.883            0.267
+shift    fast_1p32V_m40C  28.530            0.094
+capture  slow_1p08V_125C  6.045             0.267
+capture  fast_1p32V_m40C  7.682             0.094
+=======  ===============  ================  ===============
 
 Reset sequencing
 ----------------
@@ -310,9 +317,9 @@ Net    Stripe centres x (um)         Stripes   Extent in y (um)
 =====  ============================  ========  =====================
 VDD    110.08 to 1,910.08            19        11.12 to 1,636.96
 VDD    2,010.08 to 2,410.08          5         11.12 to 1,153.075
-VSS    60.08 to 560.08               6         10.71 to 1,637.37
-VSS    660.08                        1         10.71 to 1,636.96
-VSS    760.08 to 1,960.08            13        11.12 to 1,636.96
+VSS    60.08 to 660.08               7         10.71 to 1,636.96
+VSS    760.08 to 1,260.08            6         11.12 to 1,636.96
+VSS    1,360.08 to 1,960.08          7         11.12 to 1,637.37
 VSS    2,060.08 to 2,460.08          5         11.12 to 1,153.075
 =====  ============================  ========  =====================
 
@@ -344,9 +351,9 @@ repeat the analysis.
 The specification limits the static IR drop to 3% of the supply on each
 rail. The drops of the levels add, so the 3% is shared between the block,
 from its feed points to its cells, and the chip, from its supply pads through
-its own grid and straps to the feed points. The block's share, measured by
-the sign-off at the workload's power (63.0 mW, run r05) with ideal supplies at
-the feed points, is:
+its own grid and straps to the feed points. The block's share was measured
+by the sign-off on the layout of release 1.0 (run r05), at the workload's
+power (63.0 mW) with ideal supplies at the feed points:
 
 =====  ================  ===================================================
 Rail   Block's drop      Worst point
@@ -441,8 +448,8 @@ LEF             nprach_bank.lef                        abstract: signal pins on 
                                                        outside the keep-out, supply pins on
                                                        TopMetal1
 Liberty         nprach_bank_CORNER.lib,                slow_1p08V_125C, typ_1p20V_25C,
-                nprach_bank_shift_CORNER.lib           fast_1p32V_m40C, functional and shift
-                                                       modes
+                nprach_bank_shift_CORNER.lib,          fast_1p32V_m40C, functional, shift
+                nprach_bank_capture_CORNER.lib         and capture modes
 netlist         nprach_bank.v                          routed netlist with scan
 SPEF            nprach_bank_CORNER.spef                extracted as the sign-off extracts,
                                                        capacitance scaled by corner (1.12
@@ -485,13 +492,13 @@ sdf_cond). Three things are added to the written model:
   hold (they are released through the synchronizers). The shift and capture
   views carry none, because both test modes hold the resets inactive.
 - The block's leakage at the corner (cell_leakage_power, from the timer's
-  power report): 88.7 uW slow, 19.0 uW typical and 42.5 uW fast.
+  power report): 88.6 uW slow, 19.0 uW typical and 42.6 uW fast.
 - The SRAM temperature. The kit has no -40 C SRAM view, so the fast views
   time the SRAMs with the kit's fast_1p32V_m55C models (characterized at
   -55 C) beside the -40 C cells. The fast views say so in a comment at the top
-  and in the library's comment attribute. The worst functional hold path
-  ends at an SRAM (the write mask of u_chan/u_hist1), so that hold figure
-  rests on the -55 C model.
+  and in the library's comment attribute. The worst hold path of every mode
+  ends at an SRAM (the enable of u_hop/u_bank1), so that hold figure rests on
+  the -55 C model.
 
 The Liberty views leave out the following:
 
@@ -504,8 +511,9 @@ The Liberty views leave out the following:
 - Internal and switching power, which depend on the chip's activity.
 - The Liberty revision of the sign-off. The sign-off times with the OpenROAD
   platform's copy of the kit's Liberty (revision 0.1.3) and the views use the
-  kit's installed one (revision 0.1.4), which puts rpt_data[30] about
-  0.06 ns later (the NPRACH detector bank flow, section Timing figures).
+  kit's installed one (revision 0.1.4), which puts the report outputs about
+  0.1 ns later at the slow corner and costs the block's worst internal path
+  0.24 ns (the NPRACH detector bank flow, section Timing figures).
 
 What the chip provides
 ----------------------
@@ -513,7 +521,7 @@ What the chip provides
 - clk_core at 115.2 MHz and clk_link at 61.44 MHz, unrelated, each within the
   uncertainty above (0.26 ns setup and 0.05 ns hold on clk_core, 0.49 ns on
   clk_link), each driven as by a sg13g2_buf_8 into a pin load of about
-  0.16 pF, and both at 25 MHz for scan test.
+  0.02 pF, and both at 25 MHz for scan test.
 - rst_core_n and rst_link_n, sequenced as in section Reset sequencing.
 - Drivers as strong as sg13g2_buf_4 on every other input, no more than 20 fF
   on every output, and the port budgets of section Clocks.

@@ -562,7 +562,8 @@ worst path of the placement moves from the timing engine to it at -0.05 ns,
 which the placement repair takes up. After the tree every one of these paths
 is above the repair margin, so the differences there are the repair's rather
 than the floorplan's. At sign-off the worst setup slack of the functional mode
-at slow_1p08V_125C rose from 0.991 to 1.226 ns. The vectorless power is not a
+at slow_1p08V_125C rose from 0.991 ns (release 1.0, record r05) to 1.233 ns
+in the merged build of release 1.1 (record r10). The vectorless power is not a
 basis for the choice, because its activity propagation moves with the netlist
 (the macros alone, which placement does not change, read 3.4 mW in one run and
 5.9 mW in another). The die, the keep-out and the four strips are unchanged.
