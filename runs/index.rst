@@ -80,3 +80,39 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,310,278 (cells)
+   * - r08
+     - r08_first_release_attempt.rst
+     - release 1.1, first attempt, stopped (record file of 1.0)
+     - +1.233
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 1,312,717 (cells)
+   * - r09
+     - r09_record.rst
+     - sign-off record renewed on the 1.1 layout
+     - +1.233
+     - 0
+     - +0.094
+     - 0
+     - n/a
+     - 1,312,717 (cells)
+   * - r10
+     - r10_release.rst
+     - release 1.1, release bars ({R10})
+     - +1.233
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 1,312,717 (cells)
+   * - r11
+     - r11_drc_extra_rules.rst
+     - drc with the deck's extra rules, release 1.1's GDS (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
