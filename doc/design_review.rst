@@ -233,6 +233,7 @@ exist yet is marked open.
        from its feed points is 0.078% (0.94 mV, VSS) at the workload's power,
        so the chip may drop 2.92%. The notes budget the block at 0.5% and the
        chip at 2.5%. The sign-off still holds the block to the whole 3%.
+       Release 1.1 measures 0.16% (1.94 mV, VSS).
      - sign-off ir; integration notes
    * - F7
      - The floorplan aims at 53% starting utilization, but the floorplan

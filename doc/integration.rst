@@ -352,21 +352,26 @@ The specification limits the static IR drop to 3% of the supply on each
 rail. The drops of the levels add, so the 3% is shared between the block,
 from its feed points to its cells, and the chip, from its supply pads through
 its own grid and straps to the feed points. The block's share was measured
-by the sign-off on the layout of release 1.0 (run r05), at the workload's
-power (63.0 mW) with ideal supplies at the feed points:
+by the sign-off on the build of release 1.1 (record r10), at the workload's
+power (62.1 mW) with ideal supplies at the feed points:
 
 =====  ================  ===================================================
 Rail   Block's drop      Worst point
 =====  ================  ===================================================
-VDD    0.070% (0.84 mV)  a channelizer cell at the west edge (28, 1,217 um)
-VSS    0.078% (0.94 mV)  a coefficient read register below the north macro
-                         row (639, 1,531 um)
+VDD    0.12% (1.42 mV)   a fill cell at the west edge (12, 370 um)
+VSS    0.16% (1.94 mV)   a fill cell on the first row at the south edge
+                         (715, 11 um), beside the clock pin buffers
 =====  ================  ===================================================
 
-The chip's pads, grid and straps may therefore drop the remaining 2.92% of
+Release 1.0 measured 0.070% and 0.078%. The worst VSS point of 1.1 lies
+beside the two sg13g2_buf_16 that now drive the clock trunks from the first
+row above the clock pins; the analysis was not repeated without them, so
+their share of the rise is not measured.
+
+The chip's pads, grid and straps may therefore drop the remaining 2.84% of
 the supply. The block's figure is measured on one workload, so the chip
 should budget the block at 0.5% and keep 2.5% for itself, which leaves the
-block six times its measured drop. The sign-off holds the block to the whole
+block three times its measured drop. The sign-off holds the block to the whole
 3%, because its limit can't be set below the specification's in the block's
 own configuration.
 

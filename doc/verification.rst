@@ -398,7 +398,8 @@ The sign-off draws 30 mutants over all modules and 20 more in control logic,
 and its bars are 26 of 30 (85%) and 14 of 20 (70%). In the whole sign-off run
 r05 the bench caught 26 of 30 and 15 of 20, with one drawn mutant set aside
 by the sign-off. runs/r05_mutants.rst lists the survivors from that run's
-mutants.csv. Each survivor was built by hand in a copy of the RTL, run on the
+mutants.csv. The release run r10, with the bench's new power-up start, drew
+the same mutants and left the same rows uncaught. Each survivor was built by hand in a copy of the RTL, run on the
 cases named below and traced:
 
 - sum_valid and det_pending of the timing engine and mix_active of the

@@ -100,7 +100,7 @@ in ns; area is the standard-cell area in um2.
      - 1,312,717 (cells)
    * - r10
      - r10_release.rst
-     - release 1.1, release bars ({R10})
+     - release 1.1, release bars (SIGNOFF PASS)
      - +1.233
      - 0
      - +0.094

@@ -1,12 +1,17 @@
 Release 1.1, first attempt, run r08
 ===================================
 
-Commit a79e044 was cloned afresh, its build folder started empty, and
+Commit 4d997f7 was cloned afresh, its build folder started empty, and
 ``make signoff SIGNOFF_FLAGS="-j 14 --release"`` built every stage and the
 hand-off views and started the sign-off with the release bars. The routed
 layout of this build is the one released as 1.1: its final.def is the same
 file (sha256 8b1fd77b...) as that of the integration build on which the
 deck's extra rules ran (record r11).
+
+The clone was made when the commit was named a79e044. The history was then
+rewritten only to put the tools notes of one commit into a commit of their
+own; the rewritten commit 4d997f7 has the same tree (85d28a6f...), so the
+build is that of 4d997f7, and likewise f4e0b63 became 5851e0b (record r10).
 
 The run was stopped after about 75 minutes of the sign-off, with these items
 passed::

@@ -38,7 +38,8 @@ stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
 # the block is over 10,000 cells, so the deck runs as at a release: the
-# extra rules take over four hours on one core
+# extra rules took 4 h 16 min on one core for release 1.0 and 114 min in six
+# parts for release 1.1 (records r06 and r11)
 [decks]
 extra_rules = false
 

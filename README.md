@@ -11,85 +11,142 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout (`make picture-routed`): history and coefficient macros on
-the north edge, the four 512x64 strips facing one channel in the south-east,
-the process-monitor keep-out at the north-east corner, Metal5 and TopMetal1
-grid.
+The routed layout of release 1.1 (`make picture-routed`): history and
+coefficient macros in a row at the north-west corner beside the channelizer,
+the filter-state macro west of the keep-out, the four 512x64 strips facing one
+channel in the south-east, the process-monitor keep-out at the north-east
+corner, Metal5 and TopMetal1 grid.
 
-**Release 1.0, signed off.** Commit `5bf5e73`, rebuilt from a fresh clone with
-an empty build folder: `make signoff` ends in SIGNOFF PASS (record r05), the
-project's own checks and both measured results (layer RC, stage margins) are
-inside their limits, and the sign-off with the release bars on the same build
-ends in SIGNOFF PASS (record r07). See Status for what is open.
+**Release 1.1, signed off.** A fresh clone of commit `4d997f7` with an empty
+build folder was built by `make signoff SIGNOFF_FLAGS="-j 14 --release"`
+(record r08); after the sign-off record was renewed on that build (commit
+`5851e0b`, record r09), the same call on the same build ended in SIGNOFF PASS
+with the release bars, the project's own checks, both measured results
+(layer RC, stage margins) and the views check of the hand-off set (record
+r10). The deck's extra rules passed on the same GDS (record r11). See Status
+for what is open.
+
+## Releases
+
+| Release | Commit | Records | What it is |
+|---|---|---|---|
+| 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
+| 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
+
+Release 1.0 is rebuilt from its commit in a checkout of its own with an empty
+build folder. Its limits file predates the optional capture-mode entries of
+the specification's limits, so the sign-off's lock check wants the present
+file:
+
+    git worktree add ../nprach_bank-1.0 5bf5e73
+    cd ../nprach_bank-1.0
+    git show main:signoff/nprach_bank.limits.toml > signoff/nprach_bank.limits.toml
+    make signoff SIGNOFF_FLAGS="-j 14"
+
+### What changed in 1.1
+
+The RTL is that of 1.0. The changes are in the floorplan, the constraints,
+the bench's start and the hand-off set (rows H1 to H11 of the design review
+table in doc/design_review.rst):
+
+- Every signal pin of the abstract is opened on its layer by the layer's
+  spacing; everything else stays blocked, and the views check refuses a
+  covered pin.
+- Every bus is placed in index order next to its logic, the report pins
+  beside the formatter, each chain's scan_in and scan_out together.
+- The history and coefficient macros moved beside the channelizer, which
+  gives the MAC loop and the SRAM reads 0.3 ns more at placement.
+- Each clock pin drives a buffer of the tree right at the pin, so the chip's
+  driver sees 0.02 pF instead of 0.16 pF.
+- The hand-off constraints are resolved (every port budget against a named
+  clock pin, nothing sourced); the Liberty views and the hand-off reports
+  are built from them, on the sign-off's kind of extraction, and the
+  remaining difference to the sign-off is measured and stated (the Liberty
+  revision, doc/flow.rst, section Timing figures).
+- A capture mode times scan_en into 11,117 scan-enable pins and the capture
+  cycle; both test modes hold the resets inactive, and the reset delay cells
+  of 1.0 are gone.
+- Liberty views for every mode and corner, with leakage, recovery and
+  removal arcs on the resets and a note on the SRAMs' -55 C fast model.
+- The grid stops short of the keep-out by its spacing, which removes the 24
+  supply-to-blockage shorts that the router did not count.
+- The bench asserts both resets once after power-up, and `make
+  bench-powerup` runs a case from six random two-state starts.
 
 ## Targets and results
 
-Figures of release 1.0: the whole sign-off run r05 on commit `5bf5e73`,
-rebuilt from a fresh clone with an empty build folder, and the release run r07
-on the same build, which measured the same figures (runs/, records r05 and r07,
-and runs/signoff.csv). Later commits change documents, records, the tools
-notes and the project's own checks only.
+Figures of release 1.1: run r10 with the release bars on the build of commit
+`4d997f7` (fresh clone, empty build folder; commit `5851e0b` adds the renewed
+sign-off record), records r08 to r11 in runs/ and runs/signoff.csv. Later
+commits change documents, records and comments only.
 
-| Target | Specification | Measured | Check |
+| Target | Specification | Measured (1.1, r10) | Check |
 |---|---|---|---|
-| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +0.991 ns slack (extracted) | sign-off slack |
-| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.074 ns (shift), +0.080 ns (func) slack at fast | sign-off slack |
-| link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns | sign-off crossings, constrained |
-| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,563 | sign-off bench, workload case |
-| cells | about 32,000 placed | 60,961 synthesized, 71,606 (with fill and taps) placed; planned size corrected (plan, section Size and lane count) | sign-off size, placement |
+| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +1.233 ns slack (extracted); 1.0: +0.991 | sign-off slack |
+| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.094 ns at fast, in func, shift and capture | sign-off slack |
+| scan test | shift and capture at 25 MHz | shift +26.88 ns, capture +6.05 ns setup; 11,117 scan-enable pins timed | sign-off slack |
+| link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns in func and capture | sign-off crossings, constrained |
+| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,562 | sign-off bench, workload case |
+| cells | about 32,000 placed | 60,961 synthesized, 71,824 (with fill and taps) placed; planned size corrected (plan, section Size and lane count) | sign-off size, placement |
 | SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | sign-off macros |
-| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), 53.1% | sign-off goals, floorplan check |
+| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), 53.1% at the start | sign-off goals, floorplan check |
 | keep-out | north-east, a fifth of the width | 494.46 um square, empty | floorplan check |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | sign-off routing |
-| DRC and LVS | clean | clean (main rules); the deck's extra rules without a verdict after five and a half hours (record r06, open) | sign-off drc, lvs |
-| static IR drop | 3% per rail, shared with the chip | 0.078% (0.94 mV) on VSS, 0.070% on VDD, from the chip's strap crossings; the chip keeps 2.5% (integration notes) | sign-off ir |
-| layer RC before routing | within 5% of the extracted block | within 2.2% (Metal1 to Metal4), 4.4% (Metal5 capacitance) | make correlation |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers, 0 uncounted | sign-off routing; finish stage |
+| DRC and LVS | clean | clean, also with the deck's extra rules (record r11) | sign-off drc, lvs |
+| static IR drop | 3% per rail, shared with the chip | 0.161% (1.94 mV) on VSS, 0.118% on VDD; the chip keeps 2.5% (integration notes) | sign-off ir |
+| layer RC before routing | within 5% of the extracted block | within 2.2% (Metal1 to Metal4), 2.7% (Metal5 capacitance) | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
-| bench | every run passes | 12 of 12, and on both netlists from four starts (96 runs) | sign-off bench, gatesim |
+| bench | every run passes | 12 of 12, on both netlists from four starts (96 runs), and smoke from six random two-state starts | sign-off bench, gatesim; make bench-powerup |
 | coverage | 90% lines and branches | 97.8% lines, 95.7% branches | sign-off coverage |
 | mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 26 of 30, 15 of 20 | sign-off mutants |
 | scan | 8 chains, chain 7 on clk_link | 7 x 1,529 to 1,530 and 331 flops, shift simulation passes | make own-checks |
-| power | (not a target) | 63.0 mW on the workload | sign-off power |
+| abstract | pins reachable by the chip's router | 90 of 90 signal pins open on their layer | views check |
+| power | (not a target) | 62.1 mW on the workload | sign-off power |
 
 ## Status
 
 Closed: specification (the plan and the interface in doc/), design review
-table (R1 to R16, S1 to S5, F1 to F7), reference model and model checks, RTL
-of every unit (frozen), self-checking testbench of twelve cases, constraints
-by mode, technology set-up, synthesis, floorplan with the outline corrected
-to 53%, grid, scan, placement, clock tree, routing, ECO, GDS, hand-off views
-and the hand-off set (`make handoff`), the flow's reference manual
-(doc/flow.rst), integration notes, correlation tables (runs/correlation.rst),
-the project's own checks and CI, the whole sign-off run r05 and the release
-run r07 (both SIGNOFF PASS).
+table (R1 to R16, S1 to S5, F1 to F7, H1 to H11), reference model and model
+checks, RTL of every unit (frozen), self-checking testbench of twelve cases
+and its power-up runs, constraints of the func, shift and capture modes,
+technology set-up, synthesis, floorplan, grid, scan, placement, clock tree,
+routing, ECO, GDS, hand-off views and the hand-off set (`make handoff`), the
+flow's reference manual (doc/flow.rst), integration notes, correlation
+tables (runs/correlation.rst), the project's own checks and CI, release 1.0
+(records r05 to r07) and release 1.1 (records r08 to r11, SIGNOFF PASS with
+the release bars, and the deck's extra rules passed).
 
 Open:
 
-- The deck's extra DRC rules, which the sign-off leaves out for a block over
-  10,000 cells, ran on the final GDS for five and a half hours without a
-  verdict (record r06).
-- The bench's twelve runs take 276 to 466 s against the sign-off's guide of
+- The bench's twelve runs take 269 to 466 s against the sign-off's guide of
   40 s (signoff/pending, row bench_runtime). Every case needs the 8 ms start
   time of an occasion, and most of the simulator's time goes to the 78 clock
   gates.
-- The requirement's 32,000 placed cells is not met: 71,606 are placed (with
+- The requirement's 32,000 placed cells is not met: 71,824 are placed (with
   fill and taps), 60,961 synthesized. The plan corrects the planned size
   (section Size and lane count).
 - Four drawn and five control mutants survive, above the bars; each is
-  explained in runs/r05_mutants.rst.
-- In a two-state simulation from random power-up values, four of six seeds
-  give power values one or two steps off, because the synchronized core
-  reset can start asserted and never fall, so gated registers miss their
-  asynchronous reset. Silicon and four-state simulation reset on the level;
-  the testbench does not yet release and assert the resets once after
-  power-up (verification document, section Testbench).
-- The report stream's output paths are the worst setup paths (+0.991 ns):
-  the read mux drives a long wire to the east-edge buffers.
-- The abstract obstructs Metal1 to Metal5 over the whole die outside the
-  keep-out, the edge pins included, and the bus bits are not in index order
-  along the edges (integration notes).
+  explained in runs/r05_mutants.rst, and r10 left the same rows.
+- The sign-off times with its own copies of the kit's Liberty (revision
+  0.1.3), the flow and the hand-off views with the kit's installed revision
+  0.1.4, which makes deep logic about 3% slower: the worst setup path reads
+  +1.233 ns at sign-off and +0.992 ns in the hand-off reports. Both meet;
+  the figures quoted are the sign-off's (doc/flow.rst, section Timing
+  figures).
+- The clock pin buffers take the insertion delay off the chip driver's
+  strength but not off the slew at the pin: 0.17 ns over 0.05 to 0.5 ns at
+  the slow corner (integration notes, section Clocks). That table was
+  measured on a 1.1 build before its last merge, and agrees with the
+  hand-off reports within 0.003 ns where they overlap.
+- The 125 C wire-resistance estimate of the worst paths was made on the
+  routed block of release 1.0 and not repeated on 1.1.
+- Shift mode still times hold on the link FIFO crossings' functional data
+  pins, which keeps about 45 hold delay cells that shift does not need.
+- The capture mode holds both resets inactive, so capture patterns do not
+  cover the registers' reset inputs (integration notes, section Test modes).
 
-Items that fail sign-off are listed in signoff/pending with their figures.
+Items that fail sign-off are listed in signoff/pending with their figures;
+none of them is a fault of the sign-off command.
 
 ## Use
 
@@ -102,6 +159,8 @@ kit is read from `$PDK_ROOT`.
     make place                       # synthesis, floorplan, grid, scan, placement
     make gds views                   # clock tree, routing, ECO, GDS and views
     make handoff                     # the hand-off set in build/handoff (also plain make)
+    make views-faults                # the views check on broken views
+    make bench-powerup               # the bench from six random two-state starts
     make signoff SIGNOFF_FLAGS="-j 14"   # every stage, the whole sign-off run,
                                      # the own checks and the hand-off set
     python3 model/checks.py
