@@ -310,8 +310,11 @@ exist yet is marked open.
        flow's own extraction differed by 0.016 ns, and the sign-off reads
        an older revision of the kit's Liberty (0.1.3 against 0.1.4), about
        0.06 ns. The reports are now timed in OpenROAD on the sign-off's
-       kind of extraction, which leaves +0.934 against +0.991 ns, the
-       Liberty revision and, for shift hold, 0.012 ns of reference pin. The
+       kind of extraction, which left +0.934 against +0.991 ns on 1.0, the
+       Liberty revision and, for shift hold, 0.012 ns of reference pin. On
+       1.1 the worst path reads +0.992 ns in the hand-off reports and
+       +1.233 ns at sign-off, and +1.234 ns with the sign-off's Liberty, so
+       the whole difference is the revision. The
        plan's corner wording is corrected (nominal rules, capacitance scaled
        by 1.12 and 0.88), and a 125 C wire resistance (x1.353 from the kit's
        temperature coefficient) costs the worst paths 0.003 to 0.033 ns.
