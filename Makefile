@@ -145,6 +145,19 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
 
+# workload power of a sign-off run by unit and class, with the clock gates'
+# and SRAMs' use (SIGNOFF_RUN: the run's folder)
+.PHONY: power-breakdown
+SIGNOFF_RUN = $(BUILD)/signoff/nprach_bank
+POWER_DIR = $(BUILD)/power
+
+power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
+	mkdir -p $(POWER_DIR)
+	ODB=$(SIGNOFF_RUN)/layout/final.odb OUT=$(POWER_DIR)/connectivity.tsv $(CHECKER) flow/power_netlist.tcl \
+	    > $(POWER_DIR)/connectivity.log 2>&1 || { tail -n 5 $(POWER_DIR)/connectivity.log; exit 1; }
+	python3 flow/power_breakdown.py $(SIGNOFF_RUN) $(POWER_DIR)/connectivity.tsv $(POWER_DIR)/breakdown.rst
+	head -n 22 $(POWER_DIR)/breakdown.rst
+
 # every stage through the hand-off views, then the sign-off command (with
 # SIGNOFF_FLAGS, for example -j 14), the project's own checks on the final
 # layout and the hand-off set with the correlation tables, all of them even

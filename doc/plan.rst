@@ -657,3 +657,76 @@ to spare (the workload run measures 397,563 of 460,800 cycles), and a second
 lane would add about 8,200 cells. The design is neither padded nor cut to
 reach a size.
 
+
+Power
+-----
+
+Release 1.1 draws 62.1 mW on the workload (the sign-off's power figure, typical
+corner, activity of the workload case on the routed netlist; record r10).
+Release 1.2 is a full-layer revision that the chip takes as a drop-in and that
+draws at most 50.0 mW on the same workload, with the function, the die, the
+pins and the abstract of 1.1. The goal stands in signoff/nprach_bank.toml as
+the specification's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Record r12 breaks 1.1's figure down from the sign-off's own instance table and
+activity (flow/power_breakdown.py, ``make power-breakdown``). In mW:
+
+===============  ==========  ==========  =====  =============  =====  =====
+Unit             flip-flops  clock tree  gates  combinational  SRAMs  total
+===============  ==========  ==========  =====  =============  =====  =====
+link and FIFO    1.01        0.58        0.00   0.21           0.00   1.80
+settings         1.63        0.86        0.03   0.01           0.00   2.54
+channelizer      13.67       3.18        0.12   6.99           6.34   30.31
+carrier shifter  2.56        0.93        0.02   0.78           0.32   4.60
+hop extractor    11.22       4.59        0.00   0.23           0.02   16.07
+timing engine    1.89        0.66        0.00   0.45           0.00   3.00
+report           2.82        0.92        0.00   0.00           0.00   3.74
+total            34.80       11.72       0.17   8.67           6.68   62.06
+===============  ==========  ==========  =====  =============  =====  =====
+
+Leakage is 0.02 mW of the total and is counted in the unit totals. Flip-flops
+and the clock tree that feeds them take three quarters. 6,111 of the 11,039
+flip-flops sit behind one of the 78 clock gates; the other 4,928 take the free
+clock in every cycle and use 21.9 mW, although 4,659 of them change their
+output in fewer than 10% of the cycles (20.2 mW): SRAM wrapper request and data
+registers, FIFO words, status slots and held operands. A running scan
+flip-flop takes about 4.3 uW at the typical corner whether or not its data
+moves, so the recovery lies in gating those registers. Of the gated groups only
+the FFT's (558 flip-flops, open 78% of the time, 3.65 mW) and the MAC lanes'
+(484, open 93%, 3.26 mW) still draw much. The SRAMs are already enabled only
+for an access: the coefficient macro reads in 80% of the cycles and the
+history macros read or write in 86%, which the channelizer's frame schedule
+needs; the four hop banks are enabled 0.9% of the time.
+
+Budget of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+===============  ========  ========  ===========================================
+Unit             1.1 (mW)  1.2 (mW)  How
+===============  ========  ========  ===========================================
+link and FIFO    1.80      1.50      FIFO words behind their write enables
+settings         2.54      1.80      packet, coefficient and counter registers
+                                     gated by their writes
+channelizer      30.31     27.50     read registers loaded after reads only,
+                                     held pipeline and operand registers
+carrier shifter  4.60      4.00      state wrapper and pipeline registers
+hop extractor    16.07     7.50      SRAM wrappers, bank mux, queues, schedules
+                                     and product terms gated
+timing engine    3.00      2.80      held result and index registers
+report           3.74      2.00      FIFO words and status slots gated
+spare cells and  --        2.90      leakage of the spares, growth of the tree
+margin                               behind the new gates
+total            62.06     50.00
+===============  ========  ========  ===========================================
+
+Each RTL change of 1.2 cites the row of record r12 that calls for it
+(table below, section RTL changes of release 1.2). The flow builds the tree
+for the gates (each gate placed by the registers that it drives), recovers
+cells on the slack that the stage margins of the flow manual leave, and
+repairs hold only where a mode has a path. Each idea is judged at placement
+with the project's power estimate on the workload's activity, which was first
+correlated with the sign-off's figure on 1.1; the vectorless figures of the
+floorplan table above are not used.

@@ -116,3 +116,12 @@ in ns; area is the standard-cell area in um2.
      - n/a
      - 0
      - n/a
+   * - r12
+     - r12_power_breakdown.rst
+     - analysis of r10 (workload power 62.06 mW by unit and class)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -10,6 +10,11 @@ synth = "$flow/synth.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
+# workload power of release 1.2, the specification's (a fifth below 1.1's 62.1 mW)
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
