@@ -78,7 +78,6 @@ module cfg_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aligned <= 1'b0;
-            sample_count <= 18'd0;
             mark_error_q <= 1'b0;
         end else begin
             mark_error_q <= take_sample & aligned & is_mark & (sample_count != 18'd0);
@@ -86,14 +85,28 @@ module cfg_regs (
                 aligned <= 1'b0;
             end else if (take_sample) begin
                 aligned <= 1'b1;
-                if (!aligned) begin
-                    sample_count <= 18'd1;
-                end else if (sample_count == LAST_SAMPLE) begin
-                    sample_count <= 18'd0;
-                end else begin
-                    sample_count <= sample_count + 18'd1;
-                end
             end
+        end
+    end
+
+    wire count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (take_sample & ~link_abort_q),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_count <= 18'd0;
+        end else if (!aligned) begin
+            sample_count <= 18'd1;
+        end else if (sample_count == LAST_SAMPLE) begin
+            sample_count <= 18'd0;
+        end else begin
+            sample_count <= sample_count + 18'd1;
         end
     end
 
@@ -112,11 +125,18 @@ module cfg_regs (
         end
     end
 
-    always @(posedge clk) begin
-        if (fifo_valid & is_packet) begin
-            packet_address <= fifo_word[31:24];
-            packet_value <= fifo_word[23:0];
-        end
+    wire packet_clk;
+
+    clock_gate u_packet_gate (
+        .clk         (clk),
+        .enable      (fifo_valid & is_packet),
+        .test_enable (scan_en),
+        .gclk        (packet_clk)
+    );
+
+    always @(posedge packet_clk) begin
+        packet_address <= fifo_word[31:24];
+        packet_value <= fifo_word[23:0];
     end
 
     // address decode
@@ -127,10 +147,22 @@ module cfg_regs (
     wire offset_write = packet_valid & (packet_address == 8'h83);
     wire [2:0] register_select = packet_address[2:0];
 
+    // the offset, frame and swap registers change only with a packet, a mark,
+    // a link abort or a waiting swap
+    wire control_clk;
+    reg  swap_wait;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (packet_valid | mark_tick | link_abort_q | swap_wait),
+        .test_enable (scan_en),
+        .gclk        (control_clk)
+    );
+
     // timing offset
     reg [7:0] timing_offset_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             timing_offset_q <= 8'hfe;
         end else if (offset_write) begin
@@ -146,7 +178,7 @@ module cfg_regs (
     reg [9:0] sfn_q;
     reg       sfn_valid_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_value <= 10'd0;
             frame_pending <= 1'b0;
@@ -301,12 +333,12 @@ module cfg_regs (
     endgenerate
 
     // coefficient write buffer
-    reg [23:0] coef_entry [0:7];
+    wire [191:0] coef_entries;
+
     reg [2:0]  coef_write_pointer;
     reg [2:0]  coef_read_pointer;
     reg [3:0]  coef_used;
     reg [13:0] drop_count;
-    reg        swap_wait;
     reg [13:0] swap_drops;
     reg        swap_error_q;
     reg [13:0] swap_error_count_q;
@@ -323,16 +355,38 @@ module cfg_regs (
     wire swap_accept = swap_command & (~swap_wait | swap_now);
     wire swap_refuse = swap_command & swap_wait & ~swap_now;
 
+    wire [23:0] coef_head = coef_entries[24 * coef_read_pointer +: 24];
+
     assign coef_valid = ~coef_empty & coef_idle;
-    assign coef_tap = coef_entry[coef_read_pointer][23:16];
-    assign coef_value = coef_entry[coef_read_pointer][15:0];
+    assign coef_tap = coef_head[23:16];
+    assign coef_value = coef_head[15:0];
     assign coef_swap = swap_now & (swap_drops == 14'd0);
 
-    always @(posedge clk) begin
-        if (coef_push) begin
-            coef_entry[coef_write_pointer] <= packet_value;
+    // one clock gate per entry, opened by every coefficient write to it
+    genvar e;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : coef_entry
+            wire entry_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (coef_write & (coef_write_pointer == e)),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            reg [23:0] value;
+
+            always @(posedge entry_clk) begin
+                if (coef_push) begin
+                    value <= packet_value;
+                end
+            end
+
+            assign coef_entries[24 * e +: 24] = value;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -352,14 +406,19 @@ module cfg_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            swap_error_q <= 1'b0;
+        end else begin
+            swap_error_q <= (swap_now & (swap_drops != 14'd0)) | swap_refuse;
+        end
+    end
+
+    always @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drop_count <= 14'd0;
             swap_wait <= 1'b0;
             swap_drops <= 14'd0;
-            swap_error_q <= 1'b0;
             swap_error_count_q <= 14'd0;
         end else begin
-            swap_error_q <= (swap_now & (swap_drops != 14'd0)) | swap_refuse;
-
             // the count of a load is taken and cleared by its swap
             if (swap_command) begin
                 drop_count <= 14'd0;

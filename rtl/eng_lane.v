@@ -28,24 +28,36 @@ module eng_lane (
         .gclk        (gclk)
     );
 
-    // prefetched record
-    reg [191:0] next_record;
+    // prefetched record, one clock gate per word
+    wire [191:0] next_record;
 
-    always @(posedge gclk) begin
-        if (word_write[0])
-            next_record[63:0] <= word_data;
-        if (word_write[1])
-            next_record[127:64] <= word_data;
-        if (word_write[2])
-            next_record[191:128] <= word_data;
-    end
+    genvar part;
+
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : next_word
+            wire word_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (enable & word_write[part]),
+                .test_enable (scan_en),
+                .gclk        (word_clk)
+            );
+
+            reg [63:0] value;
+
+            always @(posedge word_clk) begin
+                value <= word_data;
+            end
+
+            assign next_record[64 * part +: 64] = value;
+        end
+    endgenerate
 
     // block exponent: bits that the widest component needs beyond 21
     wire [7:0] wide_21;
     wire [7:0] wide_22;
     wire [7:0] wide_23;
-
-    genvar part;
 
     generate
         for (part = 0; part < 8; part = part + 1) begin : parts
@@ -76,11 +88,18 @@ module eng_lane (
     reg [167:0] record;
     reg [1:0]   exponent;
 
-    always @(posedge gclk) begin
-        if (swap) begin
-            record <= shifted_next;
-            exponent <= exponent_next;
-        end
+    wire record_clk;
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (enable & swap),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        record <= shifted_next;
+        exponent <= exponent_next;
     end
 
     // pair operands: tw(-m) = conj(tw(m)), so the +d and -d terms of a pair share one twiddle
@@ -174,7 +193,17 @@ module eng_lane (
     reg [19:0] sum_re;
     reg [19:0] sum_im;
 
-    always @(posedge gclk) begin
+    // sums and peak, clocked only for a sum or a compare
+    wire result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (enable & (sum_load | compare_valid)),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (sum_load) begin
             sum_re <= acc_late[38:19];
             sum_im <= acc_early[38:19];
@@ -216,7 +245,7 @@ module eng_lane (
     reg [39:0] best_energy;
     reg [1:0]  best_exponent;
 
-    always @(posedge gclk) begin
+    always @(posedge result_clk) begin
         if (compare_valid && (compare_first || energy > best_energy)) begin
             best_energy <= energy;
             best_bin <= compare_bin;

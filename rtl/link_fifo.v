@@ -1,5 +1,6 @@
 module link_fifo (
     input  wire        clk_link,
+    input  wire        scan_en,
     input  wire        link_rst_n,
     input  wire        ptr_rst_link_n,
     input  wire        in_valid,
@@ -68,13 +69,27 @@ module link_fifo (
         end
     end
 
+    // storage, one clock gate per word
     reg [33:0] storage [0:7];
 
-    always @(posedge clk_link) begin
-        if (push) begin
-            storage[write_bin[2:0]] <= in_word;
+    genvar w;
+
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : word
+            wire word_clk;
+
+            clock_gate u_gate (
+                .clk         (clk_link),
+                .enable      (push & (write_bin[2:0] == w)),
+                .test_enable (scan_en),
+                .gclk        (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                storage[w] <= in_word;
+            end
         end
-    end
+    endgenerate
 
     // core side: run and write pointer from the link
     wire       run_core;
@@ -136,10 +151,17 @@ module link_fifo (
         end
     end
 
-    always @(posedge clk_core) begin
-        if (load) begin
-            head_word <= storage[read_bin[2:0]];
-        end
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk         (clk_core),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gclk        (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_word <= storage[read_bin[2:0]];
     end
 
     // flush while not accepting, also during a core reset

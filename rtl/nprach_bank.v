@@ -77,6 +77,7 @@ module nprach_bank #(
 
     link_fifo u_lfifo (
         .clk_link       (clk_link),
+        .scan_en        (scan_en),
         .link_rst_n     (link_rst_n),
         .ptr_rst_link_n (ptr_rst_link_n),
         .in_valid       (in_valid),
@@ -314,6 +315,7 @@ module nprach_bank #(
     report_fmt u_rpt (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .det_valid        (det_valid),
         .det_carrier      (det_carrier),
         .det_code         (det_code),

@@ -1,6 +1,7 @@
 module report_fmt (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        det_valid,
     input  wire [2:0]  det_carrier,
     input  wire [5:0]  det_code,
@@ -59,7 +60,16 @@ module report_fmt (
         end
     end
 
-    always @(posedge clk) begin
+    wire waiting_clk;
+
+    clock_gate u_waiting_gate (
+        .clk         (clk),
+        .enable      (det_valid),
+        .test_enable (scan_en),
+        .gclk        (waiting_clk)
+    );
+
+    always @(posedge waiting_clk) begin
         if (det_take) begin
             waiting_word <= {det_carrier, det_code, det_bin, det_power};
         end
@@ -79,13 +89,23 @@ module report_fmt (
             wire any_hit = skip_hit | eop_hit | abort_hit;
             wire two_hits = (skip_hit & eop_hit) | (skip_hit & abort_hit) | (eop_hit & abort_hit);
 
+            // a drop needs a detection of this carrier while one is waiting
+            wire slot_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (any_hit | (det_valid & waiting_valid & (det_carrier == c))),
+                .test_enable (scan_en),
+                .gclk        (slot_clk)
+            );
+
             reg [7:0] drop_count;
 
             // a drop in the cycle of the end-of-period word still counts in it
             wire [8:0] drops_sum = {1'b0, drop_count} + {8'd0, drop_hit};
             wire [7:0] drops = drops_sum[8] ? 8'hff : drops_sum[7:0];
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge slot_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     drop_count <= 8'd0;
                 end else if (eop_hit | abort_hit) begin
@@ -101,16 +121,24 @@ module report_fmt (
             reg        lost;
             reg [13:0] found;
 
-            // same-cycle words apply in the order skip, end of period, abort
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
+                end else if (any_hit) begin
+                    valid <= 1'b1;
+                end else if (slot_leave[c]) begin
+                    valid <= 1'b0;
+                end
+            end
+
+            // same-cycle words apply in the order skip, end of period, abort
+            always @(posedge slot_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     kind <= 2'd0;
                     field <= 8'd0;
                     lost <= 1'b0;
                     found <= 14'd0;
                 end else if (any_hit) begin
-                    valid <= 1'b1;
                     lost <= (valid & ~slot_leave[c]) | two_hits;
                     if (abort_hit) begin
                         kind <= 2'd1;
@@ -125,8 +153,6 @@ module report_fmt (
                         field <= skip_sfn;
                         found <= 14'd0;
                     end
-                end else if (slot_leave[c]) begin
-                    valid <= 1'b0;
                 end
             end
 
@@ -139,21 +165,36 @@ module report_fmt (
     reg        global_mark;
     reg [14:0] global_low;
 
+    wire global_clk;
+
+    clock_gate u_global_gate (
+        .clk         (clk),
+        .enable      (swap_error | mark_error),
+        .test_enable (scan_en),
+        .gclk        (global_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             global_valid <= 1'b0;
-            global_mark <= 1'b0;
-            global_low <= 15'd0;
         end else if (swap_error | mark_error) begin
             global_valid <= 1'b1;
+        end else if (global_leave) begin
+            global_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge global_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            global_mark <= 1'b0;
+            global_low <= 15'd0;
+        end else begin
             global_mark <= mark_error;
             if (mark_error) begin
                 global_low <= {(global_valid & ~global_leave) | swap_error, 14'd0};
             end else begin
                 global_low <= swap_error_count | {(global_valid & ~global_leave), 14'd0};
             end
-        end else if (global_leave) begin
-            global_valid <= 1'b0;
         end
     end
 
@@ -178,21 +219,40 @@ module report_fmt (
     wire [5:0]  global_code = global_mark ? 6'd52 : 6'd51;
     wire [31:0] global_word = {3'd0, global_code, 8'd0, global_low};
 
-    wire        fifo_push = global_leave | (slot_leave != 8'd0) | waiting_leave;
+    // one of global_leave, slot_leave and waiting_leave, from registers only
+    wire        fifo_push = fifo_room & (global_valid | waiting_valid | (slot_valid != 8'd0));
     wire [31:0] fifo_in = global_valid ? global_word : (slot_ready != 8'd0) ? slot_word : waiting_word;
 
     // report fifo
-    reg [31:0] fifo_word [0:7];
+    wire [255:0] fifo_words;
+
     reg [2:0]  fifo_write_pointer;
     reg [2:0]  fifo_read_pointer;
 
     wire fifo_pop = rpt_valid & rpt_ready;
 
-    always @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_word[fifo_write_pointer] <= fifo_in;
+    genvar e;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : fifo_word
+            wire entry_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fifo_push & (fifo_write_pointer == e)),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            reg [31:0] value;
+
+            always @(posedge entry_clk) begin
+                value <= fifo_in;
+            end
+
+            assign fifo_words[32 * e +: 32] = value;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,6 +271,6 @@ module report_fmt (
     end
 
     assign rpt_valid = (fifo_used != 4'd0);
-    assign rpt_data = fifo_word[fifo_read_pointer];
+    assign rpt_data = fifo_words[32 * fifo_read_pointer +: 32];
 
 endmodule

@@ -81,7 +81,16 @@ module timing_engine #(
     wire batch_last = issue_batch == last_batch;
     wire fetch_more = fetch_batch != last_batch;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gclk        (settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier <= 3'd0;
             offset <= 6'd0;
@@ -89,7 +98,7 @@ module timing_engine #(
             format <= 1'b0;
             threshold <= 15'd0;
             timing_k <= 8'd0;
-        end else if (take) begin
+        end else begin
             carrier <= eng_carrier;
             offset <= act_offset[eng_carrier * 6 +: 6];
             count <= act_count[eng_carrier * 2 +: 2];
@@ -99,7 +108,17 @@ module timing_engine #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // read and issue counters, clocked while a carrier is in work
+    wire control_clk;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (take | link_abort | running | read_pending | issuing),
+        .test_enable (scan_en),
+        .gclk        (control_clk)
+    );
+
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
             read_addr <= 8'd0;
@@ -142,7 +161,7 @@ module timing_engine #(
     end
 
     // a batch is LANES candidates; its first term waits for the prefetched records
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             issuing <= 1'b0;
             bin <= 8'd0;
@@ -171,13 +190,35 @@ module timing_engine #(
         end
     end
 
+    // A new term, bin or phase reaches the last stage flag five shifts after
+    // it was set, and the twiddle two cycles after, so the gate stays open
+    // until then. The flags hold in link_abort like the stages they follow,
+    // and reset sets them all to let the reset values settle as well.
+    reg [4:0] stage_live;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage_live <= 5'h1f;
+        else if (!link_abort)
+            stage_live <= {stage_live[3:0], take | issue};
+    end
+
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_live != 5'd0),
+        .test_enable (scan_en),
+        .gclk        (stage_clk)
+    );
+
     // twiddle index b + K for the one-hop pair, 6 (b + K) for the six-hop pair
     wire [7:0] phase_six = {phase[5:0], 2'b00} + {phase[6:0], 1'b0};
     wire [7:0] index_next = term[1] ? phase_six : phase;
 
     reg [7:0] twiddle_index;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n)
             twiddle_index <= 8'd0;
         else
@@ -196,7 +237,7 @@ module timing_engine #(
     reg [15:0] twiddle_cos;
     reg [15:0] twiddle_sin;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             twiddle_cos <= 16'd0;
             twiddle_sin <= 16'd0;
@@ -214,16 +255,21 @@ module timing_engine #(
     reg [4:0] stage_last_batch;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             stage_valid <= 5'd0;
+        else if (link_abort)
+            stage_valid <= 5'd0;
+        else
+            stage_valid <= {stage_valid[3:0], issue};
+    end
+
+    always @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage_term <= 10'd0;
             stage_first_bin <= 5'd0;
             stage_last_bin <= 5'd0;
             stage_last_batch <= 5'd0;
-        end else if (link_abort) begin
-            stage_valid <= 5'd0;
-        end else begin
-            stage_valid <= {stage_valid[3:0], issue};
+        end else if (!link_abort) begin
             stage_term <= {stage_term[7:0], term};
             stage_first_bin <= {stage_first_bin[3:0], bin == 8'd0};
             stage_last_bin <= {stage_last_bin[3:0], bin == last_bin};
@@ -250,17 +296,31 @@ module timing_engine #(
         if (!rst_n) begin
             sum_valid <= 1'b0;
             energy_valid <= 3'd0;
-            bin_first <= 1'b0;
-            bin_last <= 1'b0;
-            bin_last_batch <= 1'b0;
-            compare_bin <= 8'd0;
         end else if (link_abort) begin
             sum_valid <= 1'b0;
             energy_valid <= 3'd0;
         end else begin
             sum_valid <= sum_load;
             energy_valid <= {energy_valid[1:0], sum_valid};
+        end
+    end
 
+    wire bin_clk;
+
+    clock_gate u_bin_gate (
+        .clk         (clk),
+        .enable      ((sum_load | compare_valid | take) & ~link_abort),
+        .test_enable (scan_en),
+        .gclk        (bin_clk)
+    );
+
+    always @(posedge bin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_first <= 1'b0;
+            bin_last <= 1'b0;
+            bin_last_batch <= 1'b0;
+            compare_bin <= 8'd0;
+        end else begin
             if (sum_load) begin
                 bin_first <= stage_first_bin[4];
                 bin_last <= stage_last_bin[4];
@@ -378,11 +438,6 @@ module timing_engine #(
             det_pending <= 1'b0;
             finish <= 1'b0;
             eop_pending <= 1'b0;
-            candidate <= 6'd0;
-            found <= 6'd0;
-            det_code <= 6'd0;
-            det_bin <= 8'd0;
-            det_power <= 15'd0;
         end else if (link_abort) begin
             running <= 1'b0;
             det_pending <= 1'b0;
@@ -397,7 +452,26 @@ module timing_engine #(
                 running <= 1'b1;
             else if (finish)
                 running <= 1'b0;
+        end
+    end
 
+    wire result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      ((take | emit) & ~link_abort),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate <= 6'd0;
+            found <= 6'd0;
+            det_code <= 6'd0;
+            det_bin <= 8'd0;
+            det_power <= 15'd0;
+        end else begin
             if (take) begin
                 candidate <= 6'd0;
                 found <= 6'd0;
