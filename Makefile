@@ -484,3 +484,64 @@ handoff: views timing-reports correlation
 	  echo "correlation.rst  layer rc and stage margins against the extracted routed block"; } > $(HANDOFF_DIR)/contents.new; \
 	mv $(HANDOFF_DIR)/contents.new $(HANDOFF_DIR)/contents.txt; \
 	exit $$status
+
+# workload power of a layout at placement or later: activity of every register
+# and clock gate from the workload on the RTL, the layout's own parasitics
+# (estimated unless POWER_SPEF names extracted ones), a report by unit and class
+.PHONY: power-estimate power-estimate-faults
+
+POWER_DIR = $(BUILD)/power
+POWER_DEF = $(FLOW_DIR)/6_detail_place.def
+POWER_SPEF =
+POWER_REPORT = $(POWER_DIR)/$(basename $(notdir $(POWER_DEF))).rst
+POWER_ACTIVITY = $(POWER_DIR)/workload.tsv
+POWER_SIM = $(POWER_DIR)/obj/activity
+POWER_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) \
+    +define+FUNCTIONAL --top-module power_activity_tb --trace-saif --trace-underscore \
+    --trace-max-array 4096 --trace-max-width 4096
+POWER_SCOPE = power_activity_tb.bench.dut
+POWER_FAULTS = $(POWER_DIR)/faults
+
+$(POWER_SIM): $(BENCH_TB) $(RTL) design.json tb/power_activity_tb.sv tb/power_activity.vlt
+	mkdir -p $(POWER_DIR)
+	$(POWER_BUILD) -Mdir $(POWER_DIR)/obj -o activity tb/power_activity.vlt $(CELL_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	    tb/power_activity_tb.sv > $(POWER_DIR)/build.log 2>&1 || \
+	    { tail -n 20 $(POWER_DIR)/build.log; echo "power-estimate: the workload bench did not build"; exit 1; }
+
+# the whole workload case; a failing bench gives no activity
+$(POWER_ACTIVITY): $(POWER_SIM) flow/power_activity.py tests/cases/workload.hex
+	$(POWER_SIM) +case=workload +saif=$(POWER_DIR)/workload.saif > $(POWER_DIR)/workload.log 2>&1; \
+	status=$$?; tail -n 3 $(POWER_DIR)/workload.log; \
+	[ $$status = 0 ] && grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || \
+	    { echo "power-estimate: the workload run failed"; exit 1; }
+	python3 flow/power_activity.py $(POWER_DIR)/workload.saif $(POWER_SCOPE) $@
+
+power-estimate: $(POWER_ACTIVITY) $(POWER_DEF) flow/power_estimate.tcl flow/power_propagate.py $(TECH_DIR)/setup.tcl $(SDC)
+	ACTIVITY=$(POWER_ACTIVITY) REPORT=$(POWER_REPORT) SPEF=$(POWER_SPEF) \
+	    $(call check,flow/power_estimate.tcl,$(POWER_DEF)) > $(POWER_REPORT:.rst=.log) 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING' $(POWER_REPORT:.rst=.log) | tail -n 30; exit $$status
+
+# the estimate on activity of another RTL (the hop extractor's registers renamed)
+# and on a SAIF file cut short; both must be refused
+power-estimate-faults: $(POWER_ACTIVITY) $(POWER_DEF) flow/power_estimate.tcl flow/power_activity.py
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
+	@sed -e 's/^u_hop\./u_hop_previous./' $(POWER_ACTIVITY) > $(POWER_FAULTS)/renamed.tsv
+	@head -c 4000000 $(POWER_DIR)/workload.saif > $(POWER_FAULTS)/short.saif
+	@status=0; \
+	if ACTIVITY=$(POWER_FAULTS)/renamed.tsv REPORT=$(POWER_FAULTS)/renamed.rst \
+	        $(call check,flow/power_estimate.tcl,$(POWER_DEF)) > $(POWER_FAULTS)/renamed.log 2>&1; then \
+	    echo "renamed registers: not refused"; status=1; \
+	elif grep -q -E '^FAIL [0-9]+ of [0-9]+ flip-flops' $(POWER_FAULTS)/renamed.log; then \
+	    echo "renamed registers: refused, $$(grep -m 1 '^FAIL' $(POWER_FAULTS)/renamed.log)"; \
+	else \
+	    tail -n 5 $(POWER_FAULTS)/renamed.log; echo "renamed registers: refused without the expected message"; status=1; \
+	fi; \
+	if python3 flow/power_activity.py $(POWER_FAULTS)/short.saif $(POWER_SCOPE) $(POWER_FAULTS)/short.tsv \
+	        > $(POWER_FAULTS)/short.log 2>&1; then \
+	    echo "short SAIF: not refused"; status=1; \
+	elif grep -q 'ends inside a block\|unread line' $(POWER_FAULTS)/short.log; then \
+	    echo "short SAIF: refused, $$(cat $(POWER_FAULTS)/short.log)"; \
+	else \
+	    cat $(POWER_FAULTS)/short.log; echo "short SAIF: refused without the expected message"; status=1; \
+	fi; \
+	echo "power-estimate-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
