@@ -149,7 +149,6 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 # and SRAMs' use (SIGNOFF_RUN: the run's folder)
 .PHONY: power-breakdown
 SIGNOFF_RUN = $(BUILD)/signoff/nprach_bank
-POWER_DIR = $(BUILD)/power
 
 power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
 	mkdir -p $(POWER_DIR)
