@@ -54,9 +54,18 @@ module carrier_shift (
     wire       mix_step = mix_count[0];
     wire       output_frame = (frame[1:0] == 2'b11);
 
+    wire mix_clk;
+
+    clock_gate u_mix_gate (
+        .clk         (clk),
+        .enable      (frame_end | mix_active),
+        .test_enable (scan_en),
+        .gclk        (mix_clk)
+    );
+
     // mixer sequence, two steps a carrier
     // the filter of an output frame ends 92 cycles after chan_last, so frames must end at least 93 cycles apart
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge mix_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_next <= 4'd0;
             frame <= 4'd0;
@@ -69,7 +78,7 @@ module carrier_shift (
             phase_zero <= chan_first;
             mix_active <= 1'b1;
             mix_count <= 4'd0;
-        end else if (mix_active) begin
+        end else begin
             mix_count <= mix_count + 4'd1;
             if (mix_count == 4'd15) begin
                 mix_active <= 1'b0;
@@ -172,7 +181,17 @@ module carrier_shift (
     reg [63:0] word_delay;
     reg [31:0] low_delay;
 
-    always @(posedge datapath_clk) begin
+    // the delay line loads only while filter reads return
+    wire window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (return_valid),
+        .test_enable (scan_en),
+        .gclk        (window_clk)
+    );
+
+    always @(posedge window_clk) begin
         word_delay <= state_word;
         low_delay <= word_delay[31:0];
     end
@@ -253,15 +272,36 @@ module carrier_shift (
     wire [2:0] read_word = frame[3:1] - read_pair;
 
     sram_64x64 u_state (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (write_now | read_active),
-        .we    (write_now),
-        .addr  (write_now ? {sum_carrier, frame[3:1]} : {read_count[5:3], read_word}),
-        .wdata ({result, result}),
-        .wmask (frame[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
-        .rdata (state_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (write_now | read_active),
+        .we      (write_now),
+        .addr    (write_now ? {sum_carrier, frame[3:1]} : {read_count[5:3], read_word}),
+        .wdata   ({result, result}),
+        .wmask   (frame[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
+        .rdata   (state_word)
     );
+
+    // read tags move only while reads are in flight
+    wire tag_clk;
+
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (read_active | (|flight_valid)),
+        .test_enable (scan_en),
+        .gclk        (tag_clk)
+    );
+
+    always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flight_tag <= 18'd0;
+            late_tag <= 5'd0;
+        end else begin
+            flight_tag <= {flight_tag[11:0], read_count};
+            late_tag <= return_tag[5:1];
+        end
+    end
 
     // pipeline control
     always @(posedge clk or negedge rst_n) begin
@@ -272,9 +312,7 @@ module carrier_shift (
             read_active <= 1'b0;
             read_count <= 6'd0;
             flight_valid <= 3'd0;
-            flight_tag <= 18'd0;
             late_valid <= 1'b0;
-            late_tag <= 5'd0;
             operand_valid <= 1'b0;
             operand_mix <= 1'b0;
             operand_first <= 1'b0;
@@ -304,9 +342,7 @@ module carrier_shift (
             end
 
             flight_valid <= {flight_valid[1:0], read_active};
-            flight_tag <= {flight_tag[11:0], read_count};
             late_valid <= early_valid;
-            late_tag <= return_tag[5:1];
 
             operand_valid <= select_valid | early_valid | late_valid;
             operand_mix <= select_valid;
@@ -341,8 +377,6 @@ module carrier_shift (
         if (!rst_n) begin
             first_pending <= 1'b0;
             dec_valid <= 1'b0;
-            dec_carrier <= 3'd0;
-            dec_data <= 32'd0;
             dec_first <= 1'b0;
         end else begin
             if (frame_end & chan_first) begin
@@ -353,10 +387,25 @@ module carrier_shift (
 
             dec_valid <= output_now;
             dec_first <= output_now & (sum_carrier == 3'd0) & first_pending;
-            if (output_now) begin
-                dec_carrier <= sum_carrier;
-                dec_data <= result;
-            end
+        end
+    end
+
+    wire output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_now),
+        .test_enable (scan_en),
+        .gclk        (output_clk)
+    );
+
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dec_carrier <= 3'd0;
+            dec_data <= 32'd0;
+        end else begin
+            dec_carrier <= sum_carrier;
+            dec_data <= result;
         end
     end
 

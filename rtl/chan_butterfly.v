@@ -1,5 +1,5 @@
 module chan_butterfly (
-    input  wire        clk,
+    input  wire [4:1]  stage_clk,
     input  wire [31:0] a,
     input  wire [31:0] c,
     input  wire [3:0]  twiddle,
@@ -24,7 +24,8 @@ module chan_butterfly (
     reg signed [15:0] tw_cos;
     reg signed [15:0] tw_sin;
 
-    always @(posedge clk) begin
+    // each stage loads only when its butterfly is valid
+    always @(posedge stage_clk[1]) begin
         a_re <= a[31:16];
         a_im <= a[15:0];
         c_re <= c[31:16];
@@ -52,7 +53,7 @@ module chan_butterfly (
     reg signed [16:0] sin_minus_cos;
     reg signed [16:0] cos_plus_sin;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[2]) begin
         half_re <= half_sum_re;
         half_im <= half_sum_im;
         d_re <= a_re_wide[16:0] - c_re_wide[16:0];
@@ -80,7 +81,7 @@ module chan_butterfly (
     reg signed [15:0] half_re_2;
     reg signed [15:0] half_im_2;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[3]) begin
         k1_low <= d_sum * k1_low_byte;
         k1_high <= d_sum * k1_high_byte;
         k2_low <= d_re * k2_low_byte;
@@ -117,7 +118,7 @@ module chan_butterfly (
     reg [31:0] sum_q;
     reg [31:0] difference_q;
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[4]) begin
         sum_q <= {half_re_2, half_im_2};
         difference_q <= {saturate(product_re), saturate(product_im)};
     end

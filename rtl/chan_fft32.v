@@ -160,31 +160,51 @@ module chan_fft32 (
     reg [3:0] issue_twiddle;
     reg [4:0] issue_entry;
 
+    wire butterfly_step = running & (step < 7'd80);
+    wire output_step = running & (step >= FIRST_OUTPUT);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
             issue_output <= 1'b0;
         end else begin
-            issue_valid <= running & (step < 7'd80);
-            issue_output <= running & (step >= FIRST_OUTPUT);
+            issue_valid <= butterfly_step;
+            issue_output <= output_step;
         end
     end
 
-    always @(posedge clk) begin
+    // butterfly and read-out addresses load only in their own steps, which
+    // also keeps the array's read multiplexers still outside them
+    wire issue_clk;
+    wire readout_clk;
+
+    clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (butterfly_step),
+        .test_enable (scan_en),
+        .gclk        (issue_clk)
+    );
+
+    clock_gate u_readout_gate (
+        .clk         (clk),
+        .enable      (output_step),
+        .test_enable (scan_en),
+        .gclk        (readout_clk)
+    );
+
+    always @(posedge issue_clk) begin
         issue_swap <= upper_odd;
         issue_even_index <= upper_odd ? lower : upper[3:0];
         issue_odd_index <= upper_odd ? upper[3:0] : lower;
         issue_twiddle <= twiddle;
+    end
+
+    always @(posedge readout_clk) begin
         issue_entry <= step[4:0] + 5'd3;
     end
 
     // butterfly latency: operands, sum and difference, two multiplier stages
     reg [4:1] busy_valid;
-    reg [4:1] write_swap;
-    reg [3:0] write_even_index [1:4];
-    reg [3:0] write_odd_index [1:4];
-
-    integer s;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -194,34 +214,51 @@ module chan_fft32 (
         end
     end
 
-    always @(posedge clk) begin
-        write_swap <= {write_swap[3:1], issue_swap};
-        write_even_index[1] <= issue_even_index;
-        write_odd_index[1] <= issue_odd_index;
-        for (s = 2; s <= 4; s = s + 1) begin
-            write_even_index[s] <= write_even_index[s - 1];
-            write_odd_index[s] <= write_odd_index[s - 1];
+    // one clock gate per butterfly stage, shared with the write addresses
+    wire [4:1] stage_valid = {busy_valid[3:1], issue_valid};
+    wire [4:1] stage_clk;
+
+    wire [4:0]  swap_chain;
+    wire [19:0] even_chain;
+    wire [19:0] odd_chain;
+
+    assign swap_chain[0] = issue_swap;
+    assign even_chain[3:0] = issue_even_index;
+    assign odd_chain[3:0] = issue_odd_index;
+
+    genvar k;
+
+    generate
+        for (k = 1; k <= 4; k = k + 1) begin : pipe
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage_valid[k]),
+                .test_enable (scan_en),
+                .gclk        (stage_clk[k])
+            );
+
+            reg       write_swap;
+            reg [3:0] write_even_index;
+            reg [3:0] write_odd_index;
+
+            always @(posedge stage_clk[k]) begin
+                write_swap <= swap_chain[k - 1];
+                write_even_index <= even_chain[4 * (k - 1) +: 4];
+                write_odd_index <= odd_chain[4 * (k - 1) +: 4];
+            end
+
+            assign swap_chain[k] = write_swap;
+            assign even_chain[4 * k +: 4] = write_even_index;
+            assign odd_chain[4 * k +: 4] = write_odd_index;
         end
-    end
-
-    // gated clock for the datapath
-    reg  output_valid;
-    wire fft_enable = issue_valid | issue_output | output_valid | (|busy_valid);
-    wire fft_clk;
-
-    clock_gate u_fft_gate (
-        .clk         (clk),
-        .enable      (fft_enable),
-        .test_enable (scan_en),
-        .gclk        (fft_clk)
-    );
+    endgenerate
 
     // register array, one clock gate per entry
     wire        write_valid = busy_valid[4];
     wire [31:0] sum;
     wire [31:0] difference;
-    wire [31:0] even_write = write_swap[4] ? difference : sum;
-    wire [31:0] odd_write = write_swap[4] ? sum : difference;
+    wire [31:0] even_write = swap_chain[4] ? difference : sum;
+    wire [31:0] odd_write = swap_chain[4] ? sum : difference;
     wire [511:0] even_bank;
     wire [511:0] odd_bank;
 
@@ -233,9 +270,16 @@ module chan_fft32 (
             localparam       ODD = ^ENTRY;
             localparam [3:0] INDEX = ENTRY[3:0];
 
-            wire       entry_clk;
-            wire       written = ODD ? (write_odd_index[4] == INDEX) : (write_even_index[4] == INDEX);
-            reg [31:0] value;
+            wire        entry_clk;
+            wire        written = ODD ? (odd_chain[19:16] == INDEX) : (even_chain[19:16] == INDEX);
+            wire        write_entry = write_valid & written & ~load;
+            wire [31:0] write_word = ODD ? odd_write : even_write;
+            reg  [31:0] value;
+
+            // the input is zero unless this entry loads, so it stays still
+            // through the other entries' writes while the gate is shut
+            wire [31:0] next_value = ({32{load}} & {v_re[16 * e +: 16], v_im[16 * e +: 16]})
+                | ({32{write_entry}} & write_word);
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -245,13 +289,7 @@ module chan_fft32 (
             );
 
             always @(posedge entry_clk) begin
-                if (load) begin
-                    value <= {v_re[16 * e +: 16], v_im[16 * e +: 16]};
-                end else if (ODD) begin
-                    value <= odd_write;
-                end else begin
-                    value <= even_write;
-                end
+                value <= next_value;
             end
 
             if (ODD) begin : odd_entry
@@ -266,7 +304,7 @@ module chan_fft32 (
     wire [31:0] odd_read = odd_bank[32 * issue_odd_index +: 32];
 
     chan_butterfly u_butterfly (
-        .clk        (fft_clk),
+        .stage_clk  (stage_clk),
         .a          (issue_swap ? odd_read : even_read),
         .c          (issue_swap ? even_read : odd_read),
         .twiddle    (issue_twiddle),
@@ -279,6 +317,23 @@ module chan_fft32 (
     reg [4:0]  output_entry;
     reg        output_negate;
     reg        output_first;
+    reg        output_valid;
+    wire       output_clk;
+    wire       result_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (issue_output),
+        .test_enable (scan_en),
+        .gclk        (output_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (output_valid),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -288,7 +343,7 @@ module chan_fft32 (
         end
     end
 
-    always @(posedge fft_clk) begin
+    always @(posedge output_clk) begin
         if (^issue_entry) begin
             output_value <= odd_bank[32 * issue_entry[3:0] +: 32];
         end else begin
@@ -323,7 +378,7 @@ module chan_fft32 (
         end
     end
 
-    always @(posedge fft_clk) begin
+    always @(posedge result_clk) begin
         chan_k <= {output_entry[0], output_entry[1], output_entry[2], output_entry[3], output_entry[4]};
         if (output_negate) begin
             chan_data <= {negate(output_value[31:16]), negate(output_value[15:0])};

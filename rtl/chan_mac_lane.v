@@ -1,8 +1,9 @@
 module chan_mac_lane (
-    input  wire        clk,
+    input  wire        operand_clk,
+    input  wire        product_clk,
+    input  wire        accumulate_clk,
     input  wire [15:0] sample,
     input  wire [15:0] coef,
-    input  wire        valid,
     input  wire        restart,
     output wire [15:0] result
 );
@@ -15,7 +16,7 @@ module chan_mac_lane (
     reg signed [23:0] partial_low;
     reg signed [23:0] partial_high;
 
-    always @(posedge clk) begin
+    always @(posedge operand_clk) begin
         partial_low <= sample_value * coef_low;
         partial_high <= sample_value * coef_high;
     end
@@ -24,16 +25,13 @@ module chan_mac_lane (
     wire signed [31:0] high_shifted = {partial_high, 8'd0};
     wire signed [31:0] low_extended = {{8{partial_low[23]}}, partial_low};
 
-    // a bubble of the read stream adds zero, so the loop needs no enable
+    // each stage has its own gated clock, so a bubble of the read stream holds
+    // the accumulator instead of adding zero
     reg signed [31:0] product;
     reg               clear;
 
-    always @(posedge clk) begin
-        if (valid) begin
-            product <= high_shifted + low_extended;
-        end else begin
-            product <= 32'sd0;
-        end
+    always @(posedge product_clk) begin
+        product <= high_shifted + low_extended;
         clear <= restart;
     end
 
@@ -43,7 +41,7 @@ module chan_mac_lane (
     wire signed [39:0] addend = clear ? 40'sd0 : accumulator;
     wire signed [39:0] product_extended = {{8{product[31]}}, product};
 
-    always @(posedge clk) begin
+    always @(posedge accumulate_clk) begin
         accumulator <= addend + product_extended;
     end
 

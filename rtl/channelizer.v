@@ -33,11 +33,21 @@ module channelizer (
     // one frame streams and one may wait; the sample that would close a third is held
     assign smp_ready = ~(pending_valid & (sample_index[3:0] == 4'd15));
 
-    always @(posedge clk or negedge rst_n) begin
+    // sample count and staging load on accepted samples only
+    wire sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (take_sample),
+        .test_enable (scan_en),
+        .gclk        (sample_clk)
+    );
+
+    always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_index <= 9'd0;
             age_count <= 4'd0;
-        end else if (take_sample) begin
+        end else begin
             sample_index <= accept_index + 9'd1;
             if (accept_closes & (accept_age != 4'd11)) begin
                 age_count <= accept_age + 4'd1;
@@ -61,12 +71,10 @@ module channelizer (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_sample) begin
-            staged_data <= smp_data;
-            staged_index <= accept_index;
-            staged_age <= accept_age;
-        end
+    always @(posedge sample_clk) begin
+        staged_data <= smp_data;
+        staged_index <= accept_index;
+        staged_age <= accept_age;
     end
 
     wire write_sample = staged_valid;
@@ -111,21 +119,40 @@ module channelizer (
         end
     end
 
-    always @(posedge clk) begin
-        if (stream_free & pending_valid) begin
+    // frame registers load once a frame
+    wire frame_clk;
+    wire pending_clk;
+
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (stream_free & (pending_valid | frame_closed)),
+        .test_enable (scan_en),
+        .gclk        (frame_clk)
+    );
+
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (frame_closed),
+        .test_enable (scan_en),
+        .gclk        (pending_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        if (pending_valid) begin
             frame_base <= pending_base;
             frame_age <= pending_age;
             frame_odd <= pending_odd;
-        end else if (stream_free & frame_closed) begin
+        end else begin
             frame_base <= staged_index[8:1];
             frame_age <= staged_age;
             frame_odd <= staged_index[4];
         end
-        if (frame_closed) begin
-            pending_base <= staged_index[8:1];
-            pending_age <= staged_age;
-            pending_odd <= staged_index[4];
-        end
+    end
+
+    always @(posedge pending_clk) begin
+        pending_base <= staged_index[8:1];
+        pending_age <= staged_age;
+        pending_odd <= staged_index[4];
     end
 
     // sample 16 n + 15 - p - 32 m of both branches sits at word 8 n + 7 - (p >> 1) - 16 m
@@ -164,36 +191,39 @@ module channelizer (
     wire [31:0] coef_word;
 
     sram_256x32 u_hist0 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (issue | (write_sample & ~staged_index[0])),
-        .we    (write_sample),
-        .addr  (write_sample ? staged_index[8:1] : read_address),
-        .wdata (staged_data),
-        .wmask (32'hffffffff),
-        .rdata (even_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (issue | (write_sample & ~staged_index[0])),
+        .we      (write_sample),
+        .addr    (write_sample ? staged_index[8:1] : read_address),
+        .wdata   (staged_data),
+        .wmask   (32'hffffffff),
+        .rdata   (even_word)
     );
 
     sram_256x32 u_hist1 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (issue | (write_sample & staged_index[0])),
-        .we    (write_sample),
-        .addr  (write_sample ? staged_index[8:1] : read_address),
-        .wdata (staged_data),
-        .wmask (32'hffffffff),
-        .rdata (odd_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (issue | (write_sample & staged_index[0])),
+        .we      (write_sample),
+        .addr    (write_sample ? staged_index[8:1] : read_address),
+        .wdata   (staged_data),
+        .wmask   (32'hffffffff),
+        .rdata   (odd_word)
     );
 
     sram_256x32 u_coef (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (issue | coef_take),
-        .we    (~issue),
-        .addr  (issue ? {live_bank, read_offset} : coef_write_address),
-        .wdata ({coef_value, coef_value}),
-        .wmask (coef_write_mask),
-        .rdata (coef_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (issue | coef_take),
+        .we      (~issue),
+        .addr    (issue ? {live_bank, read_offset} : coef_write_address),
+        .wdata   ({coef_value, coef_value}),
+        .wmask   (coef_write_mask),
+        .rdata   (coef_word)
     );
 
     // control along the read latency and the lanes
@@ -227,20 +257,34 @@ module channelizer (
         end
     end
 
-    // mac lanes
-    wire mac_enable = stage_valid[3] | stage_valid[4] | stage_valid[5];
-    wire mac_clk;
+    // mac lanes, one clock gate per pipeline stage
+    wire operand_clk;
+    wire product_clk;
+    wire accumulate_clk;
 
-    clock_gate u_mac_gate (
+    clock_gate u_operand_gate (
         .clk         (clk),
-        .enable      (mac_enable),
+        .enable      (stage_valid[3]),
         .test_enable (scan_en),
-        .gclk        (mac_clk)
+        .gclk        (operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (stage_valid[4]),
+        .test_enable (scan_en),
+        .gclk        (product_clk)
+    );
+
+    clock_gate u_accumulate_gate (
+        .clk         (clk),
+        .enable      (stage_valid[5]),
+        .test_enable (scan_en),
+        .gclk        (accumulate_clk)
     );
 
     wire [31:0] odd_sample = stage_zero[3] ? 32'd0 : odd_word;
     wire [31:0] even_sample = stage_zero[3] ? 32'd0 : even_word;
-    wire        product_valid = stage_valid[4];
     wire        restart = stage_restart[4];
     wire [15:0] branch_re;
     wire [15:0] branch_im;
@@ -248,47 +292,63 @@ module channelizer (
     wire [15:0] next_im;
 
     chan_mac_lane u_lane0 (
-        .clk        (mac_clk),
-        .sample     (odd_sample[31:16]),
-        .coef       (coef_word[15:0]),
-        .valid      (product_valid),
-        .restart    (restart),
-        .result     (branch_re)
+        .operand_clk    (operand_clk),
+        .product_clk    (product_clk),
+        .accumulate_clk (accumulate_clk),
+        .sample         (odd_sample[31:16]),
+        .coef           (coef_word[15:0]),
+        .restart        (restart),
+        .result         (branch_re)
     );
 
     chan_mac_lane u_lane1 (
-        .clk        (mac_clk),
-        .sample     (odd_sample[15:0]),
-        .coef       (coef_word[15:0]),
-        .valid      (product_valid),
-        .restart    (restart),
-        .result     (branch_im)
+        .operand_clk    (operand_clk),
+        .product_clk    (product_clk),
+        .accumulate_clk (accumulate_clk),
+        .sample         (odd_sample[15:0]),
+        .coef           (coef_word[15:0]),
+        .restart        (restart),
+        .result         (branch_im)
     );
 
     chan_mac_lane u_lane2 (
-        .clk        (mac_clk),
-        .sample     (even_sample[31:16]),
-        .coef       (coef_word[31:16]),
-        .valid      (product_valid),
-        .restart    (restart),
-        .result     (next_re)
+        .operand_clk    (operand_clk),
+        .product_clk    (product_clk),
+        .accumulate_clk (accumulate_clk),
+        .sample         (even_sample[31:16]),
+        .coef           (coef_word[31:16]),
+        .restart        (restart),
+        .result         (next_re)
     );
 
     chan_mac_lane u_lane3 (
-        .clk        (mac_clk),
-        .sample     (even_sample[15:0]),
-        .coef       (coef_word[31:16]),
-        .valid      (product_valid),
-        .restart    (restart),
-        .result     (next_im)
+        .operand_clk    (operand_clk),
+        .product_clk    (product_clk),
+        .accumulate_clk (accumulate_clk),
+        .sample         (even_sample[15:0]),
+        .coef           (coef_word[31:16]),
+        .restart        (restart),
+        .result         (next_im)
     );
 
     // branch outputs v, held for the transform while the next frame accumulates
     wire         v_write = stage_valid[6] & stage_last[6];
+    wire [63:0]  lane_results = {next_im, next_re, branch_im, branch_re};
+    wire [255:0] group_results;
     wire [511:0] v_re_flat;
     wire [511:0] v_im_flat;
 
     genvar g;
+
+    // the results reach a group of four pairs only in its write cycle, so the
+    // inputs of the gated registers stay still while the lanes accumulate
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : pair_group
+            wire group_write = v_write & (stage_pair[6][3:2] == g);
+
+            assign group_results[64 * g +: 64] = {64{group_write}} & lane_results;
+        end
+    endgenerate
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : branch_pair
@@ -306,10 +366,7 @@ module channelizer (
             );
 
             always @(posedge pair_clk) begin
-                first_re <= branch_re;
-                first_im <= branch_im;
-                second_re <= next_re;
-                second_im <= next_im;
+                {second_im, second_re, first_im, first_re} <= group_results[64 * (g / 4) +: 64];
             end
 
             assign v_re_flat[32 * g +: 32] = {second_re, first_re};

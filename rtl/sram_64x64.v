@@ -1,6 +1,7 @@
 module sram_64x64 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        req,
     input  wire        we,
     input  wire [5:0]  addr,
@@ -13,6 +14,7 @@ module sram_64x64 (
     reg        enable_q;
     reg        write_q;
     reg        read_q;
+    reg        read_done;
     reg [5:0]  addr_q;
     reg [63:0] wdata_q;
     reg [63:0] wmask_q;
@@ -22,22 +24,44 @@ module sram_64x64 (
             enable_q <= 1'b0;
             write_q <= 1'b0;
             read_q <= 1'b0;
+            read_done <= 1'b0;
         end else begin
             enable_q <= req;
             write_q <= req & we;
             read_q <= req & ~we;
+            read_done <= read_q;
         end
     end
 
-    always @(posedge clk) begin
-        if (req) begin
-            addr_q <= addr;
-            wdata_q <= wdata;
-            wmask_q <= wmask;
-        end
+    // address loads on every access
+    wire access_clk;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (req),
+        .test_enable (scan_en),
+        .gclk        (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        addr_q <= addr;
     end
 
-    // a write leaves A_DOUT unchanged, so the read register keeps the last read
+    // write data and mask load on writes only
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (req & we),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        wdata_q <= wdata;
+        wmask_q <= wmask;
+    end
+
     wire [63:0] dout;
 
     RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
@@ -61,9 +85,19 @@ module sram_64x64 (
     );
 
     // read register
+    // A_DOUT changes only on the clock edge that samples read_q, so the register
+    // loads one edge later, and holds the last read across writes and idle cycles
     reg [63:0] rdata_q;
+    wire       read_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         rdata_q <= dout;
     end
 
