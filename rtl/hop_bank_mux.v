@@ -1,6 +1,7 @@
 module hop_bank_mux (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         sum_req,
     input  wire         sum_we,
     input  wire [1:0]   sum_bank,
@@ -53,6 +54,9 @@ module hop_bank_mux (
     reg [3:0]  lanes [0:3];
     reg [31:0] sum_data;
     reg [63:0] job_data;
+    reg [3:0]  sum_pending;
+    reg [3:0]  job_pending;
+    reg [3:0]  eng_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -64,7 +68,36 @@ module hop_bank_mux (
         end
     end
 
-    always @(posedge clk) begin
+    // Bank request fields load only while a request is raised or a read is in flight. A
+    // closed cycle skips loads into banks that get no request, whose wrappers ignore them.
+    wire any_request = sum_req | job_req | eng_rd_req;
+    wire in_flight = (|sum_pending[2:0]) | (|job_pending[2:0]) | (|eng_pending[2:0]);
+    wire request_clk;
+    wire sum_write_clk;
+    wire job_write_clk;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (any_request | in_flight),
+        .test_enable (scan_en),
+        .gclk        (request_clk)
+    );
+
+    clock_gate u_sum_write_gate (
+        .clk         (clk),
+        .enable      (sum_req & sum_we),
+        .test_enable (scan_en),
+        .gclk        (sum_write_clk)
+    );
+
+    clock_gate u_job_write_gate (
+        .clk         (clk),
+        .enable      (job_gnt & job_we),
+        .test_enable (scan_en),
+        .gclk        (job_write_clk)
+    );
+
+    always @(posedge request_clk) begin
         from_job <= ~sum_hit;
         for (i = 0; i < 4; i = i + 1) begin
             if (sum_hit[i]) begin
@@ -78,10 +111,14 @@ module hop_bank_mux (
                 lanes[i] <= 4'd0;
             end
         end
-        if (sum_req & sum_we)
-            sum_data <= sum_wdata;
-        if (job_gnt & job_we)
-            job_data <= job_wdata;
+    end
+
+    always @(posedge sum_write_clk) begin
+        sum_data <= sum_wdata;
+    end
+
+    always @(posedge job_write_clk) begin
+        job_data <= job_wdata;
     end
 
     genvar k;
@@ -96,9 +133,6 @@ module hop_bank_mux (
     endgenerate
 
     // read returns, four cycles from the bank request register to the wrapper's read data
-    reg [3:0] sum_pending;
-    reg [3:0] job_pending;
-    reg [3:0] eng_pending;
     reg [1:0] sum_source [0:3];
     reg [3:0] sum_high;
     reg [1:0] job_source [0:3];
@@ -122,7 +156,8 @@ module hop_bank_mux (
         end
     end
 
-    always @(posedge clk) begin
+    // the source stages shift on the request clock, which runs while a read is in flight
+    always @(posedge request_clk) begin
         sum_source[0] <= sum_bank;
         sum_high <= {sum_high[2:0], sum_lanes[3]};
         job_source[0] <= job_bank;
@@ -132,8 +167,43 @@ module hop_bank_mux (
             job_source[i] <= job_source[i-1];
             eng_source[i] <= eng_source[i-1];
         end
+    end
+
+    // return data, loaded with its valid
+    wire sum_return_clk;
+    wire job_return_clk;
+    wire eng_return_clk;
+
+    clock_gate u_sum_return_gate (
+        .clk         (clk),
+        .enable      (sum_pending[3]),
+        .test_enable (scan_en),
+        .gclk        (sum_return_clk)
+    );
+
+    clock_gate u_job_return_gate (
+        .clk         (clk),
+        .enable      (job_pending[3]),
+        .test_enable (scan_en),
+        .gclk        (job_return_clk)
+    );
+
+    clock_gate u_eng_return_gate (
+        .clk         (clk),
+        .enable      (eng_pending[3]),
+        .test_enable (scan_en),
+        .gclk        (eng_return_clk)
+    );
+
+    always @(posedge sum_return_clk) begin
         sum_rdata <= bank_rdata[{sum_source[3], sum_high[3], 5'd0} +: 32];
+    end
+
+    always @(posedge job_return_clk) begin
         job_rdata <= bank_rdata[job_source[3]*64 +: 64];
+    end
+
+    always @(posedge eng_return_clk) begin
         eng_rd_data <= bank_rdata[eng_source[3]*64 +: 64];
     end
 

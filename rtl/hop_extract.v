@@ -49,6 +49,7 @@ module hop_extract (
     hop_schedule u_schedule (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .dec_valid        (dec_valid),
         .dec_carrier      (dec_carrier),
         .dec_data         (dec_data),
@@ -97,6 +98,7 @@ module hop_extract (
     hop_sums u_sums (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .clear          (link_abort),
         .sample_push    (sample_push),
         .sample_carrier (sample_carrier),
@@ -165,6 +167,7 @@ module hop_extract (
     hop_bank_mux u_mux (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .sum_req      (sum_req),
         .sum_we       (sum_we),
         .sum_bank     (sum_bank),
@@ -197,47 +200,51 @@ module hop_extract (
 
     // banks, carriers 2k and 2k + 1 in bank k
     sram_512x64 u_bank0 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (bank_req[0]),
-        .we    (bank_we[0]),
-        .addr  (bank_addr[8:0]),
-        .wdata (bank_wdata[63:0]),
-        .wmask (bank_wmask[63:0]),
-        .rdata (bank_rdata[63:0])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (bank_req[0]),
+        .we      (bank_we[0]),
+        .addr    (bank_addr[8:0]),
+        .wdata   (bank_wdata[63:0]),
+        .wmask   (bank_wmask[63:0]),
+        .rdata   (bank_rdata[63:0])
     );
 
     sram_512x64 u_bank1 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (bank_req[1]),
-        .we    (bank_we[1]),
-        .addr  (bank_addr[17:9]),
-        .wdata (bank_wdata[127:64]),
-        .wmask (bank_wmask[127:64]),
-        .rdata (bank_rdata[127:64])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (bank_req[1]),
+        .we      (bank_we[1]),
+        .addr    (bank_addr[17:9]),
+        .wdata   (bank_wdata[127:64]),
+        .wmask   (bank_wmask[127:64]),
+        .rdata   (bank_rdata[127:64])
     );
 
     sram_512x64 u_bank2 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (bank_req[2]),
-        .we    (bank_we[2]),
-        .addr  (bank_addr[26:18]),
-        .wdata (bank_wdata[191:128]),
-        .wmask (bank_wmask[191:128]),
-        .rdata (bank_rdata[191:128])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (bank_req[2]),
+        .we      (bank_we[2]),
+        .addr    (bank_addr[26:18]),
+        .wdata   (bank_wdata[191:128]),
+        .wmask   (bank_wmask[191:128]),
+        .rdata   (bank_rdata[191:128])
     );
 
     sram_512x64 u_bank3 (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .req   (bank_req[3]),
-        .we    (bank_we[3]),
-        .addr  (bank_addr[35:27]),
-        .wdata (bank_wdata[255:192]),
-        .wmask (bank_wmask[255:192]),
-        .rdata (bank_rdata[255:192])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (bank_req[3]),
+        .we      (bank_we[3]),
+        .addr    (bank_addr[35:27]),
+        .wdata   (bank_wdata[255:192]),
+        .wmask   (bank_wmask[255:192]),
+        .rdata   (bank_rdata[255:192])
     );
 
 endmodule

@@ -4,6 +4,7 @@ module hop_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             clear,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
@@ -21,7 +22,17 @@ module hop_fifo #(
     assign empty = (write_ptr == read_ptr);
     assign head = storage[read_ptr[DEPTH_LOG2-1:0]];
 
-    always @(posedge clk or negedge rst_n) begin
+    // pointers
+    wire pointer_clk;
+
+    clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (push | pop | clear),
+        .test_enable (scan_en),
+        .gclk        (pointer_clk)
+    );
+
+    always @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr <= {(DEPTH_LOG2 + 1){1'b0}};
             read_ptr <= {(DEPTH_LOG2 + 1){1'b0}};
@@ -36,8 +47,17 @@ module hop_fifo #(
         end
     end
 
-    always @(posedge clk)
-        if (push)
-            storage[write_ptr[DEPTH_LOG2-1:0]] <= push_data;
+    // entries
+    wire push_clk;
+
+    clock_gate u_push_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gclk        (push_clk)
+    );
+
+    always @(posedge push_clk)
+        storage[write_ptr[DEPTH_LOG2-1:0]] <= push_data;
 
 endmodule

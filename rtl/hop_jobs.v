@@ -45,6 +45,7 @@ module hop_jobs (
     ) u_jobs (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .clear     (clear),
         .push      (group_done),
         .push_data (group_carrier),
@@ -229,8 +230,17 @@ module hop_jobs (
         end
     end
 
-    // request fields and counters
-    always @(posedge clk) begin
+    // request fields and counters, clocked while a job runs
+    wire job_clk;
+
+    clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (job_pop | (state != IDLE)),
+        .test_enable (scan_en),
+        .gclk        (job_clk)
+    );
+
+    always @(posedge job_clk) begin
         case (state)
             IDLE: begin
                 if (job_pop)
@@ -251,8 +261,6 @@ module hop_jobs (
                     if (tone_pending) begin
                         job_we <= 1'b1;
                         job_addr <= {carrier[0], 2'b01, tone_bin};
-                        job_wdata <= {tone_value, tone_value};
-                        job_lanes <= parity ? 4'b1100 : 4'b0011;
                     end else if (!reads_done & !read_granted) begin
                         job_we <= 1'b0;
                         job_addr <= {carrier[0], 2'b00, parity, read_word};
@@ -264,7 +272,6 @@ module hop_jobs (
                     end
                 end
                 if (job_rvalid) begin
-                    odd_sample <= job_rdata[63:32];
                     feed_count <= feed_count + 6'd1;
                     feed_phase <= feed_phase + feed_step;
                 end else if (odd_pending) begin
@@ -276,11 +283,8 @@ module hop_jobs (
                         feed_phase <= feed_phase + feed_step;
                     end
                 end
-                if (dft_out_valid) begin
-                    tone_value <= {tone_sat(dft_out_re[38:18]), tone_sat(dft_out_im[38:18])};
-                    tone_bin <= out_bin;
+                if (dft_out_valid)
                     out_bin <= out_bin + 6'd1;
-                end
             end
             PATTERN: begin
                 candidate <= 6'd0;
@@ -308,8 +312,6 @@ module hop_jobs (
                 if (slot_free) begin
                     job_we <= 1'b1;
                     job_addr <= {carrier[0], record + {6'd0, write_index}};
-                    job_wdata <= record_data;
-                    job_lanes <= record_lanes;
                     write_index <= write_index + 2'd1;
                     if (write_index == 2'd2) begin
                         candidate <= candidate + 6'd1;
@@ -326,11 +328,75 @@ module hop_jobs (
                 end
             end
         endcase
-        if (product_phase & job_rvalid) begin
+        if (product_phase & job_rvalid)
             return_count <= return_count + 3'd1;
-            if (return_count == 3'd0)
-                tone_earlier <= parity ? job_rdata[31:0] : job_rdata[63:32];
+    end
+
+    // write data of tone and record writes
+    // the unused state code 7 falls into the WRITE branch of the case above, so it counts as WRITE here too
+    wire write_state = state[2] & state[1];
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      ((transform & tone_pending) | write_state),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        if (slot_free) begin
+            if (write_state) begin
+                job_wdata <= record_data;
+                job_lanes <= record_lanes;
+            end else begin
+                job_wdata <= {tone_value, tone_value};
+                job_lanes <= parity ? 4'b1100 : 4'b0011;
+            end
         end
+    end
+
+    // odd sample of a transform read
+    wire sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (transform & job_rvalid),
+        .test_enable (scan_en),
+        .gclk        (sample_clk)
+    );
+
+    always @(posedge sample_clk) begin
+        odd_sample <= job_rdata[63:32];
+    end
+
+    // tone value of a transform output
+    wire tone_clk;
+
+    clock_gate u_tone_gate (
+        .clk         (clk),
+        .enable      (transform & dft_out_valid),
+        .test_enable (scan_en),
+        .gclk        (tone_clk)
+    );
+
+    always @(posedge tone_clk) begin
+        tone_value <= {tone_sat(dft_out_re[38:18]), tone_sat(dft_out_im[38:18])};
+        tone_bin <= out_bin;
+    end
+
+    // earlier tone of a product, the first read that returns
+    wire earlier_clk;
+
+    clock_gate u_earlier_gate (
+        .clk         (clk),
+        .enable      (product_phase & job_rvalid & (return_count == 3'd0)),
+        .test_enable (scan_en),
+        .gclk        (earlier_clk)
+    );
+
+    always @(posedge earlier_clk) begin
+        tone_earlier <= parity ? job_rdata[31:0] : job_rdata[63:32];
     end
 
     // multiply-accumulate datapath
@@ -368,6 +434,7 @@ module hop_jobs (
     hop_pattern u_pattern (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .clear         (clear),
         .start         (pattern_start),
         .cell_identity          (cell_identity),
@@ -383,6 +450,7 @@ module hop_jobs (
     // term update of the candidate's record
     hop_products u_products (
         .clk              (clk),
+        .scan_en          (scan_en),
         .term             (term),
         .first_repetition (first_repetition),
         .reps             (reps),
@@ -407,6 +475,7 @@ module hop_jobs (
     ) u_ready (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .clear     (clear),
         .push      (ready_push),
         .push_data (carrier),

@@ -1,6 +1,7 @@
 module hop_pattern (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       clear,
     input  wire       start,
     input  wire [8:0] cell_identity,
@@ -74,7 +75,17 @@ module hop_pattern (
         end
     end
 
-    always @(posedge clk) begin
+    // sequence and hop registers, clocked from the start until the drain ends
+    wire pattern_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (start | (state != IDLE)),
+        .test_enable (scan_en),
+        .gclk        (pattern_clk)
+    );
+
+    always @(posedge pattern_clk) begin
         if ((state == IDLE) & start) begin
             x1 <= 31'd1;
             x2 <= {22'd0, cell_identity};
@@ -95,14 +106,14 @@ module hop_pattern (
     wire [6:0] remainder = folded % 7'd11;
     wire [4:0] accumulated = {1'b0, shift} + {1'b0, residue} + 5'd1;
 
-    always @(posedge clk) begin
+    always @(posedge pattern_clk) begin
         if (state == STEP)
             word <= gold_bits;
         if (word_valid)
             residue <= remainder[3:0];
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge pattern_clk or negedge rst_n) begin
         if (!rst_n)
             shift <= 4'd0;
         else if ((state == IDLE) & start)

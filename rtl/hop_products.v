@@ -1,5 +1,6 @@
 module hop_products (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire [1:0]  term,
     input  wire        first_repetition,
     input  wire [2:0]  reps,
@@ -17,19 +18,25 @@ module hop_products (
 
     // old term from the record words, each term {re[23:0], im[23:0]}
     reg [47:0] old_term;
+    wire       word_clk;
 
-    always @(posedge clk) begin
-        if (word_valid) begin
-            case ({term, word_index})
-                4'b00_00: old_term <= word_data[47:0];
-                4'b01_00: old_term[15:0] <= word_data[63:48];
-                4'b01_01: old_term[47:16] <= word_data[31:0];
-                4'b10_01: old_term[31:0] <= word_data[63:32];
-                4'b10_10: old_term[47:32] <= word_data[15:0];
-                4'b11_10: old_term <= word_data[63:16];
-                default: old_term <= old_term;
-            endcase
-        end
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_valid),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        case ({term, word_index})
+            4'b00_00: old_term <= word_data[47:0];
+            4'b01_00: old_term[15:0] <= word_data[63:48];
+            4'b01_01: old_term[47:16] <= word_data[31:0];
+            4'b10_01: old_term[31:0] <= word_data[63:32];
+            4'b10_10: old_term[47:32] <= word_data[15:0];
+            4'b11_10: old_term <= word_data[63:16];
+            default: old_term <= old_term;
+        endcase
     end
 
     // P >>> (8 + log2 R)
@@ -41,12 +48,18 @@ module hop_products (
 
     reg signed [24:0] scaled_re;
     reg signed [24:0] scaled_im;
+    wire              product_clk;
 
-    always @(posedge clk) begin
-        if (product_valid) begin
-            scaled_re <= shifted_re[24:0];
-            scaled_im <= shifted_im[24:0];
-        end
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gclk        (product_clk)
+    );
+
+    always @(posedge product_clk) begin
+        scaled_re <= shifted_re[24:0];
+        scaled_im <= shifted_im[24:0];
     end
 
     // sat24 accumulation, or a plain write in the first repetition
@@ -68,10 +81,17 @@ module hop_products (
     endfunction
 
     reg [47:0] new_term;
+    wire       update_clk;
 
-    always @(posedge clk) begin
-        if (update)
-            new_term <= {sat24(sum_re), sat24(sum_im)};
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update),
+        .test_enable (scan_en),
+        .gclk        (update_clk)
+    );
+
+    always @(posedge update_clk) begin
+        new_term <= {sat24(sum_re), sat24(sum_im)};
     end
 
     // record word k, in 16-bit lanes; lanes of other terms carry zero

@@ -1,6 +1,7 @@
 module hop_schedule (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         dec_valid,
     input  wire [2:0]   dec_carrier,
     input  wire [31:0]  dec_data,
@@ -53,7 +54,16 @@ module hop_schedule (
             in_valid <= dec_valid & ~link_abort;
     end
 
-    always @(posedge clk) begin
+    wire input_clk;
+
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (dec_valid),
+        .test_enable (scan_en),
+        .gclk        (input_clk)
+    );
+
+    always @(posedge input_clk) begin
         in_carrier <= dec_carrier;
         in_value <= {dec_data[31:19], dec_data[15:3]};
         in_first <= dec_first;
@@ -68,7 +78,16 @@ module hop_schedule (
 
     assign mark_tick = carrier0 & ~link_abort & (in_first | (counting & (frame_position == 12'd0)));
 
-    always @(posedge clk or negedge rst_n) begin
+    wire frame_clk;
+
+    clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (carrier0 | link_abort),
+        .test_enable (scan_en),
+        .gclk        (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             counting <= 1'b0;
             frame_position <= 12'd0;
@@ -89,7 +108,7 @@ module hop_schedule (
     // busy flags as the settings copy saw them at the mark
     reg [7:0] busy_at_mark;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n)
             busy_at_mark <= 8'd0;
         else if (mark_tick)
@@ -119,10 +138,32 @@ module hop_schedule (
         end
     end
 
-    always @(posedge clk) begin
+    // Each stage loads only with a sample. Its fields are stale while its valid is low,
+    // and nothing reads them then.
+    wire delay_clk;
+    wire work_clk;
+
+    clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      (aligned_sample),
+        .test_enable (scan_en),
+        .gclk        (delay_clk)
+    );
+
+    clock_gate u_work_gate (
+        .clk         (clk),
+        .enable      (delay_valid),
+        .test_enable (scan_en),
+        .gclk        (work_clk)
+    );
+
+    always @(posedge delay_clk) begin
         delay_carrier <= in_carrier;
         delay_value <= in_value;
         delay_mark <= mark_tick;
+    end
+
+    always @(posedge work_clk) begin
         work_carrier <= delay_carrier;
         work_value <= delay_value;
         work_mark <= delay_mark;
@@ -246,7 +287,16 @@ module hop_schedule (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire schedule_clk;
+
+    clock_gate u_schedule_gate (
+        .clk         (clk),
+        .enable      (work_valid | link_abort),
+        .test_enable (scan_en),
+        .gclk        (schedule_clk)
+    );
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (i = 0; i < 8; i = i + 1)
                 state[i] <= IDLE;
@@ -258,7 +308,7 @@ module hop_schedule (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge schedule_clk) begin
         if (work_valid) begin
             count[c] <= next_count;
             group[c] <= next_group;
@@ -284,7 +334,17 @@ module hop_schedule (
     wire [7:0] done_mask = eng_done ? (8'd1 << eng_done_carrier) : 8'd0;
     wire [7:0] start_mask = start ? (8'd1 << c) : 8'd0;
 
-    always @(posedge clk or negedge rst_n) begin
+    // flags and event fields change only with a sample, an engine completion or an abort
+    wire status_clk;
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (work_valid | eng_done | link_abort),
+        .test_enable (scan_en),
+        .gclk        (status_clk)
+    );
+
+    always @(posedge status_clk or negedge rst_n) begin
         if (!rst_n)
             busy <= 8'd0;
         else if (link_abort)
@@ -296,13 +356,19 @@ module hop_schedule (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skip_valid <= 1'b0;
-            skip_carrier <= 3'd0;
-            skip_sfn <= 8'd0;
             abort_valid <= 1'b0;
-            abort_mask <= 8'd0;
         end else begin
             skip_valid <= skip;
             abort_valid <= link_abort;
+        end
+    end
+
+    always @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_carrier <= 3'd0;
+            skip_sfn <= 8'd0;
+            abort_mask <= 8'd0;
+        end else begin
             if (skip) begin
                 skip_carrier <= c;
                 skip_sfn <= sfn[7:0];

@@ -1,6 +1,7 @@
 module hop_sums (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        clear,
     input  wire        sample_push,
     input  wire [2:0]  sample_carrier,
@@ -36,6 +37,7 @@ module hop_sums (
     ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .clear     (clear),
         .push      (sample_push),
         .push_data ({sample_carrier, sample_word, sample_half, sample_first, sample_last, sample_value}),
@@ -100,7 +102,16 @@ module hop_sums (
     end
 
     // request fields
-    always @(posedge clk) begin
+    wire fields_clk;
+
+    clock_gate u_fields_gate (
+        .clk         (clk),
+        .enable      (queue_pop | ((state == READ) & sum_rvalid)),
+        .test_enable (scan_en),
+        .gclk        (fields_clk)
+    );
+
+    always @(posedge fields_clk) begin
         if (queue_pop) begin
             carrier <= head_carrier;
             last <= head_last;
