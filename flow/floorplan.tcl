@@ -48,9 +48,18 @@ while {$high - $low > 0.01} {
 # the search's width includes the margins: round the core's width up to whole sites
 set width [expr {ceil(($high - 2 * $margin) / $site_width) * $site_width + 2 * $margin}]
 set height [expr {ceil(($width / $settings(aspect) - 2 * $margin) / $row_height) * $row_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2 would take a die of %.2f x %.2f um" \
+    $cell_area $macro_area $width $height]
+# the frozen outline, which may only hold more than the search asks for
+lassign $settings(die) width height
 set keepout [expr {$width * $settings(keepout_fraction)}]
-puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, die %.2f x %.2f um, keep-out %.2f um" \
-    $cell_area $macro_area $width $height $keepout]
+set free [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($keepout - $margin) ** 2}]
+if {$free < $needed} {
+    error [format "floorplan: the frozen die of %.2f x %.2f um holds %.0f um2 at the starting utilization, %.0f are needed" \
+        $width $height $free $needed]
+}
+puts [format "floorplan: die %.2f x %.2f um (frozen), keep-out %.2f um, starting utilization %.3f" \
+    $width $height $keepout [expr {($cell_area + $macro_area) / $free}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \

@@ -20,6 +20,10 @@ set settings(hold_margin) 0.10
 
 # floorplan
 set settings(utilization) 0.53
+# the outline of release 1.0, which 1.1 and 1.2 keep for the chip's drop-in:
+# the search below must find this die from the RTL-freeze area, and the die
+# stays at it when a revision's cells take less area
+set settings(die) {2472.32 1649.18}
 set settings(aspect) 1.5
 set settings(keepout_fraction) 0.2
 set settings(core_margin) 10.0
