@@ -70,8 +70,10 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/place.tcl,$(FLOW_DIR)/4_global_place.log))
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
-	$(call stamped,$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log))
+# spare cells join the stitched database, so the chains never take their flops
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl flow/spare_cells.tcl $(FLOW_COMMON)
+	$(call stamped,$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log) && \
+	    $(call layout,flow/spare_cells.tcl,$(FLOW_DIR)/5_spare_cells.log))
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail_place.log))
@@ -356,6 +358,29 @@ $(FLOW_DIR)/6_detail_place_plain_vias.def: $(FLOW_DIR)/6_detail_place.v
 signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 	signoff run signoff/nprach_bank.toml --early $(FLOW_DIR)/6_detail_place_plain_vias.def --out $(CI_DIR)/signoff-early
 
+# spare cells of the routed layout: every group in place, inputs on tie cells,
+# outputs open, with their table; a copy with one input left open must be refused
+.PHONY: spare-check
+
+SPARE_FAULTS = $(FLOW_DIR)/spare_faults
+SPARE_OPEN_INPUT = spare_r00c00_nand2_0 A
+
+spare-check: $(FLOW_DIR)/final.def flow/spare_cells.tcl
+	@mkdir -p $(SPARE_FAULTS)
+	@status=0; \
+	$(call check,flow/spare_cells.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/spare_check.log 2>&1 || status=1; \
+	grep -e '^FAIL' -e '^spare cells' $(FLOW_DIR)/spare_check.log | head -n 20; \
+	sed -e 's/ ( $(SPARE_OPEN_INPUT) )//' $(FLOW_DIR)/final.def > $(SPARE_FAULTS)/open_input.def; \
+	if FLOW_DIR=$(SPARE_FAULTS) $(call check,flow/spare_cells.tcl,$(SPARE_FAULTS)/open_input.def) \
+	        > $(SPARE_FAULTS)/open_input.log 2>&1; then \
+	    echo "spare-check: the open input was not refused"; status=1; \
+	elif grep -q '^FAIL $(SPARE_OPEN_INPUT) floating' $(SPARE_FAULTS)/open_input.log; then \
+	    echo "spare-check: the open input was refused"; \
+	else \
+	    tail -n 5 $(SPARE_FAULTS)/open_input.log; echo "spare-check: refused without the expected message"; status=1; \
+	fi; \
+	echo "spare-check: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
 # hand-off views of the routed block: layout, abstract, a timing view and
 # parasitics for each corner, netlist and the constraints of each mode
 .PHONY: views views-faults picture-routed
@@ -447,6 +472,37 @@ picture-routed: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	$(call view,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
+
+# the abstract against that of release 1.1, which is rebuilt from the release's
+# own commit in a folder of the build, because a committed LEF would carry the
+# name of the tool that wrote it; ABSTRACT_REFERENCE can name another LEF. A
+# copy with one pin moved must be refused.
+.PHONY: abstract-compare
+
+REFERENCE_COMMIT = 6e1a342f9d43835208c60a174d7ec3f8693906f1
+REFERENCE_DIR = $(BUILD)/reference/$(REFERENCE_COMMIT)
+ABSTRACT_REFERENCE = $(REFERENCE_DIR)/build/flow/views/$(TOP).lef
+ABSTRACT_FAULTS = $(FLOW_DIR)/abstract_faults
+
+$(REFERENCE_DIR)/build/flow/views/$(TOP).lef:
+	rm -rf $(REFERENCE_DIR)/source && mkdir -p $(REFERENCE_DIR)/source
+	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE_DIR)/source
+	env MAKEFLAGS= make -C $(REFERENCE_DIR)/source BUILD=$(abspath $(REFERENCE_DIR)/build) THREADS=$(THREADS) \
+	    $(abspath $@) > $(REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(REFERENCE_DIR)/build.log; exit 1; }
+
+abstract-compare: $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE) flow/abstract_compare.py tests/cases/abstract_moved_pin.py
+	@mkdir -p $(ABSTRACT_FAULTS)
+	@status=0; \
+	python3 flow/abstract_compare.py $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef || status=1; \
+	python3 tests/cases/abstract_moved_pin.py $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_FAULTS)/moved_pin.lef rpt_valid || status=1; \
+	if python3 flow/abstract_compare.py $(ABSTRACT_REFERENCE) $(ABSTRACT_FAULTS)/moved_pin.lef > $(ABSTRACT_FAULTS)/moved_pin.log 2>&1; then \
+	    echo "abstract-compare: the moved pin was not refused"; status=1; \
+	elif grep -q '^FAIL pin rpt_valid' $(ABSTRACT_FAULTS)/moved_pin.log; then \
+	    grep -m 2 '^FAIL' $(ABSTRACT_FAULTS)/moved_pin.log; echo "abstract-compare: the moved pin was refused"; \
+	else \
+	    tail -n 5 $(ABSTRACT_FAULTS)/moved_pin.log; echo "abstract-compare: refused without the expected message"; status=1; \
+	fi; \
+	echo "abstract-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # the hand-off set: routed database, views, extracted timing of each mode at
 # its corners, the technology set-up's outputs and the correlation tables,

@@ -54,3 +54,10 @@ set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 set_output_delay {*}$link -max 10.0 $link_outputs
 set_output_delay {*}$link -min 0.0 $link_outputs
+
+# No chain changes clock, so while scan_en is held every path between the two
+# clocks ends on a functional data pin that the scan mux deselects (the link
+# FIFO's synchronizers and head word). Their hold is cut to keep delay cells
+# off them. Setup stays timed at the shift period.
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]

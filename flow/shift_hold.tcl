@@ -18,21 +18,26 @@ foreach mode {shift capture} {
     estimate_parasitics -placement
 
     set before {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     unset_dont_use $tech(hold_cells)
     repair_timing -hold -setup_margin $tech(setup_margin,cts) -hold_margin $tech(hold_margin)
     set_dont_use $tech(hold_cells)
 
     # The later stages repair under the functional constraints alone, which see
-    # no hold on these paths and would take the new cells out again.
-    set kept 0
+    # no hold on these paths and would take the new or resized cells out again.
+    set kept {}
+    set added 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            $inst setDoNotTouch 1
-            incr kept
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[dict get $before $name] eq [[$inst getMaster] getName]} {
+            continue
         }
+        $inst setDoNotTouch 1
+        lappend kept $inst
     }
-    puts "$mode hold: $kept cells kept for hold in $mode mode"
+    puts "$mode hold: $added cells added and [expr {[llength $kept] - $added}] resized for hold in $mode mode"
 
     detailed_placement
     check_placement -verbose
@@ -40,6 +45,24 @@ foreach mode {shift capture} {
     estimate_parasitics -placement
     report_worst_slack -max
     report_worst_slack -min
+
+    # each kept cell by the worst hold path through it
+    set report [open [file join $flow_dir ${mode}_hold.rpt] w]
+    puts $report "cell master endpoint clock slack"
+    foreach inst $kept {
+        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        set path [lindex [find_timing_paths -path_delay min -through $output] 0]
+        if {$path eq ""} {
+            set line "[$inst getName] [[$inst getMaster] getName] none - -"
+        } else {
+            set line [format "%s %s %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+                [get_full_name [$path pin]] [get_name [$path target_clk]] [sta::format_time [$path slack] 3]]
+        }
+        puts $report $line
+        puts "$mode hold: $line"
+    }
+    close $report
+
     save_stage 9_shift_hold
     set stage 9_shift_hold
 }
