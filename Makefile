@@ -161,12 +161,15 @@ power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
 
 # every stage through the hand-off views, then the sign-off command (with
 # SIGNOFF_FLAGS, for example -j 14), the project's own checks on the final
-# layout and the hand-off set with the correlation tables, all of them even
+# layout (with the spare cells and the abstract against release 1.1) and the
+# hand-off set with the correlation tables, all of them even
 # when one fails
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) spare-check || status=1; \
+	$(MAKE) abstract-compare || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -515,6 +518,20 @@ abstract-compare: $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE) flow/abstract_co
 	    tail -n 5 $(ABSTRACT_FAULTS)/moved_pin.log; echo "abstract-compare: refused without the expected message"; status=1; \
 	fi; \
 	echo "abstract-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# the clock network of release 1.1 after its tree stage, rebuilt from its
+# commit as for the abstract, in the form of this build's reports
+.PHONY: clock-report
+
+REFERENCE_CTS = $(REFERENCE_DIR)/build/flow/8_cts.def
+
+$(REFERENCE_CTS): $(ABSTRACT_REFERENCE)
+
+clock-report: $(REFERENCE_CTS) $(FLOW_DIR)/8_cts.odb flow/clock_report.tcl flow/clock_network.tcl
+	TITLE="of release 1.1 after the tree" REPORT=$(FLOW_DIR)/clock_tree_1.1.rpt \
+	    $(call check,flow/clock_report.tcl,$(REFERENCE_CTS)) > $(FLOW_DIR)/clock_report.log 2>&1 || \
+	    { tail -n 5 $(FLOW_DIR)/clock_report.log; exit 1; }
+	@grep '^cts:' $(FLOW_DIR)/clock_report.log; grep -h '^cts: \(before\|after\) the tree' $(FLOW_DIR)/8_cts.log
 
 # the hand-off set: routed database, views, extracted timing of each mode at
 # its corners, the technology set-up's outputs and the correlation tables,

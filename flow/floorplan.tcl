@@ -127,6 +127,13 @@ foreach inst [$block getInsts] {
 set channel_width [expr {2 * $strip_width + $settings(strip_gap)}]
 set channel [expr {max(2 * $halo + 40.0, $channel_area / $channel_width / $settings(place_density))}]
 set channel [expr {ceil($channel / $row_height) * $row_height}]
+# the channel of release 1.1 stays, since the report pins are centred between
+# the top strip row and the keep-out; a revision whose logic needs a wider one stops here
+if {$channel > $settings(channel)} {
+    error [format "floorplan: the logic needs a channel of %.2f um, the frozen one is %.2f um" $channel $settings(channel)]
+}
+puts [format "floorplan: the channel logic would take %.2f um, frozen at %.2f um" $channel $settings(channel)]
+set channel $settings(channel)
 
 # four strips: bottom row mirrored with pins north, top row upright with pins south
 set east_x [snap [expr {$core_right - $strip_width - $site_width}] $site_width]

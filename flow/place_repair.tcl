@@ -10,6 +10,9 @@ estimate_parasitics -placement
 # electrical limits, then setup at both corners with the placement margin
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 repair_timing -setup -setup_margin $tech(setup_margin,place)
+# cells sized beyond what the margin needs give their power back; the margin
+# stays, so the later stages see the same slack to lose (doc/flow.rst, Power)
+repair_timing -recover_power 100 -setup_margin $tech(setup_margin,place)
 
 # Hold waits for the tree: with ideal clocks the SRAM inputs miss by their own
 # hold time, which the early macro clocks of the tree stage take back.

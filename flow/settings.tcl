@@ -31,6 +31,9 @@ set settings(halo) 40.0
 # placement lane between the history macros' pins and the filter-state macro
 set settings(read_lane) 40.0
 set settings(strip_gap) 110.0
+# height of the channel between the strip rows in release 1.1, which fixes the
+# top row of strips and with it the report pins (a whole number of rows)
+set settings(channel) 464.94
 set settings(pin_spread) 2.0
 # room for the buffer at each clock pin
 set settings(clock_pin_gap) 20.0

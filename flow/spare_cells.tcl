@@ -131,7 +131,8 @@ if {![info exists ::env(DEF)]} {
         set pin [expr {$level ? [lindex $tech(tie_high) 1] : [lindex $tech(tie_low) 1]}]
         set name "spare_${spot}_tie[expr {$level ? "hi" : "lo"}]_$index"
         set inst [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # the net takes its own name: a netlist may not give a wire and a cell one name
+        set net [odb::dbNet_create $block "${name}_y"]
         [$inst findITerm $pin] connect $net
         return [list $inst $net]
     }
