@@ -7,7 +7,8 @@ shown with a failing case and checked against the plan and the kit. A second
 set of cases (S1 to S5) came from a later reading of the plan and the
 requirements, a third (F1 to F7) from a review of the landed design, and a
 fourth (H1 to H11) from a reading of release 1.0's hand-off set and layout as
-a chip integration team takes them. The
+a chip integration team takes them, and a fifth (P1 to P4) from release 1.1's
+power on the workload and its layout's readiness for a later fix. The
 last column names the bench run (tb, with its case), model check (model, in
 model/checks.py) or flow run that covers the finding; a cover that does not
 exist yet is marked open.
@@ -373,3 +374,54 @@ exist yet is marked open.
        smoke from six fixed random starts; all pass (three failed with the
        old start). The workload latency moved by one cycle to 397,562.
      - make bench-powerup (CI); sign-off bench
+   * - P1
+     - Sequential power dominates release 1.1's 62.1 mW on the workload:
+       flip-flops 34.8 mW and the clock tree 11.7 mW. 4,928 of the 11,039
+       flip-flops take the free clock in every cycle (21.9 mW), and 4,659 of
+       them change in fewer than 10% of the cycles; the 78 clock gates save
+       little on this workload (record r12).
+     - high
+     - 113 more clock gates (191 in all) behind the kit's clock gate with its
+       test enable on scan_en: SRAM wrapper data, mask and read registers,
+       FIFO words, status slots, queues, pipeline stages, the FFT's
+       butterfly stages and the hop extractor's job, product and schedule
+       registers, each opened in its load cycle (plan, section RTL changes
+       of release 1.2). The function is that of 1.1: model, bench and cases
+       unchanged.
+     - sign-off power and goals, release 1.2; sign-off bench, gatesim,
+       equiv, rtl; make own-checks (scan shift)
+   * - P2
+     - Setup slack of +1.233 ns (14% of the period) lies far above the stage
+       margins of the flow manual, so cells are sized for slack that the
+       block does not need and cost power in every cycle.
+     - low
+     - After setup repair at placement and at the tree, cells give their
+       power back while the stage margin (0.70 ns) stays (repair_timing
+       -recover_power). On release 1.1's layout this recovered nothing; on
+       1.2's it resized about 800 cells down at placement, worth 0.4 mW on
+       the project's estimate. The stage losses are measured again by make
+       correlation on the release build.
+     - make power-estimate; make correlation; sign-off slack
+   * - P3
+     - Shift mode timed hold on the link FIFO crossings' functional data
+       pins, which kept about 45 hold delay cells that no shift path needs.
+     - low
+     - The shift constraints cut hold between the two clocks: no chain
+       changes clock (chain 7 takes the link domain alone), so every such
+       path ends on a data pin that the scan mux deselects while scan_en is
+       held. Setup stays timed. Shift now keeps one added and one resized
+       cell, each listed with the hold path that needs it (the shift hold
+       stage's report).
+     - shift hold stage's report; sign-off slack, shift mode
+   * - P4
+     - The layout has no spare cells, so a later functional fix would need
+       every layer again.
+     - medium
+     - 59 spare groups of ten cells (two NAND2, two NOR2, AND2, two INV,
+       BUF, MUX2 and a scan flip-flop), 590 cells or 1% of the synthesized
+       count, on a 208.7 um grid over the free core after the first global
+       placement, inputs tied through tie cells, outputs open, gates
+       dont_touch and flip-flops not, named spare_*. Their list with
+       locations stands in the integration notes.
+     - make spare-check (with an open input refused); sign-off structure,
+       placement

@@ -730,3 +730,46 @@ repairs hold only where a mode has a path. Each idea is judged at placement
 with the project's power estimate on the workload's activity, which was first
 correlated with the sign-off's figure on 1.1; the vectorless figures of the
 floorplan table above are not used.
+
+RTL changes of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers a row of record r12 (its results and its list of
+free-clock registers). Every new gate is the kit's clock gate behind the
+``clock_gate`` wrapper, with its test enable on ``scan_en``, and opens in the
+cycle in which its registers load; where a register used to hold through a
+feedback mux, the mux is gone and the gate holds it. No latch is added. The
+model, the bench and its cases are those of 1.1; each unit's change was run
+through all twelve cases with its outputs compared cycle by cycle with 1.1's.
+
+===============  ========================  ============================================  =========
+Unit             Row of record r12         Change                                        Gates 1.1,
+                                                                                         1.2
+===============  ========================  ============================================  =========
+link and FIFO    link and FIFO, 347        FIFO words and the head word gated by their   0, 9
+                 free-clock bits           writes
+settings         settings, 331 free-clock  packet, coefficient and counter registers     16, 27
+                 bits (1.6 mW)             gated by their loads
+channelizer      channelizer, 549          SRAM wrappers load data and mask on writes    50, 68
+                 free-clock bits;          only and read registers in the cycle after a
+                 u_mac_gate open 93%,      read; staging, frame and MAC pipeline stages
+                 u_fft_gate 78%            and each FFT butterfly stage behind a gate
+                                           of its own; inputs of gated FFT entries and
+                                           branch pairs held between loads
+carrier shifter  carrier shifter; state    decimator, tags, delay line and counters      10, 17
+                 wrapper wdata_q and       gated; the state wrapper as the
+                 rdata_q                   channelizer's
+hop extractor    hop extractor, 2,550      bank wrappers (address on an access, data     1, 41
+                 free-clock bits (11.0     and mask on writes, read register after
+                 mW); banks' wdata_q,      reads), bank mux data and returns, job
+                 wmask_q, rdata_q;         fields, product and pattern registers, queue
+                 job_data, job_wdata;      words and pointers, schedule stages, counts
+                 sums queue                and status: 2,472 of the 2,550 bits
+timing engine    timing engine; lane gate  settings, results, counters and the lane's    1, 11
+                 open 18%                  prefetched record words gated by their loads
+report           report, 588 free-clock    FIFO words and status slots gated by their    0, 18
+                 bits (2.8 mW)             writes
+===============  ========================  ============================================  =========
+
+The gates were counted in the final layouts of the 1.1 and 1.2 builds (78 and
+191 gates).

@@ -52,11 +52,12 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# buffers of drive 4 and up, fanout at most 8 as the Liberty limit
+# buffers of drive 4 and 8 below the root, fanout at most 8 as the Liberty
+# limit, and sharp enough edges at the registers behind every gate
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $settings(clock_root_buffer) -buf_list $tech(clock_buffers) \
+clock_tree_synthesis -root_buf $settings(clock_root_buffer) -buf_list $settings(clock_tree_buffers) \
     -sink_clustering_size $settings(max_fanout) -max_skew $settings(clock_max_skew) \
-    -max_slew $settings(clock_max_slew)
+    -max_slew $settings(clock_max_slew) -max_sink_slew $settings(clock_max_sink_slew)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -77,9 +77,18 @@ set settings(capture_sdc) constraints/capture.sdc
 
 # clock tree: SRAM clock pins about 0.5 ns ahead of their request registers
 set settings(clock_root_buffer) sg13g2_buf_16
+# Below the root the tree takes drive 4 and 8 alone: without sg13g2_buf_16 the
+# tree of release 1.2 has 2,276 cells with 12.36 pF of inputs against 2,058
+# and 12.84 pF, 0.25 mW less on the workload estimate at the shift-hold stage,
+# with 0.21 ns of skew against 0.16 (record r13)
+set settings(clock_tree_buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set settings(clock_port_buffer) sg13g2_buf_16
 set settings(clock_max_skew) 0.25
 set settings(clock_max_slew) 0.25
+# at the register pins, slow corner: the sign-off holds them to 150 ps at the
+# typical corner, which the slow corner's 0.25 ns leaves behind a gate that
+# drives its registers without a buffer
+set settings(clock_max_sink_slew) 0.20
 set settings(clock_max_latency) 5.0
 set settings(macro_clock_pin) A_CLK
 set settings(macro_clock_early) 0.5
