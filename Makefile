@@ -380,11 +380,12 @@ signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 SPARE_FAULTS = $(FLOW_DIR)/spare_faults
 SPARE_OPEN_INPUT = spare_r00c00_nand2_0 A
 
-spare-check: $(FLOW_DIR)/final.def flow/spare_cells.tcl
+spare-check: $(FLOW_DIR)/final.def flow/spare_cells.tcl flow/spare_groups.py
 	@mkdir -p $(SPARE_FAULTS)
 	@status=0; \
 	$(call check,flow/spare_cells.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/spare_check.log 2>&1 || status=1; \
 	grep -e '^FAIL' -e '^spare cells' $(FLOW_DIR)/spare_check.log | head -n 20; \
+	python3 flow/spare_groups.py $(FLOW_DIR)/spare_cells.rst $(FLOW_DIR)/spare_groups.rst || status=1; \
 	sed -e 's/ ( $(SPARE_OPEN_INPUT) )//' $(FLOW_DIR)/final.def > $(SPARE_FAULTS)/open_input.def; \
 	if FLOW_DIR=$(SPARE_FAULTS) $(call check,flow/spare_cells.tcl,$(SPARE_FAULTS)/open_input.def) \
 	        > $(SPARE_FAULTS)/open_input.log 2>&1; then \
@@ -494,7 +495,7 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 # copy with one pin moved must be refused.
 .PHONY: abstract-compare
 
-REFERENCE_COMMIT = 6e1a342f9d43835208c60a174d7ec3f8693906f1
+REFERENCE_COMMIT = 5851e0bd9160979e553629305710f1bcc64c7316
 REFERENCE_DIR = $(BUILD)/reference/$(REFERENCE_COMMIT)
 ABSTRACT_REFERENCE = $(REFERENCE_DIR)/build/flow/views/$(TOP).lef
 ABSTRACT_FAULTS = $(FLOW_DIR)/abstract_faults

@@ -332,6 +332,65 @@ is the functional one, the enable of the SRAM u_hop/u_bank1, about 0.01 ns
 below the stage's figure. In release 1.0 shift hold was a reset removal and
 lost 0.026 ns by sign-off (run r05). The margin covers both.
 
+Power
+-----
+
+Release 1.2 draws at most 50.0 mW on the workload (the plan, section Power).
+Its RTL gates the registers; the flow adds four things, each judged at
+placement or at the shift-hold stage with ``make power-estimate`` (record r13,
+which also gives the estimate's correlation with the sign-off on 1.1 and
+1.2). Figures in this section are those of the build of release 1.2 unless
+another run is named.
+
+- Cells recovered on slack. After setup repair at placement and at the tree
+  stage, ``repair_timing -recover_power 100`` resizes cells down on paths
+  whose slack exceeds the stage's margin, which stays at 0.70 ns. At
+  placement it resized 814 cells (766 down) and left 0.85 ns; at the tree
+  stage 1,234 (574 down) with 0.89 ns left. The estimate gave 0.43 mW for it.
+  On release 1.1 the tool took the recovery back at both stages (it saved no
+  area), so it was worth nothing there.
+- The clock tree. The tree builder moves each clock gate to the registers that
+  it drives: the 191 gates lay 138 um from their registers' centroid at the
+  median (912 um at most) before the tree and 12 um (333 um) after it
+  (build/flow/clock_gates_placed.rpt and clock_tree.rpt). Below the
+  sg13g2_buf_16 root the tree takes sg13g2_buf_4 and sg13g2_buf_8 alone
+  (settings(clock_tree_buffers)), 0.25 mW less than with sg13g2_buf_16
+  allowed, and the clock pins of the registers are held to 0.20 ns of slew at
+  the slow corner (settings(clock_max_sink_slew)), since gates that drive up
+  to eight registers with no buffer otherwise reached 156 ps at the typical
+  corner against the sign-off's 150 ps. The tree has 2,276 cells with
+  12.36 pF of inputs; release 1.1's had 1,804 cells with 10.09 pF and 78
+  gates (``make clock-report``).
+- Hold repair only where a mode has a path. constraints/shift.sdc cuts hold
+  between the two clocks, whose shift-mode paths all end on functional pins
+  that the scan mux deselects, since no chain changes clock. The shift-hold
+  stage now keeps two cells, each listed with the path that needs it in
+  build/flow/shift_hold.rpt and capture_hold.rpt: in shift mode the gated
+  scan output of chain 7 (scan_out_buffer_7, resized to a delay cell) holds
+  scan_out[7] against its output budget; in capture mode a buffer on the
+  scan-enable pin of u_chan/u_fft.u_butterfly.sum_q[3] holds scan_en. Release
+  1.1 kept about 45.
+- Spare cells. flow/spare_cells.tcl adds 59 groups of ten (two NAND2, two
+  NOR2, AND2, two INV, BUF, MUX2 and a scan flip-flop, all of drive 2 but the
+  flip-flop) to the stitched database after the first global placement, so no
+  chain takes their flip-flops: 590 cells, 1% of the 58,209 cells of the
+  synthesized netlist, on a 208.7 um grid over the free core. Tie cells hold
+  their inputs, low but for the flip-flop's reset; the gates and their ties
+  are dont_touch, the flip-flop and its ties are not. Detailed placement
+  makes them legal. ``make spare-check`` checks the routed layout against the
+  same grid, writes the table of the integration notes and refuses a copy
+  with one input left open.
+
+The die and the channel between the strip rows are those of release 1.1
+(settings(die), settings(channel)): the gated RTL takes less area, and the
+area search would have picked a die of 2,454.08 x 1,637.84 um and a channel
+of 442.26 um, which moved the report pins. The floorplan stage stops if the
+frozen outline or channel holds less than the logic needs. ``make
+abstract-compare`` compares the abstract with release 1.1's, rebuilt from its
+commit in build/reference/, pin by pin (layer, shape, direction and use), the
+obstructions by area and each bus's order along its edge, and refuses a copy
+with one pin moved by two tracks.
+
 Correlation
 -----------
 

@@ -44,6 +44,25 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 puts "\nclock latency at the registers"
 report_clock_latency -digits 3
+puts "\nclock arrival at the rising edge, early to late, by kind of clock pin"
+foreach clock [lsort [get_object_name [all_clocks]]] {
+    set flops [all_registers -clock $clock -edge_triggered -clock_pins]
+    set srams {}
+    foreach pin [get_pins -hierarchical *u_macro/A_CLK] {
+        if {[lsearch -exact [get_object_name [get_property $pin clocks]] $clock] >= 0} { lappend srams $pin }
+    }
+    foreach {kind pins} [list registers $flops "SRAM clock pins" $srams] {
+        if {![llength $pins]} continue
+        set early {}
+        set late {}
+        foreach pin $pins {
+            lappend early [get_property $pin arrival_min_rise]
+            lappend late [get_property $pin arrival_max_rise]
+        }
+        puts [format "%s %s: %d pins, %.3f to %.3f ns" $clock $kind [llength $pins] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+}
 puts "\nslew, capacitance and fanout limits"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "\nworst setup paths"
