@@ -45,11 +45,15 @@ report_tns -min -digits 3
 puts "\nclock latency at the registers"
 report_clock_latency -digits 3
 puts "\nclock arrival at the rising edge, early to late, by kind of clock pin"
-foreach clock [lsort [get_object_name [all_clocks]]] {
-    set flops [all_registers -clock $clock -edge_triggered -clock_pins]
+foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+    set flops {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![string match *u_macro/* [get_full_name $pin]]} { lappend flops $pin }
+    }
     set srams {}
     foreach pin [get_pins -hierarchical *u_macro/A_CLK] {
-        if {[lsearch -exact [get_object_name [get_property $pin clocks]] $clock] >= 0} { lappend srams $pin }
+        set names [lmap object [get_property $pin clocks] { get_name $object }]
+        if {$clock in $names} { lappend srams $pin }
     }
     foreach {kind pins} [list registers $flops "SRAM clock pins" $srams] {
         if {![llength $pins]} continue
