@@ -224,7 +224,7 @@ exist yet is marked open.
        cycles after its last search. About two thirds of the simulator's
        time goes to the 78 clock gates, whose kit latch models are evaluated
        on every edge, and a tenth to the bench itself. Nothing was cut.
-     - signoff/pending, row bench_runtime
+     - README, Status (open)
    * - F6
      - The integration notes put the chip's drop from its pads to the feed
        points on top of the block's 3%, but the drops of the levels add, so

@@ -79,24 +79,29 @@ SRAMs' input hold times. The register range is the one to balance against.
 ==========  ===============  ==================  ====================
 Clock       Corner           Registers (ns)      SRAM clock pins (ns)
 ==========  ===============  ==================  ====================
-clk_core    slow_1p08V_125C  1.383 to 1.917      0.862 to 1.094
-clk_core    typ_1p20V_25C    0.903 to 1.248      0.574 to 0.767
-clk_core    fast_1p32V_m40C  0.622 to 0.882      0.410 to 0.573
-clk_link    slow_1p08V_125C  0.713 to 0.828
-clk_link    typ_1p20V_25C    0.478 to 0.561
-clk_link    fast_1p32V_m40C  0.344 to 0.410
+clk_core    slow_1p08V_125C  1.627 to 2.173      1.168 to 1.517
+clk_core    typ_1p20V_25C    1.023 to 1.398      0.752 to 0.988
+clk_core    fast_1p32V_m40C  0.677 to 0.968      0.521 to 0.684
+clk_link    slow_1p08V_125C  0.954 to 1.155
+clk_link    typ_1p20V_25C    0.629 to 0.775
+clk_link    fast_1p32V_m40C  0.446 to 0.549
 ==========  ===============  ==================  ====================
 
-The table was measured on a build of release 1.1 before its last merge. The
-hand-off reports of record r10 agree with it within 0.003 ns where they can
-be compared: the earliest SRAM clock pin and the latest register of clk_core,
-and both ends of clk_link.
+The table is that of release 1.2, from the hand-off timing reports of its
+build (build/handoff/timing/func_CORNER.rpt, section clock arrival, record
+r15). Release 1.1 had 1.383 to 1.917 ns at the registers of clk_core and
+0.713 to 0.828 ns on clk_link at the slow corner: the tree of 1.2 is built
+from smaller buffers below its root and runs through 191 clock gates instead
+of 78, which adds about 0.25 ns of insertion delay and 0.14 ns of spread on
+clk_core. The chip balances against the new figures.
 
 The insertion delay depends on the chip's driver through the slew it makes
 at the pin. Without the pin buffer the pin carried 0.156 pF of trunk wire, so
 that slew, and the insertion delay with it, followed the driver's strength.
 The late register arrivals of clk_core at the slow corner, with the driver
-given 0.1 ns at its input, were:
+given 0.1 ns at its input, were (measured on a build of release 1.1 and not
+repeated on 1.2, whose pin buffer and trunk are the same but whose tree
+below them is 0.25 ns later):
 
 =============  ===============  ==============  ===============  ==============
 Chip driver    Pin slew,        Registers,      Pin slew,        Registers,
@@ -375,6 +380,96 @@ block three times its measured drop. The sign-off holds the block to the whole
 3%, because its limit can't be set below the specification's in the block's
 own configuration.
 
+Spare cells
+-----------
+
+Release 1.2 carries 590 spare cells for a later fix on the metal layers: 59
+groups of ten on a grid of 208.7 um over the free core, placed after the
+first global placement and made legal with the rest. Each group holds, from
+west to east as far as legalization left them: two sg13g2_nand2_2, two
+sg13g2_nor2_2, one sg13g2_and2_2, two sg13g2_inv_2, one sg13g2_buf_2, one
+sg13g2_mux2_2 and one sg13g2_sdfrbpq_1, with their tie cells between them.
+They are named spare_rRRcCC_KIND_N (row RR and column CC of the grid, KIND
+nand2, nor2, and2, inv, buf, mux2 or flop). Every input is held by a tie
+cell of the group, low except the flip-flop's RESET_B, which is held high; no
+output drives a load. The gates and their tie cells are dont_touch; the
+flip-flops and their tie cells are not, and sit on no scan chain and no clock
+tree. A fix disconnects a spare's input from its tie cell and wires it in.
+Their leakage is in the block's power figure.
+
+``make spare-check`` checks the routed layout against the grid and writes
+both tables: every spare's place (build/flow/spare_cells.rst; that of the
+release build is record r15's spare cell list) and the groups below
+(build/flow/spare_groups.rst, written by flow/spare_groups.py). Places are
+the lower-left corners of the cells in um from the block's origin.
+
+======  =====  ==========  ==========  ==========  ==========
+Group   Cells  x from um   x to um     y from um   y to um
+======  =====  ==========  ==========  ==========  ==========
+r00c00     10      116.16      147.84      113.40      113.40
+r00c01     10      324.96      356.64      113.40      113.40
+r00c02     10      533.76      565.44      113.40      113.40
+r01c00     10      110.88      146.40      313.74      321.30
+r01c01     10      321.60      356.16      313.74      328.86
+r01c02     10      533.28      564.96      321.30      321.30
+r01c03     10      742.08      774.24      321.30      321.30
+r01c04     10      948.00      987.36      317.52      325.08
+r01c05     10     1159.20     1199.04      317.52      325.08
+r01c06     10     1368.48     1400.16      321.30      321.30
+r01c07     10     1574.40     1608.96      313.74      325.08
+r01c08     10     1785.60     1819.68      317.52      328.86
+r01c09     10     1994.40     2029.44      313.74      321.30
+r01c10     10     2203.68     2234.88      317.52      325.08
+r01c11     10     2412.00     2443.68      321.30      321.30
+r02c00     10      116.16      147.84      532.98      532.98
+r02c01     10      324.48      362.40      525.42      536.76
+r02c02     10      533.76      565.44      532.98      532.98
+r02c03     10      737.76      770.40      529.20      536.76
+r02c04     10      950.88      985.44      529.20      536.76
+r02c05     10     1161.12     1189.44      529.20      536.76
+r02c06     10     1368.96     1400.16      532.98      540.54
+r02c07     10     1577.28     1608.96      529.20      536.76
+r02c08     10     1785.60     1820.64      532.98      532.98
+r02c09     10     1992.00     2028.48      525.42      536.76
+r02c10     10     2201.28     2233.92      529.20      536.76
+r02c11     10     2412.00     2443.68      532.98      532.98
+r03c00     10      113.76      149.76      737.10      744.66
+r03c01     10      325.92      365.76      733.32      748.44
+r03c02     10      532.80      565.44      733.32      740.88
+r04c00     10      116.16      147.84      941.22      952.56
+r04c01     10      324.96      356.64      945.00      948.78
+r04c02     10      533.76      567.36      945.00      952.56
+r04c03     10      742.08      773.76      948.78      948.78
+r04c04     10      948.96      986.40      948.78      952.56
+r04c05     10     1155.84     1193.76      941.22      948.78
+r04c06     10     1366.56     1400.16      945.00      948.78
+r04c07     10     1577.28     1608.96      948.78      948.78
+r04c08     10     1785.60     1822.08      948.78      956.34
+r04c09     10     1994.40     2026.56      945.00      948.78
+r04c10     10     2204.16     2239.68      941.22      952.56
+r04c11     10     2412.00     2443.68      948.78      948.78
+r05c00     10      113.76      148.32     1152.90     1160.46
+r05c01     10      324.96      365.28     1152.90     1160.46
+r05c02     10      533.76      564.00     1152.90     1156.68
+r05c03     10      742.08      773.76     1152.90     1160.46
+r05c04     10      950.88      982.56     1152.90     1156.68
+r05c05     10     1159.68     1189.44     1156.68     1160.46
+r05c06     10     1367.52     1401.60     1149.12     1160.46
+r05c07     10     1577.28     1608.96     1149.12     1160.46
+r05c08     10     1786.08     1817.28     1156.68     1160.46
+r06c00     10      113.28      148.32     1360.80     1368.36
+r06c01     10      325.92      355.20     1360.80     1368.36
+r06c02     10      533.76      566.40     1357.02     1368.36
+r06c03     10      742.08      769.92     1364.58     1364.58
+r06c04     10      950.88      984.96     1360.80     1364.58
+r07c06     10     1368.48     1400.16     1576.26     1576.26
+r07c07     10     1578.72     1608.96     1572.48     1583.82
+r07c08     10     1785.60     1817.28     1576.26     1576.26
+======  =====  ==========  ==========  ==========  ==========
+
+The grid leaves out the macros, their halos and the keep-out, so rows 0, 3,
+5, 6 and 7 of the grid hold fewer than twelve groups.
+
 Alias rejection
 ---------------
 
@@ -475,9 +570,9 @@ correlation     correlation.rst                        layer RC and stage margin
 The SDC files are generated by flow/handoff_sdc.tcl from the block's
 constraints. Each port budget counts from a named register clock pin, the one
 nearest the mean clock arrival at every corner (clk_core from
-u_eng/lanes[0].u_lane.next_record[11]$_DFFE_PP_/CLK, clk_link from
-u_lfifo/storage[7][0]$_DFFE_PP_/CLK), and the file sources nothing. Its
-header names the pins and the mean arrival at each corner.
+u_cfg/carrier[2].active_enable$_DFF_PN0_/CLK, clk_link from
+u_lfifo/storage[4][30]$_DFF_P_/CLK in release 1.2), and the file sources
+nothing. Its header names the pins and the mean arrival at each corner.
 
 Each Liberty view is written in a session of its own, one corner and mode at a
 time, because with several corners loaded every view would take the slow
@@ -497,7 +592,8 @@ sdf_cond). Three things are added to the written model:
   hold (they are released through the synchronizers). The shift and capture
   views carry none, because both test modes hold the resets inactive.
 - The block's leakage at the corner (cell_leakage_power, from the timer's
-  power report): 88.6 uW slow, 19.0 uW typical and 42.6 uW fast.
+  power report): 89.8 uW slow, 19.1 uW typical and 42.7 uW fast in
+  release 1.2 (88.6, 19.0 and 42.6 uW in 1.1).
 - The SRAM temperature. The kit has no -40 C SRAM view, so the fast views
   time the SRAMs with the kit's fast_1p32V_m55C models (characterized at
   -55 C) beside the -40 C cells. The fast views say so in a comment at the top

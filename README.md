@@ -43,6 +43,32 @@ file:
     git show main:signoff/nprach_bank.limits.toml > signoff/nprach_bank.limits.toml
     make signoff SIGNOFF_FLAGS="-j 14"
 
+### What changed in 1.2
+
+Release 1.2 is a full-layer revision that the chip takes as a drop-in: the
+same function, die, core, keep-out, pins and bus order, and an abstract that
+`make abstract-compare` finds equal to 1.1's. It draws about half of 1.1's
+power on the workload (rows P1 to P4 of the design review table in
+doc/design_review.rst; the plan, section Power):
+
+- 113 more clock gates, 191 in all, each the kit's clock gate behind
+  `clock_gate` with its test enable on scan_en: SRAM wrapper data, mask and
+  read registers, FIFO words, status slots, queues, pipeline and butterfly
+  stages, and the hop extractor's job, product and schedule registers, each
+  opened in its load cycle. The model, the bench and its cases are 1.1's.
+- Cells sized beyond the stage margins give their power back after setup
+  repair at placement and at the tree; the margins stay.
+- The clock tree moves each gate to its registers, takes drive 4 and 8
+  below the root, and holds the registers' clock pins to 0.20 ns of slew at
+  the slow corner.
+- Shift mode no longer times hold between the two clocks, which removes the
+  link FIFO crossings' hold delay cells; two cells are left, each with its
+  reason (doc/flow.rst, section Power).
+- 590 spare cells in 59 groups on a grid over the core, with tied inputs
+  (integration notes, section Spare cells).
+- The die and the channel between the strip rows are frozen at 1.1's, so
+  the smaller cell area moves nothing at the edges.
+
 ### What changed in 1.1
 
 The RTL is that of 1.0. The changes are in the floorplan, the constraints,
