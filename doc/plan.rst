@@ -773,3 +773,31 @@ report           report, 588 free-clock    FIFO words and status slots gated by 
 
 The gates were counted in the final layouts of the 1.1 and 1.2 builds (78 and
 191 gates).
+
+Result of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off gives 31.60 mW on the workload for the release build of 1.2
+(record r14; the release run r15 on the same build). By unit, from the
+sign-off's instance table (r14_breakdown_1.2.rst), against the budget:
+
+===============  ========  ===========  ========
+Unit             1.1 (mW)  Budget (mW)  1.2 (mW)
+===============  ========  ===========  ========
+link and FIFO    1.80      1.50         0.91
+settings         2.54      1.80         0.40
+channelizer      30.31     27.50        23.60
+carrier shifter  4.60      4.00         2.73
+hop extractor    16.07     7.50         2.06
+timing engine    3.00      2.80         1.68
+report           3.74      2.00         0.22
+spare cells and  --        2.90         0.00
+margin
+total            62.06     50.00        31.60
+===============  ========  ===========  ========
+
+Every unit is under its budget. The channelizer keeps most of its power
+because its MAC lanes and FFT stages work in 66 to 80% of the cycles and its
+coefficient and history SRAMs are enabled in 80 to 86%; those are the next place to
+look. The 826 spare and tie cells leak 0.14 uW, and the top level's cells
+take 0.002 mW.
