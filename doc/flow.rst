@@ -14,7 +14,9 @@ adds margin, so the kit's rule decks apply unchanged.
 The layout scripts use OpenROAD commands and variables only. The notes in
 tools/ list which tool runs each step and its version. The figures in this
 manual come from the build of release 1.1 (record r10), made from a fresh
-clone with an empty build folder, unless another run is named. Its outline is
+clone with an empty build folder, unless another run is named; sections
+Power, Stage margins and Timing figures also give those of release 1.2's
+build (records r13 to r15). Its outline is
 sized for 53% starting utilization (die 2,472.32 x 1,649.18 um).
 
 Stages
@@ -261,6 +263,23 @@ placement     0.70    1.120     0.190                   -0.113
 clock tree    0.70    1.030     0.100                   -0.203
 global route  0.15    0.490     -0.440                  -0.743
 ============  ======  ========  ======================  ======================
+
+In the build of release 1.2 (make correlation on the release build, record
+r15) the extracted block before the ECO has 0.920 ns, and the sign-off
+1.118 ns on the read data of hop bank 1:
+
+============  ======  ========  ======================  ======================
+Stage         Margin  WNS (ns)  Loss to extracted       Loss to sign-off
+                                (0.920 ns)              (1.118 ns)
+============  ======  ========  ======================  ======================
+placement     0.70    0.850     -0.070                  -0.268
+clock tree    0.70    0.890     -0.030                  -0.228
+global route  0.15    0.420     -0.500                  -0.698
+============  ======  ========  ======================  ======================
+
+Every loss is negative, so each margin covers its stage with room, as in 1.1;
+the recovery of cells on slack at placement and at the tree (section Power)
+left 0.85 and 0.89 ns, above the 0.70 ns margin that it keeps.
 
 The worst slack is a weak probe of what these margins protect. At placement
 the worst endpoint is a read register of an extractor bank
@@ -585,9 +604,34 @@ capture  fast_1p32V_m40C   7.669           0.084
 Timing figures
 --------------
 
-The figures quoted for the block are the sign-off's, from its timing of the
-build of release 1.1 (record r10). The hand-off reports time the same layout
-and are checked against it mode by mode:
+The figures quoted for the block are the sign-off's. For release 1.2 they
+come from the run that renewed the sign-off record on the release build
+(record r14), and the hand-off reports of the same build (record r15) give:
+
+=======  ================  ========  ========  ========  ========
+Mode     Corner            Setup,    Setup,    Hold,     Hold,
+                           sign-off  hand-off  sign-off  hand-off
+                           (ns)      (ns)      (ns)      (ns)
+=======  ================  ========  ========  ========  ========
+func     slow_1p08V_125C   1.118     1.013     0.286     0.270
+func     typ_1p20V_25C     3.281     3.196     0.177     0.163
+func     fast_1p32V_m40C   3.893     3.834     0.108     0.096
+shift    slow_1p08V_125C   27.153    27.042    0.286     0.270
+shift    fast_1p32V_m40C   28.551    28.531    0.108     0.096
+capture  slow_1p08V_125C   6.937     6.925     0.286     0.270
+capture  fast_1p32V_m40C   8.047     8.042     0.108     0.094
+=======  ================  ========  ========  ========  ========
+
+The worst setup path of 1.2 is the read data of an SRAM (u_hop/u_bank1,
+A_DOUT[55] into rdata_q[55]), where the SRAM's access time sets most of the
+arrival. The hand-off report gives it 0.105 ns less than the sign-off, against
+0.24 ns on 1.1's deep logic path, where the Liberty revision was measured to
+be the whole difference (below). The session with the sign-off's Liberty
+copies was not repeated on 1.2, so its 0.105 ns is not taken apart.
+
+The rest of this section is release 1.1's, from the sign-off's timing of its
+build (record r10). The hand-off reports time the same layout and are checked
+against it mode by mode:
 
 =======  ================  ========  ========  ========  ========
 Mode     Corner            Setup,    Setup,    Hold,     Hold,

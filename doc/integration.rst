@@ -7,9 +7,9 @@ keep-out of 494.46 um at the north-east corner. It runs on two asynchronous
 clocks, takes the front end's samples and packets on a 32-bit link at its west
 edge, and delivers report words on a valid/ready stream at its east edge.
 These notes give what the chip needs to place, connect, supply and time it.
-Every figure taken from the layout is that of the build of release 1.1
-(record r10), as measured from its hand-off set, unless another run is
-named. The ports, settings and report words are specified in the NPRACH
+Every figure taken from the layout is that of the build of release 1.2
+(records r14 and r15), as measured by its sign-off runs and from its
+hand-off set, unless another run or release is named. The ports, settings and report words are specified in the NPRACH
 detector bank interface, and the function in the NPRACH detector bank plan.
 
 Pins
@@ -147,22 +147,29 @@ scan_in[7] and scan_out[7] are timed to clk_link and the other scan ports to
 clk_core. The capture mode has the budgets of the shift mode, with scan_en
 timed (section Test modes).
 
-The sign-off gives these worst slacks on the build of release 1.1 (record
-r10), with no negative slack in any mode or corner. The hand-off timing
-reports find the same worst endpoints but one, and the NPRACH detector bank
-flow, section Timing figures, lists what differs between the two and why.
+The sign-off gives these worst slacks on the build of release 1.2 (record
+r14, from the run that renewed the sign-off record on the release build),
+with no negative slack in any mode or corner. The worst setup path in func
+at the slow corner is the read data of hop bank 1 into its read register,
+and the worst hold path in every mode a write mask of the history SRAM
+u_chan/u_hist0. The hand-off timing reports time the same block with the
+kit's installed Liberty, and the NPRACH detector bank flow, section Timing
+figures, lists what differs between the two and why.
 
 =======  ===============  ================  ===============
 Mode     Corner           Setup (ns)        Hold (ns)
 =======  ===============  ================  ===============
-func     slow_1p08V_125C  1.233             0.267
-func     typ_1p20V_25C    3.234             0.170
-func     fast_1p32V_m40C  3.836             0.094
-shift    slow_1p08V_125C  26.883            0.267
-shift    fast_1p32V_m40C  28.530            0.094
-capture  slow_1p08V_125C  6.045             0.267
-capture  fast_1p32V_m40C  7.682             0.094
+func     slow_1p08V_125C  1.118             0.286
+func     typ_1p20V_25C    3.281             0.177
+func     fast_1p32V_m40C  3.893             0.108
+shift    slow_1p08V_125C  27.153            0.286
+shift    fast_1p32V_m40C  28.551            0.108
+capture  slow_1p08V_125C  6.937             0.286
+capture  fast_1p32V_m40C  8.047             0.108
 =======  ===============  ================  ===============
+
+Release 1.1 gave 1.233 ns of setup and 0.094 ns of hold at the same points
+(record r10).
 
 Reset sequencing
 ----------------
@@ -249,7 +256,7 @@ taken in a later one, so they cannot race. The capture constraints therefore
 bound these paths to 8.68 ns and exempt them from hold, as the functional
 constraints do. Pulsing both clocks together is not supported, because the
 two trees are not balanced against each other. At the slow corner clk_core
-reaches its registers up to about 1.1 ns later than clk_link, and a FIFO
+reaches its registers up to about 1.2 ns later than clk_link, and a FIFO
 synchronizer could then capture a value launched in the same cycle.
 
 Both resets are held inactive (1) from the first shift cycle of a test to its
@@ -598,8 +605,8 @@ sdf_cond). Three things are added to the written model:
   time the SRAMs with the kit's fast_1p32V_m55C models (characterized at
   -55 C) beside the -40 C cells. The fast views say so in a comment at the top
   and in the library's comment attribute. The worst hold path of every mode
-  ends at an SRAM (the enable of u_hop/u_bank1), so that hold figure rests on
-  the -55 C model.
+  ends at an SRAM (a byte mask of u_chan/u_hist0 in release 1.2, the enable
+  of u_hop/u_bank1 in 1.1), so that hold figure rests on the -55 C model.
 
 The Liberty views leave out the following:
 
@@ -613,8 +620,10 @@ The Liberty views leave out the following:
 - The Liberty revision of the sign-off. The sign-off times with the OpenROAD
   platform's copy of the kit's Liberty (revision 0.1.3) and the views use the
   kit's installed one (revision 0.1.4), which puts the report outputs about
-  0.1 ns later at the slow corner and costs the block's worst internal path
-  0.24 ns (the NPRACH detector bank flow, section Timing figures).
+  0.1 ns later at the slow corner and cost the block's worst internal path
+  of release 1.1 0.24 ns; on 1.2 the hand-off reports give the worst path
+  0.105 ns less than the sign-off, not taken apart (the NPRACH detector bank
+  flow, section Timing figures).
 
 What the chip provides
 ----------------------

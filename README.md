@@ -11,7 +11,7 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout of release 1.1 (`make picture-routed`): history and
+The routed layout of release 1.2 (`make picture-routed` on its release build): history and
 coefficient macros in a row at the north-west corner beside the channelizer,
 the filter-state macro west of the keep-out, the four 512x64 strips facing one
 channel in the south-east, the process-monitor keep-out at the north-east
