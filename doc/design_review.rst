@@ -224,6 +224,8 @@ exist yet is marked open.
        cycles after its last search. About two thirds of the simulator's
        time goes to the 78 clock gates, whose kit latch models are evaluated
        on every edge, and a tenth to the bench itself. Nothing was cut.
+       Release 1.2's 191 gates take the twelve runs to 595 to 618 s
+       (records r14 and r15).
      - README, Status (open)
    * - F6
      - The integration notes put the chip's drop from its pads to the feed
@@ -388,8 +390,8 @@ exist yet is marked open.
        registers, each opened in its load cycle (plan, section RTL changes
        of release 1.2). The function is that of 1.1: model, bench and cases
        unchanged.
-     - sign-off power and goals, release 1.2; sign-off bench, gatesim,
-       equiv, rtl; make own-checks (scan shift)
+     - sign-off power and goals, 31.6 mW (records r14, r15); sign-off
+       bench, gatesim, equiv, rtl; make own-checks (scan shift)
    * - P2
      - Setup slack of +1.233 ns (14% of the period) lies far above the stage
        margins of the flow manual, so cells are sized for slack that the
@@ -401,7 +403,8 @@ exist yet is marked open.
        1.2's it resized about 800 cells down at placement, worth 0.4 mW on
        the project's estimate. The stage losses are measured again by make
        correlation on the release build.
-     - make power-estimate; make correlation; sign-off slack
+     - make power-estimate (record r13); make correlation and sign-off
+       slack (record r15)
    * - P3
      - Shift mode timed hold on the link FIFO crossings' functional data
        pins, which kept about 45 hold delay cells that no shift path needs.
@@ -412,7 +415,7 @@ exist yet is marked open.
        held. Setup stays timed. Shift now keeps one added and one resized
        cell, each listed with the hold path that needs it (the shift hold
        stage's report).
-     - shift hold stage's report; sign-off slack, shift mode
+     - shift hold stage's report; sign-off slack, shift mode (record r15)
    * - P4
      - The layout has no spare cells, so a later functional fix would need
        every layer again.
@@ -423,5 +426,5 @@ exist yet is marked open.
        placement, inputs tied through tie cells, outputs open, gates
        dont_touch and flip-flops not, named spare_*. Their list with
        locations stands in the integration notes.
-     - make spare-check (with an open input refused); sign-off structure,
-       placement
+     - make spare-check (with an open input refused) and sign-off
+       structure, placement (record r15)

@@ -622,12 +622,17 @@ capture  slow_1p08V_125C   6.937     6.925     0.286     0.270
 capture  fast_1p32V_m40C   8.047     8.042     0.108     0.094
 =======  ================  ========  ========  ========  ========
 
-The worst setup path of 1.2 is the read data of an SRAM (u_hop/u_bank1,
-A_DOUT[55] into rdata_q[55]), where the SRAM's access time sets most of the
-arrival. The hand-off report gives it 0.105 ns less than the sign-off, against
-0.24 ns on 1.1's deep logic path, where the Liberty revision was measured to
-be the whole difference (below). The session with the sign-off's Liberty
-copies was not repeated on 1.2, so its 0.105 ns is not taken apart.
+The sign-off's worst setup path of 1.2 is the read data of an SRAM
+(u_hop/u_bank1, A_DOUT[55] into rdata_q[55], +1.118 ns), where the SRAM's
+access time sets most of the arrival. The hand-off report's is the engine
+lane's twiddle product, as in 1.1 (u_eng/twiddle_sin[9] to
+u_eng/lanes[0].u_lane.product_high[27], +1.013 ns), a deep logic path of the
+kind on which the Liberty revision was measured to be the whole difference
+in 1.1 (below). The session with the sign-off's Liberty copies was not
+repeated on 1.2, so the two figures are not taken apart. The worst hold path
+of the hand-off reports is a byte mask of u_chan/u_hist0 at the fast corner
+(+0.096 ns) in func and shift, and scan_en into a butterfly register's scan
+enable in capture (+0.094 ns).
 
 The rest of this section is release 1.1's, from the sign-off's timing of its
 build (record r10). The hand-off reports time the same layout and are checked

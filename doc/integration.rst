@@ -315,6 +315,32 @@ to the chip. Above Metal5 the abstract holds only the block's TopMetal1 supply
 stripes, which are its VDD and VSS pins. TopMetal2 is free over the whole
 block.
 
+Power
+-----
+
+The block draws 31.6 mW on the specification's workload (the sign-off's
+power figure: typical corner, the workload case simulated on the routed
+netlist at 115.2 and 61.44 MHz, record r14), against 62.1 mW for release 1.1.
+Leakage is 0.02 mW of it. By unit, in mW:
+
+===============  =====  ===============  =====
+Unit             Power  Unit             Power
+===============  =====  ===============  =====
+channelizer      23.60  timing engine    1.68
+carrier shifter  2.73   link and FIFO    0.91
+hop extractor    2.06   settings         0.40
+report           0.22   spare cells      0.00
+===============  =====  ===============  =====
+
+The channelizer's MAC lanes, FFT stages and its coefficient and history SRAMs
+work in 66 to 86% of the cycles and take three quarters of the total. The
+other units are gated between their work, so their share follows the load:
+a chip whose carriers are fewer or idle for longer sees less. The figure has
+no glitch power, because the sign-off's activity comes from a simulation
+without cell delays. The 590 spare cells and their 236 tie cells leak
+0.14 uW. The power is measured on one workload; the chip's supply budget
+should allow for a busier one.
+
 Supply
 ------
 
@@ -364,21 +390,23 @@ The specification limits the static IR drop to 3% of the supply on each
 rail. The drops of the levels add, so the 3% is shared between the block,
 from its feed points to its cells, and the chip, from its supply pads through
 its own grid and straps to the feed points. The block's share was measured
-by the sign-off on the build of release 1.1 (record r10), at the workload's
-power (62.1 mW) with ideal supplies at the feed points:
+by the sign-off on the build of release 1.2 (record r15), at the workload's
+power (31.6 mW) with ideal supplies at the feed points:
 
 =====  ================  ===================================================
 Rail   Block's drop      Worst point
 =====  ================  ===================================================
-VDD    0.12% (1.42 mV)   a fill cell at the west edge (12, 370 um)
-VSS    0.16% (1.94 mV)   a fill cell on the first row at the south edge
+VDD    0.09% (1.06 mV)   a fill cell at the west edge (12, 1,391 um)
+VSS    0.16% (1.87 mV)   a fill cell on the first row at the south edge
                          (715, 11 um), beside the clock pin buffers
 =====  ================  ===================================================
 
-Release 1.0 measured 0.070% and 0.078%. The worst VSS point of 1.1 lies
-beside the two sg13g2_buf_16 that now drive the clock trunks from the first
-row above the clock pins; the analysis was not repeated without them, so
-their share of the rise is not measured.
+Release 1.1 measured 0.12% (1.42 mV) on VDD and 0.16% (1.94 mV) on VSS at
+62.1 mW, and release 1.0 0.070% and 0.078%. The worst VSS point of 1.1 and
+1.2 lies beside the two sg13g2_buf_16 that drive the clock trunks from the
+first row above the clock pins, which switch in every cycle whatever the
+gates do; the analysis was not repeated without them, so their share of the
+drop is not measured.
 
 The chip's pads, grid and straps may therefore drop the remaining 2.84% of
 the supply. The block's figure is measured on one workload, so the chip
@@ -621,9 +649,9 @@ The Liberty views leave out the following:
   platform's copy of the kit's Liberty (revision 0.1.3) and the views use the
   kit's installed one (revision 0.1.4), which puts the report outputs about
   0.1 ns later at the slow corner and cost the block's worst internal path
-  of release 1.1 0.24 ns; on 1.2 the hand-off reports give the worst path
-  0.105 ns less than the sign-off, not taken apart (the NPRACH detector bank
-  flow, section Timing figures).
+  of release 1.1 0.24 ns; on 1.2 the hand-off reports' worst setup slack is
+  0.105 ns below the sign-off's, on another path, not taken apart (the
+  NPRACH detector bank flow, section Timing figures).
 
 What the chip provides
 ----------------------

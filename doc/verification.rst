@@ -329,7 +329,10 @@ simulator shows about two thirds of the time in the evaluation of the 78
 clock gates, whose kit latch models are evaluated on every clock edge, and
 about a tenth outside the design, the bench included, so no change to the
 bench can bring the runs near the guide. The same runs on the gate-level
-netlists take 3 to 39 minutes each, 12 on average (run r05).
+netlists take 3 to 39 minutes each, 12 on average (run r05). With the 191
+gates of release 1.2 the twelve runs took 595 s in all in the run that
+renewed the sign-off record (record r14) and 618 s in the release run
+(record r15), with the same bench and cases.
 
 The model's own runs above cover what the testbench cannot reach in its
 time: 32 and 128 repetitions with the 40 ms gap, the frame-number wrap, every
@@ -441,3 +444,17 @@ cases named below and traced:
 
 A mutant built by hand, whose link FIFO read pointer and synchronizers follow
 the core reset alone, is caught by reset_core (section Testbench).
+
+Release 1.2's RTL gives the sign-off new lines to draw from, so its release
+run r15 drew another set: 25 of 30 drawn mutants were caught (83.3%, one
+short of the bar) and 16 of 20 in control logic. Six survivors are the
+mutations above on unchanged logic. Three are new and sit in the clock
+gating that 1.2 added: the test enable of one gate held at 0, which only a
+scan shift would show, and the read register of a hop bank and the bank
+mux's request fields loaded in every cycle, which change only power.
+runs/r15_mutants.rst gives each survivor its cause; the causes of the new
+three were found by reading the RTL and the SRAM model, not by runs. The
+mutant check could not try the survivors for equivalence, because its prover
+cannot model a memory cell of the RTL. The bench and its cases are held for
+1.2, so the item stands in tb/pending until a scan-mode or power-sensitive
+test can be added.

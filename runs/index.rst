@@ -125,3 +125,30 @@ in ns; area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - r13
+     - r13_power_estimates.rst
+     - power estimates at placement and later: correlation on 1.1 and 1.2, four flow ideas judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r14
+     - r14_record.rst, r14_breakdown_1.2.rst
+     - sign-off record renewed on release 1.2's build (nine checks passed, 31.6 mW)
+     - +1.118
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,309,950 (cells)
+   * - r15
+     - r15_release.rst, r15_mutants.rst, r15_handoff_timing.rst, r15_spare_cells.rst
+     - release 1.2, release bars (SIGNOFF FAIL: mutants 25 of 30, all else passed)
+     - +1.118
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,309,950 (cells)

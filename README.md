@@ -11,25 +11,29 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout of release 1.2 (`make picture-routed` on its release build): history and
-coefficient macros in a row at the north-west corner beside the channelizer,
+The routed layout of release 1.2 (`make picture-routed` on its release
+build): history and coefficient macros in a row at the north-west corner beside the channelizer,
 the filter-state macro west of the keep-out, the four 512x64 strips facing one
 channel in the south-east, the process-monitor keep-out at the north-east
 corner, Metal5 and TopMetal1 grid.
 
-**Release 1.1, signed off.** A fresh clone of commit `4d997f7` with an empty
-build folder was built by `make signoff SIGNOFF_FLAGS="-j 14 --release"`
-(record r08); after the sign-off record was renewed on that build (commit
-`5851e0b`, record r09), the same call on the same build ended in SIGNOFF PASS
-with the release bars, the project's own checks, both measured results
-(layer RC, stage margins) and the views check of the hand-off set (record
-r10). The deck's extra rules passed on the same GDS (record r11). See Status
-for what is open.
+**Release 1.2: not signed off with the release bars, one item open.** A
+fresh clone with an empty build folder was built at commit `5c755d7`; the
+sign-off record was renewed on that build (commit `7271027`, record r14),
+and `make signoff SIGNOFF_FLAGS="-j 14 --release"` ran on the same build at
+commit `7271027` (record r15). The sign-off passed 29 of its 30 applicable
+checks; mutants failed, 25 of 30 drawn mutants caught against the bar of 26
+(record r15, runs/r15_mutants.rst), and stands in tb/pending. The own
+checks, the spare cell check, the abstract comparison with 1.1 and the views
+check of the hand-off set passed in the same call. It draws 31.6 mW on the
+workload against 62.1 mW for 1.1 (goal 50.0 mW), with the die, pins, bus
+order and abstract of 1.1. See Status for what is open.
 
 ## Releases
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
+| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
@@ -42,6 +46,16 @@ file:
     cd ../nprach_bank-1.0
     git show main:signoff/nprach_bank.limits.toml > signoff/nprach_bank.limits.toml
     make signoff SIGNOFF_FLAGS="-j 14"
+
+Release 1.1 is rebuilt the same way from its own commit, whose locked files
+still match (its lock check passes as committed):
+
+    git worktree add ../nprach_bank-1.1 5851e0b
+    cd ../nprach_bank-1.1
+    make signoff SIGNOFF_FLAGS="-j 14"
+
+`make abstract-compare` and `make clock-report` rebuild 1.1 from that commit
+through its views in build/reference/ and compare with it.
 
 ### What changed in 1.2
 
@@ -101,78 +115,93 @@ table in doc/design_review.rst):
 
 ## Targets and results
 
-Figures of release 1.1: run r10 with the release bars on the build of commit
-`4d997f7` (fresh clone, empty build folder; commit `5851e0b` adds the renewed
-sign-off record), records r08 to r11 in runs/ and runs/signoff.csv. Later
-commits change documents, records and comments only.
+Figures of release 1.2: the release run r15 and the record run r14 on the
+build of commit `5c755d7` (fresh clone, empty build folder; commit `7271027`
+adds the renewed sign-off record), records r13 to r15 in runs/ and
+runs/signoff.csv. Later commits change documents, records and comments only.
+Release 1.1's figures are in records r08 to r11.
 
-| Target | Specification | Measured (1.1, r10) | Check |
+| Target | Specification | Measured (1.2, r14 and r15) | Check |
 |---|---|---|---|
-| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +1.233 ns slack (extracted); 1.0: +0.991 | sign-off slack |
-| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.094 ns at fast, in func, shift and capture | sign-off slack |
-| scan test | shift and capture at 25 MHz | shift +26.88 ns, capture +6.05 ns setup; 11,117 scan-enable pins timed | sign-off slack |
+| power on the workload | at most 50.0 mW (goal of 1.2) | 31.6 mW (1.1: 62.1); by unit in r14_breakdown_1.2.rst | sign-off power, goals |
+| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +1.118 ns slack (extracted); 1.1: +1.233 | sign-off slack |
+| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.108 ns at fast, in func, shift and capture | sign-off slack |
+| scan test | shift and capture at 25 MHz | shift +27.15 ns, capture +6.94 ns setup | sign-off slack |
 | link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns in func and capture | sign-off crossings, constrained |
 | report latency, 8 aligned carriers | at most 460,800 core cycles | 397,562 | sign-off bench, workload case |
-| cells | about 32,000 placed | 60,961 synthesized, 71,824 (with fill and taps) placed; planned size corrected (plan, section Size and lane count) | sign-off size, placement |
+| cells | about 32,000 placed | 58,209 synthesized (1.1: 60,961), 70,583 placed without fill (590 spares and 236 ties among them); planned size corrected (plan, section Size and lane count) | sign-off size, placement |
 | SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | sign-off macros |
-| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), 53.1% at the start | sign-off goals, floorplan check |
+| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), as 1.1; 52.2% at the start with the frozen die | sign-off goals, floorplan check |
+| abstract | that of 1.1 | equal to 1.1's: size, 92 pins with their layers and shapes, bus order, obstructions; a moved pin is refused | make abstract-compare |
 | keep-out | north-east, a fifth of the width | 494.46 um square, empty | floorplan check |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers, 0 uncounted | sign-off routing; finish stage |
-| DRC and LVS | clean | clean, also with the deck's extra rules (record r11) | sign-off drc, lvs |
-| static IR drop | 3% per rail, shared with the chip | 0.161% (1.94 mV) on VSS, 0.118% on VDD; the chip keeps 2.5% (integration notes) | sign-off ir |
-| layer RC before routing | within 5% of the extracted block | within 2.2% (Metal1 to Metal4), 2.7% (Metal5 capacitance) | make correlation |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | sign-off routing; finish stage |
+| DRC and LVS | clean | clean (r15); the deck's extra rules: record r16 | sign-off drc, lvs |
+| static IR drop | 3% per rail, shared with the chip | 0.16% (1.87 mV) on VSS, 0.09% on VDD (1.1: 0.16%, 0.12%); the chip keeps 2.5% (integration notes) | sign-off ir |
+| layer RC before routing | within 5% of the extracted block | within 2.7% (Metal1 to Metal4), 4.1% (Metal5 capacitance) | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
-| bench | every run passes | 12 of 12, on both netlists from four starts (96 runs), and smoke from six random two-state starts | sign-off bench, gatesim; make bench-powerup |
-| coverage | 90% lines and branches | 97.8% lines, 95.7% branches | sign-off coverage |
-| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 26 of 30, 15 of 20 | sign-off mutants |
-| scan | 8 chains, chain 7 on clk_link | 7 x 1,529 to 1,530 and 331 flops, shift simulation passes | make own-checks |
-| abstract | pins reachable by the chip's router | 90 of 90 signal pins open on their layer | views check |
-| power | (not a target) | 62.1 mW on the workload | sign-off power |
+| bench | every run passes | 12 of 12, on both netlists from four starts | sign-off bench, gatesim |
+| coverage | 90% lines and branches | 97.8% lines, 94.7% branches | sign-off coverage |
+| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 25 of 30 (83.3%, fails by one), 16 of 20 (r15, runs/r15_mutants.rst) | sign-off mutants |
+| scan | 8 chains, chain 7 on clk_link | 7 x 1,531 to 1,532 and 331 flops, shift simulation passes; spare flip-flops on no chain | make own-checks |
+| spare cells | about 1% in NAND2, NOR2, AND2, INV, BUF, MUX2 and scan flip-flops | 590 in 59 groups on a 208.7 um grid, inputs tied, an open input refused | make spare-check |
+| clock gates | the kit's, test enable on scan_en | 191 (1.1: 78), 96.5% of the flip-flops behind one | sign-off structure; r14 breakdown |
 
 ## Status
 
 Closed: specification (the plan and the interface in doc/), design review
-table (R1 to R16, S1 to S5, F1 to F7, H1 to H11), reference model and model
-checks, RTL of every unit (frozen), self-checking testbench of twelve cases
+table (R1 to R16, S1 to S5, F1 to F7, H1 to H11, P1 to P4), reference model
+and model checks, RTL of every unit, self-checking testbench of twelve cases
 and its power-up runs, constraints of the func, shift and capture modes,
 technology set-up, synthesis, floorplan, grid, scan, placement, clock tree,
 routing, ECO, GDS, hand-off views and the hand-off set (`make handoff`), the
 flow's reference manual (doc/flow.rst), integration notes, correlation
 tables (runs/correlation.rst), the project's own checks and CI, release 1.0
-(records r05 to r07) and release 1.1 (records r08 to r11, SIGNOFF PASS with
-the release bars, and the deck's extra rules passed).
+(records r05 to r07), release 1.1 (records r08 to r11) and the power
+recovery of release 1.2: the breakdown of 1.1 (record r12), the power
+estimate and its correlation (r13), the gated RTL, the flow's recovery, tree
+and hold changes, spare cells, and the release build's sign-off record and
+power breakdown (r14), and the release run r15, in which every check but mutants passed with the release bars.
 
 Open:
 
-- The bench's twelve runs take 269 to 466 s against the sign-off's guide of
-  40 s (signoff/pending, row bench_runtime). Every case needs the 8 ms start
-  time of an occasion, and most of the simulator's time goes to the 78 clock
-  gates.
-- The requirement's 32,000 placed cells is not met: 71,824 are placed (with
-  fill and taps), 60,961 synthesized. The plan corrects the planned size
+- The bench's twelve runs take 595 to 618 s against the sign-off's guide of
+  40 s (269 to 466 s in 1.1). Every case needs the 8 ms start time of an
+  occasion, and most of the simulator's time goes to the clock gates, 191
+  of them in 1.2. The bench and its cases are locked for 1.2, so nothing
+  was cut.
+- The requirement's 32,000 placed cells is not met: 70,583 are placed
+  without fill, 58,209 synthesized. The plan corrects the planned size
   (section Size and lane count).
-- Four drawn and five control mutants survive, above the bars; each is
-  explained in runs/r05_mutants.rst, and r10 left the same rows.
+- Mutants: release run r15 caught 25 of the 30 drawn mutants against the
+  sign-off's bar of 26 (control 16 of 20, above its bar), so 1.2 is not
+  signed off with the release bars (tb/pending, row nprach_bank:mutants:all).
+  Six survivors are 1.1's; three are new and sit in the clock gating: a gate's
+  test enable held at 0 (scan only), and a read register and a request gate
+  opened in every cycle (power only). runs/r15_mutants.rst gives each its
+  cause; the causes of the new three come from reading the RTL and were not
+  run by hand. Better tests (a scan-mode or power-sensitive case) wait until
+  the bench and its cases are no longer held.
 - The sign-off times with its own copies of the kit's Liberty (revision
   0.1.3), the flow and the hand-off views with the kit's installed revision
-  0.1.4, which makes deep logic about 3% slower: the worst setup path reads
-  +1.233 ns at sign-off and +0.992 ns in the hand-off reports. Both meet;
-  the figures quoted are the sign-off's (doc/flow.rst, section Timing
-  figures).
-- The clock pin buffers take the insertion delay off the chip driver's
-  strength but not off the slew at the pin: 0.17 ns over 0.05 to 0.5 ns at
-  the slow corner (integration notes, section Clocks). That table was
-  measured on a 1.1 build before its last merge, and agrees with the
-  hand-off reports within 0.003 ns where they overlap.
+  0.1.4: the worst setup slack reads +1.118 ns at sign-off (an SRAM's read
+  data) and +1.013 ns in the hand-off reports (the engine lane's product);
+  in 1.1 +1.233 and +0.992 ns, all of it the revision. Both meet; the
+  figures quoted are the sign-off's (doc/flow.rst, section Timing figures).
+  The 1.2 difference was not taken apart.
+- The table of clock insertion delay against the chip driver's strength was
+  measured on a 1.1 build and not repeated on 1.2, whose tree below the pin
+  buffer is 0.25 ns later (integration notes, section Clocks).
 - The 125 C wire-resistance estimate of the worst paths was made on the
-  routed block of release 1.0 and not repeated on 1.1.
-- Shift mode still times hold on the link FIFO crossings' functional data
-  pins, which keeps about 45 hold delay cells that shift does not need.
+  routed block of release 1.0 and not repeated on 1.1 or 1.2.
+- The power estimate reads 4 to 5% high on 1.2 once the tree is built
+  (record r13), against -0.7% on 1.1: its combinational model takes a
+  cell's inputs as independent. The sign-off's figure is the one quoted.
 - The capture mode holds both resets inactive, so capture patterns do not
   cover the registers' reset inputs (integration notes, section Test modes).
 
-Items that fail sign-off are listed in signoff/pending with their figures;
-none of them is a fault of the sign-off command.
+The bench's pending list (tb/pending) is locked for 1.2 with one row, `*`,
+which the project may narrow: it now holds the mutant item alone. None of the
+open items is a fault of the sign-off command.
 
 ## Use
 
@@ -187,6 +216,13 @@ kit is read from `$PDK_ROOT`.
     make handoff                     # the hand-off set in build/handoff (also plain make)
     make views-faults                # the views check on broken views
     make bench-powerup               # the bench from six random two-state starts
+    make power-estimate POWER_DEF=build/flow/6_detail_place.def
+                                     # workload power estimate of a layout
+    make power-breakdown SIGNOFF_RUN=build/signoff/nprach_bank
+                                     # a sign-off run's power by unit and class
+    make spare-check                 # spare cells of the routed layout
+    make abstract-compare            # the abstract against release 1.1's
+    make clock-report                # release 1.1's clock tree, as this build's
     make signoff SIGNOFF_FLAGS="-j 14"   # every stage, the whole sign-off run,
                                      # the own checks and the hand-off set
     python3 model/checks.py
