@@ -36,7 +36,8 @@ flow/tech_setup.tcl    build/tech/setup.tcl      cell lists, layer RC and margin
                                                  installed kit
 tools/synth.tcl        build/synth/              synthesis to kit cells, with the count by   make synth
                        nprach_bank.v             unit in runs/cell_counts.rst
-flow/floorplan.tcl     1_floorplan.odb           outline at 53%, keep-out, rows, macros,     make floorplan
+flow/floorplan.tcl     1_floorplan.odb           outline of release 1.0 (the search's die    make floorplan
+                                                 reported), keep-out, rows, macros,
                                                  halos and pins
 flow/scan_swap.tcl     2_scan_swap.odb           every flop replaced by its scan twin, SCE
                                                  on scan_en
@@ -47,6 +48,8 @@ flow/place.tcl         4_global_place.odb        timing-driven global placement 
                                                  density of 0.62
 flow/scan_stitch.tcl   5_scan_stitch.odb         eight chains by location, gated scan
                                                  outputs, incremental placement
+flow/spare_cells.tcl   5_scan_stitch.odb         59 spare groups of ten cells on a grid,
+                                                 inputs on tie cells (release 1.2)
 flow/detail_place.tcl  6_detail_place.odb        electrical repair, legal rows, mirroring    make place
 flow/place_repair.tcl  7_place_repair.odb        port buffers, electrical and setup repair
                                                  with ideal clocks
@@ -495,6 +498,12 @@ correlation                 about 80     run r05, a new extraction of the routed
 
 The last three rows are those of run r05, because the sign-off run of the
 build of release 1.1 had not finished when these figures were taken.
+
+In the release build of 1.2 (the second build of its clone, at 5c755d7,
+build/flow/times.txt) the stages from floorplan to GDS took 1 to 64 s each,
+205 s in all: the clock tree 38 s, scan stitching with the spare cells 3 s.
+The sign-off command of release run r15 took 8,012 s at 14 cores,
+the mutant and gate-level checks most of it.
 
 Own checks
 ----------

@@ -287,8 +287,13 @@ proc next_in_chain {net} {
 }
 
 # eight chains: 7 on clk_link alone, 0 to 6 on clk_core, balanced
+# spare flip-flops (spare_*) wait for a fix with tied inputs, on no chain
 set scan_flops 0
-foreach inst $cells { if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops } }
+set spare_flops 0
+foreach inst $cells {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < $settings(chains)} {incr chain} {
@@ -322,7 +327,11 @@ set core_lengths [lrange $lengths 0 end-1]
 if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
     fail "core chains unbalanced: $core_lengths"
 }
-if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops on chains" } else { pass "$scan_flops scan flops on $settings(chains) chains" }
+if {$chained != $scan_flops} {
+    fail "$chained of $scan_flops scan flops on chains ($spare_flops spare flops apart)"
+} else {
+    pass "$scan_flops scan flops on $settings(chains) chains, $spare_flops spare flops on none"
+}
 
 puts "check-floorplan: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
