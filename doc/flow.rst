@@ -374,15 +374,19 @@ another run is named.
 - The clock tree. The tree builder moves each clock gate to the registers that
   it drives: the 191 gates lay 138 um from their registers' centroid at the
   median (912 um at most) before the tree and 12 um (333 um) after it
-  (build/flow/clock_gates_placed.rpt and clock_tree.rpt). Below the
-  sg13g2_buf_16 root the tree takes sg13g2_buf_4 and sg13g2_buf_8 alone
-  (settings(clock_tree_buffers)), 0.25 mW less than with sg13g2_buf_16
-  allowed, and the clock pins of the registers are held to 0.20 ns of slew at
+  (build/flow/clock_gates_placed.rpt and clock_tree.rpt). The roots of the
+  187 trees, those below the clock gates included, are built from
+  settings(clock_root_buffer), sg13g2_buf_16 (171 of them), and sg13g2_buf_8
+  (16); below the roots the tree takes sg13g2_buf_4 and
+  sg13g2_buf_8 alone (settings(clock_tree_buffers)), 0.25 mW less than with
+  sg13g2_buf_16 allowed there, and the clock pins of the registers are held
+  to 0.20 ns of slew at
   the slow corner (settings(clock_max_sink_slew)), since gates that drive up
   to eight registers with no buffer otherwise reached 156 ps at the typical
   corner against the sign-off's 150 ps. The tree has 2,276 cells with
   12.36 pF of inputs; release 1.1's had 1,804 cells with 10.09 pF and 78
-  gates (``make clock-report``).
+  gates (``make clock-report``; the integration notes, section Clocks, give
+  both by cell).
 - Hold repair only where a mode has a path. constraints/shift.sdc cuts hold
   between the two clocks, whose shift-mode paths all end on functional pins
   that the scan mux deselects, since no chain changes clock. The shift-hold

@@ -95,6 +95,29 @@ from smaller buffers below its root and runs through 191 clock gates instead
 of 78, which adds about 0.25 ns of insertion delay and 0.14 ns of spread on
 clk_core. The chip balances against the new figures.
 
+The trees of release 1.2 and 1.1 after the tree stage, from build/flow/
+clock_tree.rpt of the release build and ``make clock-report`` (release 1.1
+rebuilt from its commit):
+
+=============  ============  ============  =================  =================
+Cell           1.1 count     1.2 count     1.1 inputs (pF)    1.2 inputs (pF)
+=============  ============  ============  =================  =================
+sg13g2_buf_16  129           173           2.229              2.989
+sg13g2_buf_8   310           286           2.687              2.479
+sg13g2_buf_4   1,365         1,817         5.176              6.890
+total          1,804         2,276         10.091             12.358
+=============  ============  ============  =================  =================
+
+1.2 has 191 clock gates against 78. The trees have 187 roots, those below
+the gates that drive more than a few registers included: 171 sg13g2_buf_16
+and 16 sg13g2_buf_8, beside the two sg13g2_buf_16 at the clock pins. Below
+the roots the trees use drive 4 and 8 only.
+The tree stage moves each gate to its registers: 12 um from their centroid
+at the median (333 um at most) after the tree, 138 um (912 um) before it. Of
+the 11,052 clocked flip-flops 96.5% sit behind a gate (55.4% in 1.1), and on
+the workload their clock pins toggle at 14.2% of the free clock on the mean
+(record r14).
+
 The insertion delay depends on the chip's driver through the slew it makes
 at the pin. Without the pin buffer the pin carried 0.156 pF of trunk wire, so
 that slew, and the insertion delay with it, followed the driver's strength.
