@@ -47,6 +47,12 @@ file:
     git show main:signoff/nprach_bank.limits.toml > signoff/nprach_bank.limits.toml
     make signoff SIGNOFF_FLAGS="-j 14"
 
+Since release 1.2 the locked files also hold the bench and its cases, in
+their 1.1 form. 1.0's bench starts without the power-up reset of review row
+H11, so in 1.0's checkout the lock check now fails on tb/nprach_bank_tb.sv
+alone (checked with `signoff run ... --only lock`); the rest of its sign-off
+was not run again.
+
 Release 1.1 is rebuilt the same way from its own commit, whose locked files
 still match (its lock check passes as committed):
 
