@@ -232,18 +232,19 @@ changes clock. The lengths below are traced through the routed layout:
 =======  ========================  ========  ============
 Chain    Ports                     Clock     Flip-flops
 =======  ========================  ========  ============
-0        scan_in[0], scan_out[0]   clk_core  1,529
-1        scan_in[1], scan_out[1]   clk_core  1,530
-2        scan_in[2], scan_out[2]   clk_core  1,530
-3        scan_in[3], scan_out[3]   clk_core  1,529
-4        scan_in[4], scan_out[4]   clk_core  1,530
-5        scan_in[5], scan_out[5]   clk_core  1,530
-6        scan_in[6], scan_out[6]   clk_core  1,530
+0        scan_in[0], scan_out[0]   clk_core  1,531
+1        scan_in[1], scan_out[1]   clk_core  1,532
+2        scan_in[2], scan_out[2]   clk_core  1,531
+3        scan_in[3], scan_out[3]   clk_core  1,532
+4        scan_in[4], scan_out[4]   clk_core  1,531
+5        scan_in[5], scan_out[5]   clk_core  1,532
+6        scan_in[6], scan_out[6]   clk_core  1,532
 7        scan_in[7], scan_out[7]   clk_link  331
 =======  ========================  ========  ============
 
-The chains hold 11,039 flip-flops in all, and none inverts the shifted data.
-A full load takes 1,530 shift cycles, 61.2 us at 25 MHz.
+The chains hold 11,052 flip-flops in all in release 1.2 (11,039 in 1.1), and
+none inverts the shifted data; the 59 spare flip-flops are on no chain. A
+full load takes 1,532 shift cycles, 61.3 us at 25 MHz.
 
 The shift mode holds scan_en and scan_mode at 1 and runs both clocks at 25 MHz
 (40 ns), each scan port with 10 ns of the cycle. Both clocks must run during
@@ -291,9 +292,9 @@ covered by them. Both resets are asserted together after the test, as in
 section Reset sequencing.
 
 The capture mode times scan_en as a clk_core input with 10 ns of the cycle,
-like every other port. Its tree reaches 11,117 scan-enable pins, the SCE pins
-of the 11,039 scan flip-flops and the test enables of the 78 clock gates
-(sg13g2_slgcp_1), with setup and hold checks at every one. The capture mode
+like every other port. Its tree reaches the SCE pins of the 11,052 scan
+flip-flops and the test enables of the 191 clock gates (sg13g2_slgcp_1) of
+release 1.2, with setup and hold checks at every one. The capture mode
 also times every functional path of each domain at 40 ns and the scan paths
 between the flip-flops of a chain. The shift mode holds scan_en at 1 and
 times only the shift. The flow repairs hold under the shift and the capture
