@@ -152,3 +152,12 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,309,950 (cells)
+   * - r16
+     - r16_drc_extra_rules.rst
+     - drc with the deck's extra rules, release 1.2's GDS (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

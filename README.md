@@ -33,7 +33,7 @@ order and abstract of 1.1. See Status for what is open.
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
-| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
+| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
@@ -141,7 +141,7 @@ Release 1.1's figures are in records r08 to r11.
 | abstract | that of 1.1 | equal to 1.1's: size, 92 pins with their layers and shapes, bus order, obstructions; a moved pin is refused | make abstract-compare |
 | keep-out | north-east, a fifth of the width | 494.46 um square, empty | floorplan check |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | sign-off routing; finish stage |
-| DRC and LVS | clean | clean (r15); the deck's extra rules: record r16 | sign-off drc, lvs |
+| DRC and LVS | clean | clean (r15), also with the deck's extra rules (record r16) | sign-off drc, lvs |
 | static IR drop | 3% per rail, shared with the chip | 0.16% (1.87 mV) on VSS, 0.09% on VDD (1.1: 0.16%, 0.12%); the chip keeps 2.5% (integration notes) | sign-off ir |
 | layer RC before routing | within 5% of the extracted block | within 2.7% (Metal1 to Metal4), 4.1% (Metal5 capacitance) | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
@@ -166,7 +166,7 @@ tables (runs/correlation.rst), the project's own checks and CI, release 1.0
 recovery of release 1.2: the breakdown of 1.1 (record r12), the power
 estimate and its correlation (r13), the gated RTL, the flow's recovery, tree
 and hold changes, spare cells, and the release build's sign-off record and
-power breakdown (r14), and the release run r15, in which every check but mutants passed with the release bars.
+power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, and the deck's extra rules on its GDS (r16, passed).
 
 Open:
 
