@@ -124,8 +124,11 @@ table in doc/design_review.rst):
 Figures of release 1.2: the release run r15 and the record run r14 on the
 build of commit `5c755d7` (fresh clone, empty build folder; commit `7271027`
 adds the renewed sign-off record), records r13 to r15 in runs/ and
-runs/signoff.csv. Later commits change documents, records and comments only.
-Release 1.1's figures are in records r08 to r11.
+runs/signoff.csv. Later commits change no stage's input: documents, records,
+and scripts that check or report on a built layout (the floorplan check now
+counts the spare flip-flops apart, the power breakdown takes the spare cells
+as a unit), and tb/pending, which now lists the mutant item. Release 1.1's
+figures are in records r08 to r11.
 
 | Target | Specification | Measured (1.2, r14 and r15) | Check |
 |---|---|---|---|
