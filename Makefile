@@ -309,7 +309,7 @@ include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = signoff-function bench-powerup model-checks place check-floorplan check-place check-place-faults equivalence signoff-early
+CI_STEPS = signoff-function bench-powerup model-checks gate-test-pins gate-test-pins-faults place check-floorplan check-place check-place-faults equivalence signoff-early
 GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
 PLACE_FAULTS = $(CI_DIR)/faults
 
@@ -333,6 +333,30 @@ ci:
 
 signoff-function:
 	signoff run signoff/nprach_bank.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
+
+# every clock gate's test pin on scan_en in the RTL; the faults step ties one
+# gate's test enable low in a copy of its file, which the check must refuse
+.PHONY: gate-test-pins gate-test-pins-faults
+
+GATE_PINS_DIR = $(BUILD)/gate_test_pins
+GATE_PINS_FAULTS = $(GATE_PINS_DIR)/faults
+
+gate-test-pins:
+	python3 checks/gate_test_pins.py $(GATE_PINS_DIR)
+
+gate-test-pins-faults:
+	@rm -rf $(GATE_PINS_FAULTS) && mkdir -p $(GATE_PINS_FAULTS)
+	@python3 tests/cases/gate_test_pin_tied.py rtl/link_fifo.v $(GATE_PINS_FAULTS)/link_fifo.v u_head_gate
+	@if python3 checks/gate_test_pins.py $(GATE_PINS_FAULTS) \
+	        $(subst rtl/link_fifo.v,$(GATE_PINS_FAULTS)/link_fifo.v,$(BENCH_RTL)) > $(GATE_PINS_FAULTS)/check.log; then \
+	    echo "gate-test-pins-faults: FAIL, the tied test enable was not refused"; exit 1; \
+	fi; \
+	grep '^FAIL' $(GATE_PINS_FAULTS)/check.log; \
+	if grep -q '^FAIL  u_lfifo.u_head_gate.u_cell: SCE' $(GATE_PINS_FAULTS)/check.log; then \
+	    echo "gate-test-pins-faults: PASS"; \
+	else \
+	    echo "gate-test-pins-faults: FAIL, refused for another reason"; exit 1; \
+	fi
 
 model-checks:
 	python3 model/checks.py
