@@ -458,3 +458,14 @@ mutant check could not try the survivors for equivalence, because its prover
 cannot model a memory cell of the RTL. The bench and its cases are held for
 1.2, so the item stands in tb/pending until a scan-mode or power-sensitive
 test can be added.
+
+The cell is the link FIFO's storage, whose eight words 1.2 writes under a
+clock gate each. Yosys maps a memory with one write clock only, so the
+prover got an unmapped memory with eight (record r17). Its rules set aside a
+mutant that shows only when a clock gate's test pin rises while scan_en is
+held at 0, which survivor 12 is, and 1.0's and 1.1's runs set aside a mutant
+on the same pin. ``make gate-test-pins`` stands in for that analysis on
+survivor 12 alone: the flattened RTL must have every clock gate's test pin
+on the scan_en port, and ``make gate-test-pins-faults`` ties one test enable
+low in a copy, which the check must refuse. Both run in CI. Survivor 20 has
+no such check.

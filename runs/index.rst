@@ -161,3 +161,12 @@ in ns; area is the standard-cell area in um2.
      - n/a
      - 0
      - n/a
+   * - r17
+     - r17_gate_test_pins.rst
+     - RTL: every clock gate's test pin on scan_en, for the mutant prover that cannot model the link FIFO's storage (PASS, fault refused)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -33,7 +33,7 @@ order and abstract of 1.1. See Status for what is open.
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
-| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
+| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
@@ -127,7 +127,8 @@ adds the renewed sign-off record), records r13 to r15 in runs/ and
 runs/signoff.csv. Later commits change no stage's input: documents, records,
 and scripts that check or report on a built layout (the floorplan check now
 counts the spare flip-flops apart, the power breakdown takes the spare cells
-as a unit), and tb/pending, which now lists the mutant item. Release 1.1's
+as a unit), tb/pending, which now lists the mutant item, and the RTL check
+of the clock gates' test pins (r17). Release 1.1's
 figures are in records r08 to r11.
 
 | Target | Specification | Measured (1.2, r14 and r15) | Check |
@@ -169,7 +170,7 @@ tables (runs/correlation.rst), the project's own checks and CI, release 1.0
 recovery of release 1.2: the breakdown of 1.1 (record r12), the power
 estimate and its correlation (r13), the gated RTL, the flow's recovery, tree
 and hold changes, spare cells, and the release build's sign-off record and
-power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, and the deck's extra rules on its GDS (r16, passed).
+power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, the deck's extra rules on its GDS (r16, passed), and the gate test-pin check for the mutant prover's limit (r17).
 
 Open:
 
@@ -190,6 +191,15 @@ Open:
   cause; the causes of the new three come from reading the RTL and were not
   run by hand. Better tests (a scan-mode or power-sensitive case) wait until
   the bench and its cases are no longer held.
+- The sign-off's mutant prover cannot model the link FIFO's storage, which
+  1.2 writes under a clock gate per word (a memory with eight write clocks),
+  so it set aside no survivor. Its rules set aside a clock gate's test pin
+  stuck at 0 while scan_en is held at 0, which survivor 12 is, and which runs
+  r05 and r10 set aside on the same pin. The pending row's reason therefore
+  begins with 'tool:'. `make gate-test-pins` stands in for that one survivor:
+  all 191 gates have their test pin on scan_en (record r17), and the check
+  refuses a copy with one test enable tied low. It does not show that the
+  bar would be met, since a set-aside mutant is replaced by another draw.
 - The sign-off times with its own copies of the kit's Liberty (revision
   0.1.3), the flow and the hand-off views with the kit's installed revision
   0.1.4: the worst setup slack reads +1.118 ns at sign-off (an SRAM's read
@@ -209,8 +219,9 @@ Open:
   cover the registers' reset inputs (integration notes, section Test modes).
 
 The bench's pending list (tb/pending) is locked for 1.2 with one row, `*`,
-which the project may narrow: it now holds the mutant item alone. None of the
-open items is a fault of the sign-off command.
+which the project may narrow: it now holds the mutant item alone. Of the
+open items, only the mutant prover's limit above lies with the sign-off
+command.
 
 ## Use
 
@@ -232,6 +243,7 @@ kit is read from `$PDK_ROOT`.
     make spare-check                 # spare cells of the routed layout
     make abstract-compare            # the abstract against release 1.1's
     make clock-report                # release 1.1's clock tree, as this build's
+    make gate-test-pins              # every clock gate's test pin on scan_en (RTL)
     make signoff SIGNOFF_FLAGS="-j 14"   # every stage, the whole sign-off run,
                                      # the own checks and the hand-off set
     python3 model/checks.py
