@@ -20,9 +20,10 @@ FLOW_COMMON = flow/open.tcl flow/settings.tcl $(TECH_DIR)/setup.tcl $(SDC)
 
 # Content stamps: files come back with new dates in a later session, so dates
 # decide nothing. A stamped step runs only when the bytes of its inputs differ
-# from those of its last run, whose hash is kept beside its output. Each run's
-# wall time is added to times.txt in the output's folder.
-input_hash = sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum | cut -d ' ' -f 1
+# from those of its last run, whose hash is kept beside its output; the build
+# folder's own path is left out of it. Each run's wall time is added to
+# times.txt in the output's folder.
+input_hash = sha256sum $(sort $(filter-out FORCE,$^)) | sed -e 's|  $(BUILD)/|  BUILD/|' | LC_ALL=C sort -k 2 | sha256sum | cut -d ' ' -f 1
 stamped = @if [ -e $@ ] && [ "$$($(input_hash))" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
         echo "$@: inputs unchanged"; \
     else \
@@ -557,6 +558,34 @@ clock-report: $(REFERENCE_CTS) $(FLOW_DIR)/8_cts.odb flow/clock_report.tcl flow/
 	    $(call check,flow/clock_report.tcl,$(REFERENCE_CTS)) > $(FLOW_DIR)/clock_report.log 2>&1 || \
 	    { tail -n 5 $(FLOW_DIR)/clock_report.log; exit 1; }
 	@grep '^cts:' $(FLOW_DIR)/clock_report.log; grep -h '^cts: \(before\|after\) the tree' $(FLOW_DIR)/8_cts.log
+
+# late register arrivals of both clocks against the slew at their pins and
+# the chip's driver, at the slow and fast corners
+.PHONY: clock-driver
+
+CLOCK_DRIVER_DIR = $(FLOW_DIR)/clock_driver
+
+clock-driver: $(FLOW_DIR)/final.def $(VIEW_SPEF) $(VIEWS_DIR)/nprach_bank_func.sdc flow/clock_driver.tcl
+	@mkdir -p $(CLOCK_DRIVER_DIR)
+	@for corner in $(firstword $(VIEW_CORNERS)) $(lastword $(VIEW_CORNERS)); do \
+	    REPORT_DIR=$(CLOCK_DRIVER_DIR) CORNER=$$corner $(call check,flow/clock_driver.tcl,$(FLOW_DIR)/final.def) \
+	        > $(CLOCK_DRIVER_DIR)/$$corner.log 2>&1 || { tail -n 5 $(CLOCK_DRIVER_DIR)/$$corner.log; exit 1; }; \
+	    grep -e '^corner' -e '^slew' -e '^sg13g2' $(CLOCK_DRIVER_DIR)/$$corner.log; \
+	done
+
+# the worst setup endpoints at the slow corner with the wire resistance of
+# 125 C, from the kit's temperature coefficient of 0.00353 per kelvin
+.PHONY: wire-resistance
+
+WIRE_DIR = $(FLOW_DIR)/wire_resistance
+
+wire-resistance: $(FLOW_DIR)/final.def $(VIEW_SPEF) $(VIEWS_DIR)/nprach_bank_func.sdc flow/wire_resistance.tcl
+	@mkdir -p $(WIRE_DIR)
+	@for scale in 1 1.353; do \
+	    REPORT_DIR=$(WIRE_DIR) R_SCALE=$$scale $(call check,flow/wire_resistance.tcl,$(FLOW_DIR)/final.def) \
+	        > $(WIRE_DIR)/r$$scale.log 2>&1 || { tail -n 5 $(WIRE_DIR)/r$$scale.log; exit 1; }; \
+	    grep -e '^resistance' -e '^endpoint' $(WIRE_DIR)/r$$scale.log; \
+	done
 
 # the hand-off set: routed database, views, extracted timing of each mode at
 # its corners, the technology set-up's outputs and the correlation tables,
