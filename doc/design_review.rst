@@ -320,7 +320,8 @@ exist yet is marked open.
        the whole difference is the revision. The
        plan's corner wording is corrected (nominal rules, capacitance scaled
        by 1.12 and 0.88), and a 125 C wire resistance (x1.353 from the kit's
-       temperature coefficient) costs the worst paths 0.003 to 0.033 ns.
+       temperature coefficient) costs the worst paths 0.003 to 0.033 ns
+       (on 1.2, at most 0.015 ns on data paths, record r18).
      - flow manual, section Timing figures; hand-off reports
    * - H7
      - scan_en is held constant in both modes, so its tree to 11,117

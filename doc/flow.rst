@@ -729,22 +729,24 @@ The extraction rules are nominal only, so the slow corner is the nominal
 capacitance times 1.12 with nominal resistance. The kit gives aluminium
 interconnect a temperature coefficient of 0.00353 per kelvin (TC1 of
 Rparasitic in libs.tech/ngspice/models/resistors_mod.lib), which is 1.35 times
-the nominal resistance at 125 C. The estimate below was measured on release
-1.0's routed block (record r05) and has not been repeated on release 1.1.
-With the slow SPEF's resistance scaled by 1.353, the worst setup paths of
-that block moved as follows (layout tool's timer, so the figures are
-differences):
+the nominal resistance at 125 C. ``make wire-resistance`` times the routed
+block at the slow corner twice, in OpenROAD with the hand-off constraints,
+once with the slow SPEF as extracted and once with its resistance unit scaled
+by 1.353, and reports the same endpoints. On release 1.2's build (record r18):
 
-=========================================  ===========  ===========
-Endpoint                                   Nominal R    R x 1.353
-=========================================  ===========  ===========
-rpt_data[30]                               0.797        0.783
-u_shift/u_mac_im.product_low[24]           1.056        1.053
-u_chan/u_fft.u_butterfly.k2_high[25]       1.060        1.053
-u_hop/u_bank2.rdata_q[0]                   1.087        1.054
-u_hop/u_jobs.u_dft.ii_high[22]             1.067        1.061
-u_ptr_core_rst.first (recovery)            1.470        1.413
-=========================================  ===========  ===========
+=============================================  ===========  ===========
+Endpoint                                       Nominal R    R x 1.353
+=============================================  ===========  ===========
+u_eng/lanes[0].u_lane.product_high[27]         1.013        0.998
+u_hop/u_bank1.rdata_q[55]                      1.085        1.076
+u_hop/u_bank1.rdata_q[50]                      1.096        1.082
+u_ptr_core_rst.first (recovery)                2.066        1.972
+u_core_rst.first (recovery)                    2.632        2.556
+u_link/valid_q (clk_link)                      6.100        6.085
+=============================================  ===========  ===========
 
-The worst path lost 0.014 ns and no path more than 0.06 ns, well inside the
-slow corner's slack.
+Of the 48 endpoints timed (the worst twelve of each path group), the data
+paths lose at most 0.015 ns and the reset recovery checks up to 0.094 ns,
+all well inside the slow corner's slack. On release 1.0 (record
+r05, the layout tool's timer) the worst path lost 0.014 ns and no path more
+than 0.06 ns.

@@ -119,31 +119,31 @@ the workload their clock pins toggle at 14.2% of the free clock on the mean
 (record r14).
 
 The insertion delay depends on the chip's driver through the slew it makes
-at the pin. Without the pin buffer the pin carried 0.156 pF of trunk wire, so
-that slew, and the insertion delay with it, followed the driver's strength.
-The late register arrivals of clk_core at the slow corner, with the driver
-given 0.1 ns at its input, were (measured on a build of release 1.1 and not
-repeated on 1.2, whose pin buffer and trunk are the same but whose tree
-below them is 0.25 ns later):
+at the pin. The pin buffer keeps that dependence small: without it the pin
+carried 0.156 pF of trunk wire, the pin slew ranged from 0.074 ns
+(sg13g2_buf_16) to 0.986 ns (sg13g2_buf_1), and the register arrivals moved
+by 0.90 ns over these drivers (measured before release 1.1). The late
+register arrivals at the slow corner, with the driver given 0.1 ns at its
+input, are on release 1.2's build (record r18, ``make clock-driver``):
 
-=============  ===============  ==============  ===============  ==============
-Chip driver    Pin slew,        Registers,      Pin slew,        Registers,
-               no buffer (ns)   no buffer (ns)  buffer (ns)      buffer (ns)
-=============  ===============  ==============  ===============  ==============
-sg13g2_buf_1   0.986            2.426 to 2.777  0.137            1.697 to 2.056
-sg13g2_buf_2   0.501            1.971 to 2.322  0.079            1.622 to 1.981
-sg13g2_buf_4   0.260            1.730 to 2.081  0.058            1.586 to 1.945
-sg13g2_buf_8   0.142            1.590 to 1.942  0.039            1.560 to 1.919
-sg13g2_buf_16  0.074            1.524 to 1.875  0.032            1.550 to 1.909
-=============  ===============  ==============  ===============  ==============
+=============  ==========  ==============  ==============  ==============
+Chip driver    Pin slew    clk_core        clk_link        clk_core, 1.1
+               (ns)        registers (ns)  registers (ns)  registers (ns)
+=============  ==========  ==============  ==============  ==============
+sg13g2_buf_1   0.136       1.967 to 2.312  1.214 to 1.294  1.697 to 2.056
+sg13g2_buf_2   0.079       1.892 to 2.237  1.138 to 1.219  1.622 to 1.981
+sg13g2_buf_4   0.058       1.856 to 2.201  1.102 to 1.183  1.586 to 1.945
+sg13g2_buf_8   0.039       1.831 to 2.176  1.077 to 1.158  1.560 to 1.919
+sg13g2_buf_16  0.032       1.821 to 2.166  1.067 to 1.148  1.550 to 1.909
+=============  ==========  ==============  ==============  ==============
 
-Over these drivers the register arrivals move by 0.15 ns, against 0.90 ns
-without the buffer. For a given slew at the pin the tree is no less sensitive
-than before: from 0.05 to 0.5 ns of pin slew the register arrivals of clk_core
-rise by 0.170 ns at the slow corner and 0.090 ns at the fast corner (0.150 ns
-and 0.079 ns without the buffer), and those of clk_link by 0.170 ns and
-0.090 ns. A chip driver of sg13g2_buf_4 or stronger keeps the pin slew under
-0.06 ns, where the arrivals are within 0.03 ns of the table above.
+Over these drivers the register arrivals move by 0.15 ns, as in 1.1, and the
+1.2 tree is 0.26 to 0.27 ns later than 1.1's. From 0.05 to 0.5 ns of pin slew
+the register arrivals of clk_core rise by 0.170 ns at the slow corner and
+0.090 ns at the fast corner, and those of clk_link by 0.169 ns and 0.090 ns
+(1.1: 0.170 and 0.090 ns for both). A chip driver of sg13g2_buf_4 or
+stronger keeps the pin slew under 0.06 ns, where the arrivals are within
+0.04 ns of those with sg13g2_buf_16.
 
 The port budgets that the chip must meet count from the mean arrival of the
 clock at the block's registers (a reference register whose latency is nearest

@@ -170,3 +170,12 @@ in ns; area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - r18
+     - r18_clock_driver_wires.rst
+     - routed block of 1.2: register arrivals against the chip's clock driver, and the worst endpoints with 125 C wire resistance (worst +1.013 to +0.998 ns)
+     - +0.998
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -35,7 +35,7 @@ already 0, so a stuck-at-0 mutant on it changes no output.
 gate low in a copy of its file, and the check must refuse it.
 
 =====================  ==========================================================  ======
-Run (commit 1.2 RTL)   Result                                                      Status
+Run at commit 0dd3f16  Result                                                      Status
 =====================  ==========================================================  ======
 gate-test-pins         191 of 191 gates with SCE on scan_en, u_cfg.carrier[6]      PASS
                        .u_shadow_gate.u_cell among them

@@ -33,7 +33,7 @@ order and abstract of 1.1. See Status for what is open.
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
-| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
+| 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst, r18_clock_driver_wires.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
@@ -127,8 +127,10 @@ adds the renewed sign-off record), records r13 to r15 in runs/ and
 runs/signoff.csv. Later commits change no stage's input: documents, records,
 and scripts that check or report on a built layout (the floorplan check now
 counts the spare flip-flops apart, the power breakdown takes the spare cells
-as a unit), tb/pending, which now lists the mutant item, and the RTL check
-of the clock gates' test pins (r17). Release 1.1's
+as a unit), tb/pending, which now lists the mutant item, the RTL check
+of the clock gates' test pins (r17), the chip-driver and wire-resistance
+reports (r18), and stamps that leave out the build folder's path (a rerun of
+every stage on the release build then gave the same final DEF). Release 1.1's
 figures are in records r08 to r11.
 
 | Target | Specification | Measured (1.2, r14 and r15) | Check |
@@ -170,7 +172,7 @@ tables (runs/correlation.rst), the project's own checks and CI, release 1.0
 recovery of release 1.2: the breakdown of 1.1 (record r12), the power
 estimate and its correlation (r13), the gated RTL, the flow's recovery, tree
 and hold changes, spare cells, and the release build's sign-off record and
-power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, the deck's extra rules on its GDS (r16, passed), and the gate test-pin check for the mutant prover's limit (r17).
+power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, the deck's extra rules on its GDS (r16, passed), the gate test-pin check for the mutant prover's limit (r17), and the chip-driver table and 125 C wire estimate measured again on 1.2's build (r18).
 
 Open:
 
@@ -207,11 +209,6 @@ Open:
   in 1.1 +1.233 and +0.992 ns, all of it the revision. Both meet; the
   figures quoted are the sign-off's (doc/flow.rst, section Timing figures).
   The 1.2 difference was not taken apart.
-- The table of clock insertion delay against the chip driver's strength was
-  measured on a 1.1 build and not repeated on 1.2, whose tree below the pin
-  buffer is 0.25 ns later (integration notes, section Clocks).
-- The 125 C wire-resistance estimate of the worst paths was made on the
-  routed block of release 1.0 and not repeated on 1.1 or 1.2.
 - The power estimate reads 4 to 5% high on 1.2 once the tree is built
   (record r13), against -0.7% on 1.1: its combinational model takes a
   cell's inputs as independent. The sign-off's figure is the one quoted.
@@ -244,6 +241,8 @@ kit is read from `$PDK_ROOT`.
     make abstract-compare            # the abstract against release 1.1's
     make clock-report                # release 1.1's clock tree, as this build's
     make gate-test-pins              # every clock gate's test pin on scan_en (RTL)
+    make clock-driver                # register arrivals against the chip's clock driver
+    make wire-resistance             # worst endpoints with 125 C wire resistance
     make signoff SIGNOFF_FLAGS="-j 14"   # every stage, the whole sign-off run,
                                      # the own checks and the hand-off set
     python3 model/checks.py
