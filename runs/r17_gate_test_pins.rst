@@ -27,7 +27,8 @@ Own check
 ---------
 
 ``make gate-test-pins`` (checks/gate_test_pins.py) reads the RTL as
-design.json lists it, flattens it with Yosys and requires the test pin of
+design.json lists it with Yosys's read_slang, as the sign-off's mutant check
+reads it, flattens it and requires the test pin of
 every kit clock gate to be the scan_en port itself. With scan_en held at 0
 (the sign-off's [[inserted]] entry and every functional run), such a pin is
 already 0, so a stuck-at-0 mutant on it changes no output.
