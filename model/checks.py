@@ -239,8 +239,52 @@ def check_timing(inject):
     return failures
 
 
+# link clock range and words before a reset
+
+def check_link(inject):
+    failures = []
+
+    # the channelizer takes 16 samples in 96 reads and 16 stalled cycles, one sample in 4 link cycles
+    edge = (96 + 16) / 16 / 4
+    if edge != model.FAST_EDGE:
+        failures.append("fast edge at %.4f core periods per link period, the budget gives %.4f"
+                        % (model.FAST_EDGE, edge))
+
+    # samples lost beyond the fast edge make the next mark misplaced
+    case = cases.Case("beyond", s0=cases.S0)
+    cases.setup(case, {})
+    mark = cases.S0 + 4 * model.SAMPLES_PER_MARK
+    period = cases.FAST_EDGE_PS if inject == "link" else cases.BEYOND_PS
+    case.link_period(mark - 20000, period)
+    case.link_period(mark - 20000 + 8192, model.LINK_PERIOD_PS)
+    words, entries, bank = model.run_case(case.description(mark + 4000))
+    if words != [model.status_word(0, 52, 0, 0)]:
+        failures.append("beyond the fast edge: words %s, one misplaced mark expected" % [hex(w) for w in words])
+
+    # a word three cycles ahead of a link reset is applied; one two cycles ahead may or may not be
+    for before, refused in ((3, False), (2, True)):
+        if inject == "link" and before == 2:
+            before = 3
+        case = cases.Case("flight", s0=cases.S0)
+        cases.setup(case, {})
+        reset = cases.S0 + 40001
+        case.schedule.event(reset, 1, 200)
+        case.schedule.put(reset - before, cases.global_word(0x83, 0x10))
+        try:
+            words, entries, bank = model.run_case(case.description(reset + 4000))
+            outcome = "offset %#x" % bank.timing_offset
+            if bank.timing_offset != 0x10:
+                failures.append("word %d cycles ahead of the link reset: %s" % (before, outcome))
+        except model.CaseError as error:
+            outcome = "refused (%s)" % error
+        print("    word %d cycles ahead of a link reset: %s" % (before, outcome))
+        if refused != outcome.startswith("refused"):
+            failures.append("word %d cycles ahead of a link reset: %s" % (before, outcome))
+    return failures
+
+
 CHECKS = {"prototype": check_prototype, "hop": check_hop, "gap": check_gap, "wrap": check_wrap, "tones": check_tones,
-          "levels": check_levels, "timing": check_timing}
+          "levels": check_levels, "timing": check_timing, "link": check_link}
 
 
 def main():

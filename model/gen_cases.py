@@ -113,10 +113,14 @@ class Case:
         self.carriers = {}
         self.extra = 0
         self.span = 30
+        self.until = 0
 
     def load(self, cycle, coef, spacing=COEF_SPACING):
         cycle = self.schedule.burst(cycle, coefficient_words(coef), spacing)
         return self.schedule.put(cycle + 16, global_word(0x81)) + 1
+
+    def link_period(self, cycle, period_ps):
+        self.schedule.event(cycle, 7, period_ps)
 
     def carrier(self, cycle, carrier, **settings):
         self.carriers[carrier] = settings
@@ -135,9 +139,9 @@ def finish(case, total=None):
     words, entries, bank = model.run_case(case.description(long_total))
     searches = [entry for entry in entries if entry[2] == "search"]
     if total is None:
-        end = max([entry[0] + min(model.ENGINE_BOUND, 2 * entry[4]) for entry in searches] +
+        end = max([entry[0] + min(bank.engine_bound, 2 * entry[4]) for entry in searches] +
                   [entry[0] + 4000 for entry in entries])
-        total = end + 2000 + case.extra
+        total = max(end + 2000 + case.extra, case.until)
         words, entries, bank = model.run_case(case.description(total))
     latency = max(entry[0] for entry in entries if entry[2] == "search") if case.latency else 0
     peak = sum(p["amplitude"] for p in case.preambles) + (1 << case.noise_bits >> 1)
@@ -216,6 +220,12 @@ def threshold_between(detected, others, margin=4.0):
 # cases
 
 S0 = 4096
+
+# link periods at the edges of the range and beyond the fast one, in ps at the nominal core clock
+TIMING_OFFSET_DEFAULT = model.TIMING_OFFSET_RESET
+FAST_EDGE_PS = 15190
+SLOW_EDGE_PS = 17360
+BEYOND_PS = 13020
 
 
 def at_ms(ms):
@@ -330,6 +340,12 @@ def reset_link():
     reset += (S0 + 1 - reset) % 4
     duration = 200
     case.schedule.put(reset - 2, carrier_word(0, 4, 1))
+
+    # timing offsets in the last cycles before the reset: three or more cycles ahead of it a word
+    # is applied, in its own cycle it is lost, so the detection after the reset keeps the default
+    for before, value in ((4, 0x10), (3, TIMING_OFFSET_DEFAULT), (0, 0x20)):
+        if case.schedule.put(reset - before, global_word(0x83, value)) != reset - before:
+            raise model.CaseError("reset_link: cycle %d before the reset is taken" % before)
     case.schedule.event(reset, 1, duration)
     first = first_cycle(case, reset, duration)
     case.schedule.put(first, carrier_word(0, 7, 0))
@@ -364,7 +380,18 @@ def reset_core():
             case.schedule.put(pulse - before, global_word(0x83, 0x10))
     case.schedule.event(pulse, 3, 0)
     case.schedule.put(pulse + 1, global_word(0x83, 0))
-    reprogram(case, pulse + 200, settings)
+    cycle = reprogram(case, pulse + 200, settings)
+
+    # both resets together right behind such a burst; no word of it may be decoded after them
+    both = cycle + 2000
+    both += (S0 + 2 - both) % 4
+    for before in range(16, -1, -1):
+        if case.schedule.free(both - before):
+            case.schedule.put(both - before, global_word(0x83, 0x10))
+    case.schedule.event(both, 1, duration)
+    case.schedule.event(both, 2, duration)
+    case.schedule.put(first_cycle(case, both, duration), global_word(0x83, 0x30))
+    reprogram(case, both + duration + 200, settings)
     return tune(case, {(0, 0): [10]})
 
 
@@ -509,13 +536,27 @@ def cells():
 
 
 def delays():
+    # the whole case at the fast edge of the link clock's range
     case = Case("delays", s0=S0, seed=0x9E3779B9, noise_bits=7)
+    case.link_period(0, FAST_EDGE_PS)
     carriers = {0: basic(1, 128, cell=3), 1: basic(3, 128, cell=3), 2: basic(29, 128, fmt=1, cell=3)}
     setup(case, carriers)
     for c, tau in ((0, 0), (1, 768), (2, 3994)):
         settings = carriers[c]
         case.preambles.append(preamble(settings["channel"], 128, 0, 12, 4 + c, 3, settings["fmt"], 0,
                                        nominal_start(0, 8), tau, 1000))
+
+    # after the searches the link runs beyond the fast edge and samples are lost, so the next
+    # mark is misplaced; a link reset then lets the mark after it align the bank again
+    mark = S0 + 4 * mark_u(2)
+    beyond = mark - 20000
+    case.link_period(beyond, BEYOND_PS)
+    case.link_period(beyond + 8192, model.LINK_PERIOD_PS)
+    reset = mark + 4000
+    reset += (S0 + 1 - reset) % 4
+    case.schedule.event(reset, 1, 200)
+    case.span = 32
+    case.until = S0 + 4 * mark_u(3) + 4000
     return tune(case, {0: [4], 1: [5], 2: [6]})
 
 
@@ -523,6 +564,7 @@ def levels():
     # strong just below the tone-value saturation (about 6,550); delays half a bin late, so that
     # with the offset's 0.47 bins every peak lies near the middle of its bin
     case = Case("levels", s0=S0)
+    case.link_period(0, SLOW_EDGE_PS)
     carriers = {0: basic(2, 128, log2_reps=1, cell=9), 1: basic(4, 128, cell=9), 2: basic(30, 128, cell=9)}
     setup(case, carriers)
     delays = {0: 488, 1: 168, 2: 8}

@@ -405,8 +405,35 @@ ENGINE_BOUND = 245760
 MARK_GUARD = 2048
 RESET_GUARD = 64
 FLIGHT = 32
+COEF_FLIGHT = 256
 DRAIN_ALIGNED = (1 / 16, 0.375)
 DRAIN_IDLE = (1.0, 1.875)
+
+# link clock against the core clock, in core periods per link period
+CORE_PERIOD_PS = 8680
+LINK_PERIOD_PS = 16276
+FAST_EDGE = 1.75
+# samples that the channelizer, the link FIFO and the receiver can hold behind the link
+HELD_SAMPLES = 64
+
+
+def link_ratio(period_ps):
+    return period_ps / CORE_PERIOD_PS
+
+
+def link_phases(events, total):
+    # (first cycle, last cycle + 1, ratio) of every stretch of one link period
+    changes = sorted((cycle, duration) for cycle, kind, duration in events if kind == 7)
+    phases = []
+    start = 0
+    period = LINK_PERIOD_PS
+    for cycle, new in changes:
+        if cycle > start:
+            phases.append((start, cycle, link_ratio(period)))
+        start = cycle
+        period = new
+    phases.append((start, max(total, start + 1), link_ratio(period)))
+    return phases
 
 
 class CaseError(Exception):
@@ -446,7 +473,11 @@ def reset_registers(registers):
 
 
 class Coefficients:
-    def __init__(self):
+    def __init__(self, fastest=CORE_PER_LINK, stretch=1.0):
+        # the fast drain bounds follow the fastest core clock against the link
+        self.aligned_rates = (DRAIN_ALIGNED[0], max(DRAIN_ALIGNED[1], fastest - 1.5))
+        self.idle_rates = (DRAIN_IDLE[0], max(DRAIN_IDLE[1], fastest))
+        self.stretch = stretch
         self.banks = [np.zeros(192, dtype=np.int64), np.zeros(192, dtype=np.int64)]
         self.defined = [np.zeros(192, dtype=bool), np.zeros(192, dtype=bool)]
         self.reset()
@@ -460,7 +491,7 @@ class Coefficients:
 
     def drain(self, cycle, aligned):
         if self.last is not None:
-            rates = DRAIN_ALIGNED if aligned else DRAIN_IDLE
+            rates = self.aligned_rates if aligned else self.idle_rates
             elapsed = cycle - self.last
             self.fill = [max(0.0, self.fill[i] - rates[i] * elapsed) for i in range(2)]
         self.last = cycle
@@ -495,8 +526,8 @@ class Coefficients:
         if self.swap_wait is not None and cycle <= self.swap_wait[1]:
             raise CaseError("swap at %d while the previous one may wait" % cycle)
         self.drain(cycle, aligned)
-        rates = DRAIN_ALIGNED if aligned else DRAIN_IDLE
-        done = cycle + int(np.ceil(self.fill[0] / rates[0])) + (70 if aligned else 8)
+        rates = self.aligned_rates if aligned else self.idle_rates
+        done = cycle + int(np.ceil(self.fill[0] / rates[0])) + int(np.ceil((70 if aligned else 8) * self.stretch))
         drained = cycle + int(np.floor(self.fill[1] / rates[1])) - 4
         self.swap_wait = (drained, done)
         low = min(self.drops[1], 16383)
@@ -544,14 +575,69 @@ class Bank:
         self.s0 = case["s0"]
         self.total = case["total_cycles"]
         self.samples = max(0, (self.total - 1 - self.s0) // 4 + 1)
+        self.phases = link_phases(case["events"], self.total)
+        slowest = min(ratio for start, stop, ratio in self.phases)
+        fastest = max(ratio for start, stop, ratio in self.phases)
+        # bounds in link cycles grow when the core clock is slow against the link
+        self.stretch = max(1.0, CORE_PER_LINK / slowest)
+        self.core_per_link = min(CORE_PER_LINK, slowest)
+        self.engine_bound = int(np.ceil(ENGINE_BOUND * self.stretch))
+        self.margin = int(np.ceil(2000 * self.stretch))
+        self.slips = self.lost_samples()
         self.shadow = [carrier_registers() for c in range(8)]
         self.active = [carrier_registers() for c in range(8)]
-        self.coefficients = Coefficients()
+        self.coefficients = Coefficients(fastest, self.stretch)
         self.offset_history = []
         self.core_reset()
         self.epochs = []
         self.reports = []
         self.holds = [(cycle, cycle + duration) for cycle, kind, duration in case["events"] if kind == 4]
+
+    def lost_samples(self):
+        # stretches beyond the fast edge, each long enough to lose samples once the bank is
+        # aligned, with the quiet time after it in which the held samples drain
+        slips = []
+        for index, (start, stop, ratio) in enumerate(self.phases):
+            if ratio >= FAST_EDGE:
+                continue
+            growth = 0.25 - ratio / 7.0
+            if (stop - start) * growth < 2 * HELD_SAMPLES:
+                raise CaseError("link phase at %d is beyond the fast edge but may lose no sample" % start)
+            if index + 1 == len(self.phases):
+                raise CaseError("the case ends beyond the fast edge")
+            drain = self.phases[index + 1][2] / 7.0 - 0.25
+            if drain < 0.01:
+                raise CaseError("held samples do not drain after the link phase at %d" % start)
+            slips.append((start, stop + 2 * int(np.ceil(HELD_SAMPLES / drain))))
+        return slips
+
+    def period_at(self, cycle):
+        for start, stop, ratio in self.phases:
+            if start <= cycle < stop:
+                return ratio * CORE_PERIOD_PS
+        return self.phases[-1][2] * CORE_PERIOD_PS
+
+    def before_reset(self, cycle, word, start, resets):
+        # a word sampled at this cycle enters the link FIFO at the next edge and is decoded up to
+        # three core cycles later; a reset asserted 1 ns after the edge of cycle start keeps it
+        # out if it asserts before that edge, and may or may not in between
+        sure = (start - cycle - 1) * self.period_at(cycle) + 1000 > 3 * CORE_PERIOD_PS
+        core = any(other == start and domain == "core" for other, stop, domain in resets)
+        address = (word >> 24) & 255
+        if core and address in (0x81, 0x82):
+            raise CaseError("coefficient word at %d before a core reset" % cycle)
+        if core or sure or start - cycle > FLIGHT:
+            return
+        if self.packet_changes_state(word):
+            raise CaseError("packet at %d may or may not be applied before the link reset" % cycle)
+
+    def slip_in(self, epoch, cycle):
+        # first lossy stretch between the epoch's alignment and this cycle
+        aligned = self.cycle_of_sample(epoch.u_align)
+        for start, quiet in self.slips:
+            if aligned < start and quiet < cycle:
+                return start
+        return None
 
     def core_reset(self):
         for c in range(8):
@@ -583,10 +669,11 @@ class Bank:
             elif address == 0x81:
                 accepted, count, done = self.coefficients.swap(cycle, aligned)
                 if accepted and aligned:
-                    self.epoch.unknown.append((cycle, done + 130))
-                    self.epoch.segments.append((done + 130, self.coefficients.snapshot()))
+                    settle = int(np.ceil(130 * self.stretch))
+                    self.epoch.unknown.append((cycle, done + settle))
+                    self.epoch.segments.append((done + settle, self.coefficients.snapshot()))
                 if not accepted:
-                    self.reports.append((cycle, done + 2000, "status",
+                    self.reports.append((cycle, done + self.margin, "status",
                                          [status_word(0, 51, 0, count)]))
             elif address == 0x82:
                 self.coefficients.write(cycle, aligned, (value >> 16) & 255, value & 0xFFFF)
@@ -616,6 +703,16 @@ class Bank:
         epoch = self.epoch
         a = (u - epoch.u_align) // SAMPLES_PER_MARK
         q_mark = DECIMATED_PER_MARK * a
+
+        # after lost samples the count runs behind: the mark is misplaced, and the frame tick
+        # comes later by the lost samples
+        slip = self.slip_in(epoch, cycle)
+        if slip is not None:
+            self.reports.append((cycle, cycle + self.margin, "status", [status_word(0, 52, 0, 0)]))
+            for occasion in epoch.occasions:
+                if occasion.end_cycle >= slip:
+                    raise CaseError("occasion of carrier %d runs into lost samples" % occasion.carrier)
+
         # a carrier whose search may or may not be over is fine when the mark changes nothing for it
         def harmless(c):
             settings = self.active[c]
@@ -647,8 +744,10 @@ class Bank:
                 continue
             if not occasion_due(self.frame_number, settings["period"]):
                 continue
+            if slip is not None:
+                raise CaseError("occasion of carrier %d due at a late frame tick" % c)
             if self.busy[c] is not None:
-                self.reports.append((cycle, cycle + 2000, "status",
+                self.reports.append((cycle, cycle + self.margin, "status",
                                      [status_word(c, 50, self.frame_number & 255, 0)]))
                 continue
             reps = 1 << settings["log2_reps"]
@@ -666,7 +765,7 @@ class Bank:
             raise CaseError("misplaced mark at %d is not on a sample between marks" % cycle)
         if self.epoch is None:
             raise CaseError("misplaced mark at %d would align the bank" % cycle)
-        self.reports.append((cycle, cycle + 2000, "status", [status_word(0, 52, 0, 0)]))
+        self.reports.append((cycle, cycle + self.margin, "status", [status_word(0, 52, 0, 0)]))
 
     # resets
 
@@ -677,7 +776,7 @@ class Bank:
             occasion = self.busy[c]
             if occasion is None:
                 continue
-            if occasion.end_cycle - 64 <= cycle <= occasion.end_cycle + ENGINE_BOUND + 2000:
+            if occasion.end_cycle - 64 <= cycle <= occasion.end_cycle + self.engine_bound + self.margin:
                 if harmless is None or not harmless(c):
                     raise CaseError("%s at %d near the search of carrier %d" % (what, cycle, c))
                 running.append(c)
@@ -694,7 +793,7 @@ class Bank:
             occasion = self.busy[c]
             occasion.epoch.occasions.remove(occasion)
         if aborted:
-            self.reports.append((cycle, cycle + 2000, "status",
+            self.reports.append((cycle, cycle + self.margin, "status",
                                  [status_word(c, 49, 0, 0) for c in aborted]))
         self.busy = [None] * 8
         if self.epoch is not None:
@@ -705,10 +804,10 @@ class Bank:
 
     def latest(self, start, stop):
         # link cycle by which words made from start to stop have surely left
-        latest = stop + 2000
+        latest = stop + self.margin
         for hold_start, hold_stop in sorted(self.holds):
             if hold_start <= latest and hold_stop >= start - 64:
-                latest = max(latest, hold_stop + 2000)
+                latest = max(latest, hold_stop + self.margin)
         return latest
 
     def held(self, start, stop, cycle):
@@ -717,7 +816,7 @@ class Bank:
         if cycle < start - 64 or self.latest(start, stop) < cycle:
             return False
         for hold_start, hold_stop in self.holds:
-            if hold_start <= start - 64 and hold_stop >= cycle and stop + 2000 < cycle:
+            if hold_start <= start - 64 and hold_stop >= cycle and stop + self.margin < cycle:
                 return True
         raise CaseError("core reset at %d while report words may wait" % cycle)
 
@@ -729,7 +828,7 @@ class Bank:
         for epoch in self.epochs:
             for occasion in epoch.occasions:
                 end = occasion.end_cycle
-                if not occasion.discarded and self.held(end, end + ENGINE_BOUND, cycle):
+                if not occasion.discarded and self.held(end, end + self.engine_bound, cycle):
                     occasion.discarded = True
         if self.epoch is not None:
             self.epoch.end_u = self.sample_before(cycle)
@@ -758,6 +857,11 @@ class Bank:
             items.append((start, 0, domain, stop))
         items.sort(key=lambda item: (item[0], item[1]))
         for cycle, order, kind, value in items:
+            for start, quiet in self.slips:
+                if start <= cycle <= quiet:
+                    raise CaseError("%s at %d while the link is beyond the fast edge or drains" % (kind, cycle))
+            if kind == "packet" and self.epoch is not None and self.slip_in(self.epoch, cycle) is not None:
+                raise CaseError("packet at %d after lost samples" % cycle)
             if kind in ("packet", "mark", "misplaced"):
                 ignored = False
                 for start, stop, domain in resets:
@@ -767,9 +871,8 @@ class Bank:
                         ignored = True
                     elif stop < cycle < stop + RESET_GUARD:
                         raise CaseError("%s at %d too close after a reset" % (kind, cycle))
-                    elif kind == "packet" and start - FLIGHT <= cycle < start and domain == "link":
-                        if self.packet_changes_state(value):
-                            raise CaseError("packet at %d in flight at a reset changes state" % cycle)
+                    elif kind == "packet" and start - COEF_FLIGHT <= cycle < start:
+                        self.before_reset(cycle, value, start, resets)
                     elif kind == "misplaced" and start - FLIGHT <= cycle < start and domain == "link":
                         raise CaseError("misplaced mark at %d in flight at a reset" % cycle)
                 if ignored:
@@ -875,7 +978,7 @@ class Bank:
         for change, new in self.offset_history:
             if change < cycle - 64:
                 value = new
-            elif change <= cycle + ENGINE_BOUND + 2000 and new != value:
+            elif change <= cycle + self.engine_bound + self.margin and new != value:
                 raise CaseError("timing offset changes while a carrier may be searched")
         return value
 
@@ -899,10 +1002,10 @@ class Bank:
                         found += 1
                 words.append(status_word(occasion.carrier, 48, 0, min(found, 16383)))
                 work += occasion.settings["count"] * SEARCH_BINS[occasion.settings["format"]] * 4
-            estimate = int((40000 + 1.2 * work) / CORE_PER_LINK)
+            estimate = int((40000 + 1.2 * work) / self.core_per_link)
             if occasions[0].discarded:
                 words = []
-            entries.append((end_cycle, end_cycle + ENGINE_BOUND, "search", words, estimate, occasions))
+            entries.append((end_cycle, end_cycle + self.engine_bound, "search", words, estimate, occasions))
         entries.sort(key=lambda entry: entry[0])
 
         # without back-pressure checking, every expected word must leave unhindered
@@ -911,13 +1014,13 @@ class Bank:
                 if not entry[3]:
                     continue
                 for hold_start, hold_stop in self.holds:
-                    if hold_start <= entry[1] + 2000 and hold_stop >= entry[0] - 64:
+                    if hold_start <= entry[1] + self.margin and hold_stop >= entry[0] - 64:
                         raise CaseError("ready hold at %d over the words of %d" % (hold_start, entry[0]))
         for entry in entries:
             if entry[2] != "status":
                 continue
             for other in entries:
-                if other[2] == "search" and other[0] - 64 <= entry[0] <= other[1] + 2000:
+                if other[2] == "search" and other[0] - 64 <= entry[0] <= other[1] + self.margin:
                     raise CaseError("status word at %d during a search" % entry[0])
         words = []
         for entry in entries:

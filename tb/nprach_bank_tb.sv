@@ -9,6 +9,7 @@ module nprach_bank_tb;
     localparam int MAX_PREAMBLES = 64;
     localparam int MAX_GROUPS = 512;
     localparam int MAX_EVENTS = 64;
+    localparam int MAX_RATES = 8;
     localparam int MAX_LINK_CYCLES = 1 << 25;
     localparam int FRAME_SAMPLES = 153600;
     localparam int REPORT_WINDOW = 614400;
@@ -99,6 +100,13 @@ module nprach_bank_tb;
     int mark_cycle [MAX_EVENTS];
     int mark_count;
     int mark_index;
+
+    // link period phases: from link cycle rate_cycle on, edges are rate_ps apart
+    longint rate_cycle [MAX_RATES];
+    longint rate_ps [MAX_RATES];
+    int rate_count;
+    longint link_edges;
+    longint zero_edge;
 
     // twiddle table
     int quarter [0:64];
@@ -220,6 +228,32 @@ module nprach_bank_tb;
 
     function automatic longint group_start(input int p, input int g);
         return preamble_u0[p] + preamble_tau[p] + 64 * (longint'(g) * preamble_length[p] + 9600 * (g / 256));
+    endfunction
+
+    // link period from the edge of this link cycle to the next
+    function automatic longint period_at(input longint cycle);
+        longint period;
+        period = LINK_PERIOD_PS;
+        for (int r = 0; r < rate_count; r++)
+            if (cycle >= rate_cycle[r])
+                period = rate_ps[r];
+        return period;
+    endfunction
+
+    // time of the edge of a link cycle after that of cycle 0
+    function automatic longint cycle_ps(input longint cycle);
+        longint total;
+        longint from;
+        longint period;
+        total = 0;
+        from = 0;
+        period = LINK_PERIOD_PS;
+        for (int r = 0; r < rate_count && rate_cycle[r] < cycle; r++) begin
+            total += (rate_cycle[r] - from) * period;
+            from = rate_cycle[r];
+            period = rate_ps[r];
+        end
+        return total + (cycle - from) * period;
     endfunction
 
     // words in a reset and up to 8 link cycles after it are ignored
@@ -363,6 +397,27 @@ module nprach_bank_tb;
                 mark_count++;
             end
 
+        // link period phases, in link cycle order
+        rate_count = 0;
+        for (int e = 0; e < event_count; e++)
+            if (case_mem[event_base + 3 * e + 1] == 7) begin
+                int cycle;
+                int period;
+                cycle = case_mem[event_base + 3 * e];
+                period = case_mem[event_base + 3 * e + 2];
+                if (period < 10000 || period > 40000 || period % 2 != 0)
+                    fail($sformatf("event %0d sets a link period of %0d ps", e, period));
+                else if (rate_count > 0 && cycle <= rate_cycle[rate_count - 1])
+                    fail($sformatf("event %0d sets the link period out of order", e));
+                else if (rate_count == MAX_RATES)
+                    fail($sformatf("event %0d is one link period change too many", e));
+                else begin
+                    rate_cycle[rate_count] = cycle;
+                    rate_ps[rate_count] = period;
+                    rate_count++;
+                end
+            end
+
         for (int p = 0; p < preamble_count; p++) begin
             int b;
             b = preamble_base + 10 * p;
@@ -494,16 +549,17 @@ module nprach_bank_tb;
             longint start_ps;
             longint end_ps;
             int kind;
-            start_ps = link_zero_ps + longint'(case_mem[event_base + 3 * e]) * LINK_PERIOD_PS + 1000;
-            end_ps = start_ps + longint'(case_mem[event_base + 3 * e + 2]) * LINK_PERIOD_PS;
             kind = case_mem[event_base + 3 * e + 1];
+            start_ps = link_zero_ps + cycle_ps(longint'(case_mem[event_base + 3 * e])) + 1000;
+            end_ps = link_zero_ps + cycle_ps(longint'(case_mem[event_base + 3 * e])
+                                             + longint'(case_mem[event_base + 3 * e + 2])) + 1000;
             case (kind)
                 1: begin add_action(start_ps, 1, 1); add_action(end_ps, 1, -1); end
                 2: begin add_action(start_ps, 0, 1); add_action(end_ps, 0, -1); end
                 3: begin add_action(start_ps, 0, 1); add_action(start_ps + 3000, 0, -1); end
                 4: begin add_action(start_ps, 2, 1); add_action(end_ps, 2, -1); end
                 5: begin add_action(start_ps, 1, 1); add_action(start_ps + 3000, 1, -1); end
-                6: ;
+                6, 7: ;
                 default: fail($sformatf("event %0d has unknown kind %0d", e, kind));
             endcase
         end
@@ -534,10 +590,21 @@ module nprach_bank_tb;
         forever #(period_ns / 2.0) clk_core = ~clk_core;
     end
 
+    // the period of each link cycle holds from its rising edge to the next
     initial begin
         clk_link = 1'b0;
-        #(LINK_START);
-        forever #(LINK_PERIOD / 2.0) clk_link = ~clk_link;
+        link_edges = 0;
+        zero_edge = 0;
+        #(LINK_START + LINK_PERIOD / 2.0);
+        forever begin
+            longint period;
+            link_edges++;
+            clk_link = 1'b1;
+            period = (zero_edge > 0 && link_edges >= zero_edge) ? period_at(link_edges - zero_edge) : LINK_PERIOD_PS;
+            #(real'(period) / 2000.0);
+            clk_link = 1'b0;
+            #(real'(period) / 2000.0);
+        end
     end
 
     // every variable is set here, because netlist runs fill the rest at random
@@ -570,6 +637,7 @@ module nprach_bank_tb;
         packet_index = 0;
         mark_count = 0;
         mark_index = 0;
+        rate_count = 0;
         detection_next = 0;
         for (int c = 0; c < 8; c++) begin
             period_detections[c] = 0;
@@ -608,7 +676,7 @@ module nprach_bank_tb;
         // watchdog
         fork
             begin
-                #(LINK_PERIOD * (real'(total_cycles) + 2000.0));
+                #(LINK_PERIOD * 2000.0 + real'(cycle_ps(longint'(total_cycles))) / 1000.0);
                 fail("watchdog: the run did not end");
                 finish_run();
             end
@@ -630,7 +698,8 @@ module nprach_bank_tb;
         rst_link_n = 1'b1;
         repeat (16) @(posedge clk_link);
         link_zero_ps = now_ps() + LINK_PERIOD_PS;
-        latency_start = real'(link_zero_ps + longint'(latency_cycle) * LINK_PERIOD_PS) / 1000.0;
+        zero_edge = link_edges + 1;
+        latency_start = real'(link_zero_ps + cycle_ps(longint'(latency_cycle))) / 1000.0;
         #1;
         drive_link(0);
         link_cycle = -1;
