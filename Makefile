@@ -162,15 +162,16 @@ power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
 
 # every stage through the hand-off views, then the sign-off command (with
 # SIGNOFF_FLAGS, for example -j 14), the project's own checks on the final
-# layout (with the spare cells and the abstract against release 1.1) and the
-# hand-off set with the correlation tables, all of them even
-# when one fails
+# layout (with the spare cells, the abstract against release 1.1 and the
+# layout against release 1.2) and the hand-off set with the correlation
+# tables, all of them even when one fails
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; \
 	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) abstract-compare || status=1; \
+	$(MAKE) layout-compare || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -544,6 +545,38 @@ abstract-compare: $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE) flow/abstract_co
 	    tail -n 5 $(ABSTRACT_FAULTS)/moved_pin.log; echo "abstract-compare: refused without the expected message"; status=1; \
 	fi; \
 	echo "abstract-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# the final DEF and GDS against those of release 1.2, rebuilt from the commit
+# that recorded it in the same way as the abstract's reference. The DEF must
+# match byte for byte and the GDS record for record, except for the dates that
+# the GDS writer stamps. A copy with one shape moved must be refused.
+.PHONY: layout-compare
+
+LAYOUT_COMMIT = 7271027534f088dea64e991d487d9f7e9e2f5f88
+LAYOUT_REFERENCE_DIR = $(BUILD)/reference/$(LAYOUT_COMMIT)
+LAYOUT_REFERENCE = $(LAYOUT_REFERENCE_DIR)/build/flow
+LAYOUT_FAULTS = $(FLOW_DIR)/layout_faults
+
+$(LAYOUT_REFERENCE)/final.gds:
+	rm -rf $(LAYOUT_REFERENCE_DIR)/source && mkdir -p $(LAYOUT_REFERENCE_DIR)/source
+	git archive $(LAYOUT_COMMIT) | tar -x -C $(LAYOUT_REFERENCE_DIR)/source
+	env MAKEFLAGS= make -C $(LAYOUT_REFERENCE_DIR)/source BUILD=$(abspath $(LAYOUT_REFERENCE_DIR)/build) THREADS=$(THREADS) \
+	    $(abspath $@) > $(LAYOUT_REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(LAYOUT_REFERENCE_DIR)/build.log; exit 1; }
+
+layout-compare: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(LAYOUT_REFERENCE)/final.gds flow/layout_compare.py \
+    tests/cases/gds_moved_shape.py
+	@mkdir -p $(LAYOUT_FAULTS)
+	@status=0; \
+	python3 flow/layout_compare.py $(LAYOUT_REFERENCE) $(FLOW_DIR) || status=1; \
+	python3 tests/cases/gds_moved_shape.py $(FLOW_DIR)/final.gds $(LAYOUT_FAULTS)/final.gds $(TOP) || status=1; \
+	if python3 flow/layout_compare.py $(LAYOUT_REFERENCE) $(LAYOUT_FAULTS) final.gds > $(LAYOUT_FAULTS)/moved_shape.log 2>&1; then \
+	    echo "layout-compare: the moved shape was not refused"; status=1; \
+	elif grep -q '^FAIL final.gds record .*: XY of a .* in $(TOP)$$' $(LAYOUT_FAULTS)/moved_shape.log; then \
+	    grep -m 2 '^FAIL' $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: the moved shape was refused"; \
+	else \
+	    tail -n 5 $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: refused without the expected message"; status=1; \
+	fi; \
+	echo "layout-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # the clock network of release 1.1 after its tree stage, rebuilt from its
 # commit as for the abstract, in the form of this build's reports
