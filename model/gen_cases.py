@@ -298,8 +298,14 @@ def check_detections(entries, wanted):
 
 
 def smoke():
+    # the carrier's settings come first, in back-to-back link cycles with ENABLE fourth, so that a
+    # link FIFO whose pointers start apart after power-up loses a word that matters
     case = Case("smoke", s0=S0)
-    setup(case, {0: basic(3, 128)})
+    settings = basic(3, 128)
+    words = carrier_words(0, **settings)
+    case.carriers[0] = settings
+    case.schedule.burst(0, [words[index] for index in (2, 3, 5, 7, 0, 1, 4, 6)])
+    setup(case, {})
     case.preambles.append(preamble(3, 128, 0, 12, 5, 0, 0, 0, nominal_start(0, 8), 0, 1000))
     return tune(case, {0: [5]})
 

@@ -683,10 +683,18 @@ module nprach_bank_tb;
         join_none
 
         // power-up reset
-        // Both resets start released and are asserted after four link edges, as at
-        // a chip's power-up. A two-state start can leave a reset synchronizer's
-        // output at 0, and with no falling edge on it the registers behind a
-        // closed clock gate keep their random start.
+        // Both resets assert before the first clock edge, as at a chip's power-up,
+        // and are released for four link edges and asserted again. A two-state
+        // start can leave a reset synchronizer's output at 0, and with no falling
+        // edge on it the registers behind a closed clock gate keep their random
+        // start; the second assertion gives every synchronized reset that edge.
+        #1;
+        rst_core_n = 1'b0;
+        rst_link_n = 1'b0;
+        repeat (12) @(posedge clk_link);
+        #1;
+        rst_core_n = 1'b1;
+        rst_link_n = 1'b1;
         repeat (4) @(posedge clk_link);
         #1;
         rst_core_n = 1'b0;
