@@ -7,8 +7,10 @@ shown with a failing case and checked against the plan and the kit. A second
 set of cases (S1 to S5) came from a later reading of the plan and the
 requirements, a third (F1 to F7) from a review of the landed design, and a
 fourth (H1 to H11) from a reading of release 1.0's hand-off set and layout as
-a chip integration team takes them, and a fifth (P1 to P4) from release 1.1's
-power on the workload and its layout's readiness for a later fix. The
+a chip integration team takes them, a fifth (P1 to P4) from release 1.1's
+power on the workload and its layout's readiness for a later fix, and a
+sixth (T1 to T4) from release 1.2's surviving mutants, read for the inputs
+that no run gave. The
 last column names the bench run (tb, with its case), model check (model, in
 model/checks.py) or flow run that covers the finding; a cover that does not
 exist yet is marked open.
@@ -429,3 +431,54 @@ exist yet is marked open.
        locations stands in the integration notes.
      - make spare-check (with an open input refused) and sign-off
        structure, placement (record r15)
+   * - T1
+     - Every run had clk_link at 16.276 ns against clk_core at 8.68 ns, and
+       the interface gave neither the range of link rate that the bank takes
+       nor the outcome beyond it. No run reached the channelizer's stall,
+       where survivors 6 and 102 of release run r15 sit.
+     - medium
+     - The interface specification states the range (Link rate): a link
+       period from 1.75 to 2.0 core periods, the fast edge from the
+       channelizer's frame budget (plan, Rates and cycle budgets). Beyond
+       the fast edge, words that arrive at a full link FIFO are lost, every
+       later mark is misplaced (status 52), and a reset realigns the bank.
+       The bench takes the link period from the case and the model follows
+       it. Mutant 6 is caught. Mutant 102 changes only which words are lost
+       beyond the edge, which no check at the ports sees.
+     - tb delays (fast edge, then beyond it, the misplaced mark and the
+       realignment after a link reset), tb levels (slow edge), model link;
+       records r19, r20
+   * - T2
+     - A word accepted by the link just before a reset had no stated
+       outcome, and survivor 27 (link FIFO pointers never reset) is in that
+       logic.
+     - low
+     - The interface specification states it (Words before a reset): a word
+       decoded before a link reset alone is kept, one decoded before a core
+       reset or both resets is cleared with the settings, and one that has
+       not entered the FIFO when a reset asserts is lost. With the nominal
+       clocks a word three link cycles ahead of the reset is decoded, one in
+       its own cycle is lost, and one or two cycles ahead can be either.
+       Mutant 27 was hidden by the bench's power-up, which let the link push
+       a word of all ones before the first reset. The bench now asserts both
+       resets before the first clock edge and smoke sends its settings back
+       to back, so the mutant loses a word and is caught.
+     - tb reset_link (link reset alone), tb reset_core (core reset alone and
+       both at once), tb smoke (power-up), model link; records r19, r20
+   * - T3
+     - Survivors 1, 12, 20, 95, 103 and 107 of run r15 had no test and no
+       stated reason from the input rules, and the causes of 12, 20 and 107
+       came from reading alone.
+     - low
+     - Each was built by hand and run, and its cause traced (record r20),
+       which gives for each either the test or the input rule that keeps it
+       out of reach.
+     - record r20; make gate-test-pins (12)
+   * - T4
+     - The pending mutant row began with 'tool:' although test gaps, not
+       the sign-off's prover, stood between the design and the bar.
+     - low
+     - With mutants 6 and 27 caught the drawn set meets the bar, so the row
+       is removed. The prover's limit on the link FIFO's storage remains and
+       is recorded (record r20).
+     - sign-off mutants (record r20)

@@ -53,9 +53,75 @@ bank is not aligned, and frame marks must follow each other by exactly
 A word at the port is accepted only while the handshake of the plan (Link FIFO
 and reset handshake) runs. Words are ignored while either reset is asserted,
 and for up to 12 link cycles after the later of the two resets ends, while
-the start handshake completes. A word
-that arrives when the link FIFO is full is lost; at the stated link rate the
-FIFO cannot fill, because the core reads a word in every core cycle.
+the start handshake completes. A word that arrives when the link FIFO is full
+is lost. Within the link rate range below the FIFO cannot fill, because the
+core reads a word in every core cycle and the channelizer keeps up with the
+samples.
+
+Link rate
+~~~~~~~~~
+
+The link clock is asynchronous to the core clock, and the bank is specified
+for a link period T_link from 1.75 to 2.0 core clock periods T_core (nominal
+1.875). At the nominal core clock this is a link clock from 57.6 to 65.83 MHz.
+No sample is lost anywhere in this range, and the report words are those of
+the nominal clocks.
+
+The fast edge comes from the channelizer's frame budget (plan, Rates and cycle
+budgets). The slow edge is not a limit of the design: a slower link loses no
+sample either, because every budget counts core cycles per link word or per
+occasion, but it lies outside the specified range because no test runs there.
+The sign-off times clk_link at its nominal 16.276 ns. Its worst setup slack
+there is 6.10 ns at the slow corner (the hand-off timing report of the func
+mode), well above the 1.09 ns by which the fast edge shortens the period, and
+the crossings are bounded in time, not in cycles.
+
+Beyond the fast edge the channelizer falls behind the link by 1/4 - r/7
+samples a link cycle, with r = T_link / T_core. It holds the sample that would
+close a third frame, and the link FIFO fills behind it. Once the FIFO is
+full, every word that arrives while it is full is lost, samples and packets
+alike, while the held words keep their order. The bank does not report the
+loss itself, and keeps its alignment:
+
+- The sample count runs behind the link by the lost samples, so every later
+  frame mark is misplaced. It is reported with status word 52 and otherwise
+  ignored.
+- Frame ticks, settings copies and occasions come late by the lost samples,
+  and an occasion that uses a channelizer frame with a lost sample reports
+  undefined detections.
+- A packet word lost at the full FIFO is not applied.
+
+The bank recovers only at a link reset or a core reset. The first frame mark
+after it aligns the bank again, and with the link back in the range no sample
+is lost from then on. The held samples drain at r/7 - 1/4 samples a link
+cycle once the link is back in the range (at the nominal clocks within about
+3,600 link cycles), and words that arrive before then can still be lost.
+
+Words before a reset
+~~~~~~~~~~~~~~~~~~~~
+
+A word sampled at a rising edge of clk_link enters the link FIFO at the next
+rising edge, and the core decodes it within three core cycles after that. A
+word is lost when a reset asserts before that next edge. A word that
+entered the FIFO more than three core periods before either reset asserts
+has been decoded. In between, the word is applied or lost as a whole, because
+the write pointer and the run flag reach the core through separate
+synchronizers.
+
+=============================  =============================================================
+Reset                          Outcome for a word decoded before it
+=============================  =============================================================
+rst_link_n alone               applied, and kept after the reset like every setting
+rst_core_n alone               cleared with the settings
+both at once                   cleared with the settings, as for rst_core_n alone
+=============================  =============================================================
+
+With the nominal clocks and a reset asserted just after the clk_link edge of
+link cycle R, a packet word of link cycle R - 3 or earlier is decoded, one of
+cycle R is lost, and one of cycle R - 2 or R - 1 can be either. The
+coefficient write buffer is cleared by a core reset, so a COEF_WRITE decoded
+in the last 128 link cycles before rst_core_n asserts may or may not reach the
+loading bank. A full load after a core reset defines every tap again.
 
 Packets
 -------

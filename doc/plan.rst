@@ -63,7 +63,15 @@ timing engine         48 candidates x 8 carriers x 256 bins x 4 terms         46
 
 Sample writes stall the MAC read stream by one cycle each, so a frame takes at
 most 112 cycles of its 120 and the channelizer keeps a margin of 7% against
-clock tolerance. Coefficient writes use only the cycles in which the MAC
+clock tolerance. The link delivers a frame in 64 link cycles, so the
+channelizer keeps up while 64 T_link >= 112 T_core, that is for a link period
+of at least 1.75 core periods (a link clock up to 65.83 MHz at the nominal
+core clock, or a core clock down to 107.5 MHz at the nominal link clock).
+Every other unit has a larger margin at that edge, and a slower link only
+adds idle cycles, so this is the fast edge of the link rate range that the
+interface specification states (Link rate). At the fast edge the 16 stall
+cycles of a frame are its only cycles without a MAC read, which still drain
+coefficient words faster than one in 16 link cycles. Coefficient writes use only the cycles in which the MAC
 stream issues no read (idle and stall cycles, 24 in every 120), so they never
 slow the channelizer.
 

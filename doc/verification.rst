@@ -67,7 +67,9 @@ released both resets and waited 16 link cycles. Input sample u (test signal
 above) is sent in link cycle S0 + 4u, and every other link cycle carries a
 packet word from the case or idle (tag 0, data 0). The link is driven as
 scheduled during a reset event as well, so the words of that time reach a
-design that must ignore them.
+design that must ignore them. The link period is 16.276 ns unless an event of
+kind 7 changes it, and clk_core runs at the period that the sign-off passes
+(8.68 ns).
 
 The file starts with a header of 16 words:
 
@@ -108,7 +110,12 @@ Event  Action of the testbench
 4      rpt_ready held low for the duration, over the normal rpt_ready drive
 5      rst_link_n low for 3 ns (duration ignored)
 6      the sample of that link cycle carries tag 2 (a misplaced frame mark)
+7      from the rising edge of that link cycle on, clk_link edges are the duration
+       apart, in ps (an even number from 10,000 to 40,000)
 =====  ==========================================================================
+
+Events of kind 7 come in link cycle order. The testbench times every other
+event from the link cycle edges that these periods give.
 
 In a back-pressure case (flag bit 0) the testbench checks that the received
 detections form an ordered subsequence of the expected list, and that each
@@ -162,13 +169,21 @@ stops with an error when a case would depend on one:
 - A carrier's search ends within 4 ms (245,760 link cycles) of the last
   sample of its last group. No frame mark that could change that carrier,
   no reset, no change of TIMING_OFFSET and no status word falls inside that
-  window.
+  window. In a case whose link runs faster than nominal against the core
+  clock, this bound and the other margins counted in link cycles grow by the
+  ratio of the nominal link period to the shortest one.
 - Words in a reset, in the first link cycle after it, and up to 64 link
   cycles after it: only the first cycle after a reset carries a packet, which
-  must be ignored. A packet up to 32 link cycles before a link reset may or
-  may not arrive, so it rewrites a setting with its current value.
+  must be ignored. A packet word before a reset is decoded when it enters the
+  link FIFO more than three core periods before the reset asserts, and lost
+  when the reset asserts before it enters (interface specification, Words
+  before a reset). A packet in between before a link reset alone rewrites a
+  setting with its current value. Before a core reset, alone or with the link
+  reset, any packet but a coefficient word may fall in between, and no
+  coefficient word falls in the 256 link cycles before it.
 - COEF_WRITE words drain at no less than one in 16 link cycles and no more
-  than 0.375 a link cycle while samples stream. The drop count of a load
+  than 0.375 a link cycle while samples stream (r - 1.5 a link cycle when the
+  link period is r core periods and r is above 1.875). The drop count of a load
   must be the same at both rates, or saturated at 16,383. A swap that is
   accepted while samples stream takes effect at a frame that no used sample
   depends on. A COEF_WRITE after a swap arrives either before the buffer can
@@ -176,6 +191,14 @@ stops with an error when a case would depend on one:
   has taken effect at the lower rate.
 - Channelizer history and decimator state from before the alignment mark
   count as zero in the model and are never used by an occasion.
+- A stretch of link cycles beyond the fast edge of the link rate range must
+  lose samples for sure: its backlog of 1/4 - r/7 samples a link cycle must
+  reach twice the 64 samples that the channelizer, the link FIFO and the
+  receiver can hold. No packet, frame mark or reset falls in it or in twice
+  the time that the next stretch needs to drain 64 samples. After it, every
+  frame mark of the same alignment gives status word 52, no occasion of that
+  alignment may still use samples, none may become due, and no packet
+  arrives until a reset.
 
 Settings copied at the frame mark of decimated sample 2400a reach the carrier
 shifter from channelizer frame 9600a + 4 on, and the NCO phase of a frame is
@@ -193,7 +216,8 @@ says otherwise.
 ============  ==========  ===============================================================
 Case          Link time   Contents
 ============  ==========  ===============================================================
-smoke         14.5 ms     one carrier, one preamble, no noise
+smoke         14.5 ms     one carrier, one preamble, no noise, the carrier's settings first
+                          in back-to-back link cycles with ENABLE fourth
 workload      18.5 ms     eight aligned carriers, format 1, 48 subcarriers, one or two
                           preambles each with noise, latency reference
 reset_link    24.5 ms     rst_link_n in an occasion with a packet in flight, a packet
@@ -224,10 +248,26 @@ ghost         44.5 ms     48 subcarriers at two repetitions with strong preamble
 cells         20.3 ms     cell identities 1 and 503 at two repetitions, 24 subcarriers,
                           a preamble on every candidate of the carrier with cell 503,
                           and a format 1 carrier that shares its memory bank
-delays        15.5 ms     preambles at 0, 50 and 260 us, the last in format 1
-levels        20.1 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
-                          150 at one, each reported in the bin of its delay
+delays        28.8 ms     preambles at 0, 50 and 260 us, the last in format 1, with the
+                          link period at the fast edge (15.19 ns); after the searches
+                          8,192 link cycles at 13.02 ns lose samples, the next mark is
+                          misplaced (status 52), a link reset follows at the nominal
+                          period, and the mark after it aligns the bank without a word
+levels        21.4 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
+                          150 at one, each reported in the bin of its delay, with the
+                          link period at the slow edge (17.36 ns)
 ============  ==========  ===============================================================
+
+reset_link also writes TIMING_OFFSET in the last cycles before its link
+reset: 8'h10 four cycles ahead, the default 8'hFE three cycles ahead, which
+must be applied, and 8'h20 in the reset's own cycle, which must be lost. The
+threshold write two cycles ahead may or may not arrive and rewrites the
+current value. reset_core ends its set-up with both resets at once, right
+behind a burst of TIMING_OFFSET 8'h10 in every free cycle from 16 cycles
+ahead up to the resets' own cycle, with 8'h30 in the first cycle after them
+and a full reload. In both cases the detection at the next mark must carry
+the default offset, which the testbench also checks against the preamble's
+delay.
 
 Model runs
 ----------
@@ -260,6 +300,10 @@ levels     amplitude 6,000 at 128 repetitions and 150 at one repetition,    25 s
 timing     delays of 0 and 50 us in both formats and 260 us in format 1 at  3 s
            the reset timing offset: within one bin of the delay, and zero
            delay in bin 0
+link       the fast edge from the channelizer's budget (112 core cycles a   0 s
+           frame of 64 link cycles), one misplaced mark after 8,192 link
+           cycles at 1.5 core periods, a word three cycles ahead of a link
+           reset applied and one two cycles ahead refused as undecided
 =========  ===============================================================  ====
 
 With the reset timing offset of -2, a preamble at zero delay peaks 0.47 bins
@@ -319,6 +363,36 @@ reset_core file gave its expected words on that copy. With both pointer resets
 taken from rst_core_n alone, the case passes, because both pointers restart at
 0 together.
 
+The link clock's period comes from the case (event kind 7). Each new check of
+the link rate range and of words before a reset was seen to fail once, on a
+copy of the RTL or a model changed by hand (scratch builds, not in the
+project):
+
+=====================================  ==========================================  =====================================================
+Check                                  Change                                      Failure
+=====================================  ==========================================  =====================================================
+words match the model at a link        delays with its whole first part at         ``word 0 is 1a000000, expected 02004e34`` and more
+period of the case                     14.50 ns, beyond the fast edge, against
+                                       the words of the fast edge
+misplaced mark after lost samples      channelizer's sample-ready stuck at 1       ``6 words received, 7 expected; next expected
+                                       (drawn mutant 6)                            1a000000``
+alignment again after the link reset   the link reset does not clear the           ``word 1a000000 at link cycle 1847300, none expected``
+                                       alignment
+word three cycles ahead of a link      model that applies the word of the          ``word 1 is 04854aac, expected 0487c680``
+reset applied, own cycle lost          reset's own cycle
+no word of a burst applied after       model that keeps the settings when both     ``word 0 is 050a4ae5, expected 05014ae5``
+both resets at once                    resets assert at once
+=====================================  ==========================================  =====================================================
+
+The sample-ready mutant passes delays at the fast edge, so at 1.75 core
+periods the channelizer never holds a sample there. The mutant that inverts
+the settings unit's FIFO pop term (drawn mutant 102) passes the whole of
+delays: beyond the fast edge it drops the held sample instead of letting the
+FIFO fill, so samples are lost in both designs and the next mark is misplaced
+in both. Only which words are lost differs. The case sends no packet in that
+stretch, and the model cannot say which packets a full FIFO loses, so no
+check at the ports tells the two apart.
+
 The twelve runs take 276 to 466 s of simulation together in the sign-off's
 Verilator build, depending on the load of the machine, against the
 sign-off's guide of 40 s. Every case needs at least the 8 ms start time of an
@@ -341,12 +415,27 @@ subcarrier's tone placement, and levels at 128 repetitions.
 Power-up
 ~~~~~~~~
 
-The testbench starts with both resets released, asserts them together 1 ns
-after the fourth rising edge of clk_link, and releases them together 12 link
-cycles later, as at the chip's power-up. Link cycle 0 follows 16 link cycles
-after the release.
+The testbench asserts both resets together at 1 ns, before the first edge of
+either clock, as at the chip's power-up, and releases them together 12 link
+cycles later. It asserts them again 1 ns after the fourth rising edge of
+clk_link after that release, and releases them together 12 link cycles
+later. Link cycle 0 follows 16 link cycles after the second release.
 
-The release before the first assertion matters in a two-state simulation that
+The first assertion comes before any clock edge, so no link word can enter
+the link FIFO before the pointer reset, and a design whose FIFO pointers are
+not reset starts with its write pointer's binary and Gray forms apart (from
+all ones in the sign-off's mutant runs). The smoke case then sends its
+carrier's eight setting words in back-to-back link cycles, ENABLE fourth.
+With the pointer reset removed (drawn mutant 27), the first word pushed
+moves the Gray pointer by six places, the core reads five words that were
+never written (all ones, which decode as packets to the ignored address
+0xFF), and the FIFO looks full to the link side until the read pointer's
+move arrives, so ENABLE is lost and smoke failed with ``0 words received, 2
+expected; next expected 02804e2e``. With the bench of release 1.2, which
+started with both resets released, the link pushed a word of all ones at the
+first edge, which put the mutant's pointers in step before any real word.
+
+The release before the second assertion matters in a two-state simulation that
 starts every register at a random value. The second flop of the core reset
 synchronizer can start at 0, and with both resets asserted from time 0 the
 synchronized reset then never falls. Registers with an asynchronous reset
@@ -388,7 +477,10 @@ four with this testbench pass.
 Because link cycle 0 now comes four link periods later, which is 7.5 core
 periods, the phase of clk_core at a given link cycle has moved by half a
 period. The workload case's latency figure changed from 397,563 to 397,562
-core cycles for that reason. All twelve cases pass the sign-off's bench check
+core cycles for that reason. The assertion before the first clock edge of
+release 1.2.1 moves link cycle 0 by another 16 link periods, and the figure
+reads 397,563 again. The six seeds of ``make bench-powerup`` pass with that
+testbench as well. All twelve cases pass the sign-off's bench check
 with this testbench. The two copies of the RTL built by hand in section
 Testbench (link FIFO pointers on the core reset alone, report slots' valid
 flags out of the core reset) still fail reset_core and reset_busy with the
@@ -455,9 +547,8 @@ mux's request fields loaded in every cycle, which change only power.
 runs/r15_mutants.rst gives each survivor its cause; the causes of the new
 three were found by reading the RTL and the SRAM model, not by runs. The
 mutant check could not try the survivors for equivalence, because its prover
-cannot model a memory cell of the RTL. The bench and its cases are held for
-1.2, so the item stands in tb/pending until a scan-mode or power-sensitive
-test can be added.
+cannot model a memory cell of the RTL. The bench and its cases were held
+for 1.2, so the item stood in tb/pending in that release.
 
 The cell is the link FIFO's storage, whose eight words 1.2 writes under a
 clock gate each. Yosys maps a memory with one write clock only, so the
@@ -469,3 +560,16 @@ survivor 12 alone: the flattened RTL must have every clock gate's test pin
 on the scan_en port, and ``make gate-test-pins-faults`` ties one test enable
 low in a copy, which the check must refuse. Both run in CI. Survivor 20 has
 no such check.
+
+Release 1.2.1 keeps 1.2's RTL and the sign-off's seed, so its release run r20
+drew the same mutants, and the bench caught 27 of 30 and 16 of 20: mutant 6
+fails delays beyond the fast edge and mutant 27 fails smoke after the new
+power-up (section Testbench and Power-up). Record r20's mutant file gives the verdict
+of every survivor of run r15, each built by hand and run: 1 and 103 are out of
+reach of any legal input, because every core reset holds over a core edge at
+which their input is 0; 20, 95 and 107 change no port in any run; 12 shows
+only when scan_en rises, which the functional rules exclude; 27 was reachable
+and is caught since the power-up asserts the resets before the first clock
+edge. Mutant 102 still survives, because beyond the fast edge it loses other
+words than the design does, and no check at the ports tells which words a
+full FIFO loses.

@@ -179,3 +179,21 @@ in ns; area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+   * - r19
+     - r19_link_rate_resets.rst
+     - RTL bench: the link clock's range and beyond it, words before a reset, power-up with the resets asserted before the first clock edge, each new check failed once on a changed copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r20
+     - r20_release.rst, r20_mutants.rst
+     - release run of 1.2.1 on a fresh clone (SIGNOFF PASS with the release bars, mutants 27 of 30), layout equal to 1.2's
+     - +1.118
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,309,950 (cells)

@@ -1,5 +1,5 @@
 name,figure,value
-nprach_bank,bench_report_latency_cycles,397562
+nprach_bank,bench_report_latency_cycles,397563
 nprach_bank,cell_area_um2,1.30995e+06
 nprach_bank,core_area_um2,3.98522e+06
 nprach_bank,die_area_um2,4.0773e+06

@@ -11,28 +11,35 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout of release 1.2 (`make picture-routed` on its release
-build): history and coefficient macros in a row at the north-west corner beside the channelizer,
+The routed layout of release 1.2, which release 1.2.1 keeps (`make
+picture-routed` on 1.2's release build): history and coefficient macros in a row at the north-west corner beside the channelizer,
 the filter-state macro west of the keep-out, the four 512x64 strips facing one
 channel in the south-east, the process-monitor keep-out at the north-east
 corner, Metal5 and TopMetal1 grid.
 
-**Release 1.2: not signed off with the release bars, one item open.** A
-fresh clone with an empty build folder was built at commit `5c755d7`; the
-sign-off record was renewed on that build (commit `7271027`, record r14),
-and `make signoff SIGNOFF_FLAGS="-j 14 --release"` ran on the same build at
-commit `7271027` (record r15). The sign-off passed 29 of its 30 applicable
-checks; mutants failed, 25 of 30 drawn mutants caught against the bar of 26
-(record r15, runs/r15_mutants.rst), and stands in tb/pending. The own
-checks, the spare cell check, the abstract comparison with 1.1 and the views
-check of the hand-off set passed in the same call. It draws 31.6 mW on the
-workload against 62.1 mW for 1.1 (goal 50.0 mW), with the die, pins, bus
-order and abstract of 1.1. See Status for what is open.
+**Release 1.2.1: signed off with the release bars.** A fresh clone of commit
+`18e09dd` with an empty build folder was built and signed off by `make
+signoff SIGNOFF_FLAGS="-j 14 --release"` (record r20): SIGNOFF PASS, 30
+checks passed and nothing pending. The own checks, the spare cell check, the
+abstract comparison with 1.1, the layout comparison with 1.2 and the views
+check of the hand-off set passed in the same call. The bench caught 27 of 30
+drawn mutants (bar 26) and 16 of 20 in control logic (bar 14). The block
+draws 31.6 mW on the workload against 62.1 mW for 1.1 (goal 50.0 mW), with
+the die, pins, bus order and abstract of 1.1. Later commits change documents
+and records only. See Status for what is open.
+
+Release 1.2.1 changes the bench, its cases, the model and the documents, and
+keeps 1.2's RTL, constraints, flow and layout: the release build's final DEF
+equals 1.2's byte for byte and its GDS record for record, dates aside (`make
+layout-compare`, record r20). Release 1.2 (commit `7271027`, records r13 to
+r18) was not signed off with the release bars: its release run r15 caught 25
+of 30 drawn mutants against the bar of 26.
 
 ## Releases
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
+| 1.2.1 | `18e09dd` | runs/r19_link_rate_resets.rst, r20_release.rst, r20_mutants.rst | the bench at the link clock's range and beyond it, words before a reset, a power-up with the resets asserted before the first clock edge; the layout of 1.2; signed off with the release bars (mutants 27 of 30) |
 | 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst, r18_clock_driver_wires.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
@@ -47,21 +54,46 @@ file:
     git show main:signoff/nprach_bank.limits.toml > signoff/nprach_bank.limits.toml
     make signoff SIGNOFF_FLAGS="-j 14"
 
-Since release 1.2 the locked files also hold the bench and its cases, in
-their 1.1 form. 1.0's bench starts without the power-up reset of review row
-H11, so in 1.0's checkout the lock check now fails on tb/nprach_bank_tb.sv
-alone (checked with `signoff run ... --only lock`); the rest of its sign-off
-was not run again.
+The locked files are the limits file alone, so with that file in place 1.0's
+lock check passes, and 1.1's and 1.2's pass as committed (each checked with
+`signoff run ... --only lock` in its own checkout; the rest of their
+sign-off was not run again). Releases 1.1 and 1.2 are rebuilt the same way
+from their own commits:
 
-Release 1.1 is rebuilt the same way from its own commit, whose locked files
-still match (its lock check passes as committed):
-
-    git worktree add ../nprach_bank-1.1 5851e0b
-    cd ../nprach_bank-1.1
+    git worktree add ../nprach_bank-1.2 7271027
+    cd ../nprach_bank-1.2
     make signoff SIGNOFF_FLAGS="-j 14"
 
-`make abstract-compare` and `make clock-report` rebuild 1.1 from that commit
-through its views in build/reference/ and compare with it.
+`make abstract-compare` and `make clock-report` rebuild 1.1 from its commit
+(`5851e0b`) through its views in build/reference/ and compare with it, and
+`make layout-compare` rebuilds 1.2 from its commit there and compares the
+final DEF and GDS.
+
+### What changed in 1.2.1
+
+The RTL, constraints, flow and layout are 1.2's. The bench, its cases, the
+model and the documents changed (rows T1 to T4 of the design review table in
+doc/design_review.rst):
+
+- The interface specification states the link rate range: a link period from
+  1.75 to 2.0 core periods, the fast edge from the channelizer's frame budget
+  (plan, Rates and cycle budgets). Beyond the fast edge, words that arrive at
+  a full link FIFO are lost, every later frame mark is reported as misplaced,
+  and a link or core reset realigns the bank (interface, Link rate).
+- It states the outcome of a word accepted just before a reset (interface,
+  Words before a reset).
+- The bench takes the link period from the case. delays runs at the fast
+  edge and then beyond it, with the misplaced mark and the realignment after
+  a link reset checked at the ports; levels runs at the slow edge.
+  reset_link and reset_core send packet words in the last link cycles
+  before a link reset, a core reset and both at once, and check their
+  effect after it.
+- The power-up asserts both resets before the first clock edge, and smoke
+  sends its settings back to back, which catches a link FIFO whose pointers
+  are never reset.
+- The model follows the link period, refuses a case whose words depend on an
+  undecided race with a reset, and gains the check ``link``.
+- `make layout-compare` compares the build's layout with 1.2's.
 
 ### What changed in 1.2
 
@@ -121,26 +153,22 @@ table in doc/design_review.rst):
 
 ## Targets and results
 
-Figures of release 1.2: the release run r15 and the record run r14 on the
-build of commit `5c755d7` (fresh clone, empty build folder; commit `7271027`
-adds the renewed sign-off record), records r13 to r15 in runs/ and
-runs/signoff.csv. Later commits change no stage's input: documents, records,
-and scripts that check or report on a built layout (the floorplan check now
-counts the spare flip-flops apart, the power breakdown takes the spare cells
-as a unit), tb/pending, which now lists the mutant item, the RTL check
-of the clock gates' test pins (r17), the chip-driver and wire-resistance
-reports (r18), and stamps that leave out the build folder's path (a rerun of
-every stage on the release build then gave the same final DEF). Release 1.1's
-figures are in records r08 to r11.
+Figures of release 1.2.1: the release run r20 on a fresh clone of commit
+`18e09dd` with an empty build folder (runs/r20_release.rst). Its final DEF
+equals release 1.2's byte for byte and its GDS record for record, dates
+aside, so the layout figures are those of 1.2's records r13 to r18 as well,
+and the sign-off's timing, power, IR and layout figures of r20 equal r15's.
+runs/signoff.csv holds the recorded figures. Release 1.1's figures are in
+records r08 to r11.
 
-| Target | Specification | Measured (1.2, r14 and r15) | Check |
+| Target | Specification | Measured (1.2.1 r20, layout figures also 1.2 r14 and r15) | Check |
 |---|---|---|---|
 | power on the workload | at most 50.0 mW (goal of 1.2) | 31.6 mW (1.1: 62.1); by unit in r14_breakdown_1.2.rst | sign-off power, goals |
 | core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +1.118 ns slack (extracted); 1.1: +1.233 | sign-off slack |
 | hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.108 ns at fast, in func, shift and capture | sign-off slack |
 | scan test | shift and capture at 25 MHz | shift +27.15 ns, capture +6.94 ns setup | sign-off slack |
 | link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns in func and capture | sign-off crossings, constrained |
-| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,562 | sign-off bench, workload case |
+| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,563 (r20; 397,562 in 1.2, link cycle 0 moved with the power-up) | sign-off bench, workload case |
 | cells | about 32,000 placed | 58,209 synthesized (1.1: 60,961), 70,583 placed without fill (590 spares and 236 ties among them); planned size corrected (plan, section Size and lane count) | sign-off size, placement |
 | SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | sign-off macros |
 | outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), as 1.1; 52.2% at the start with the frozen die | sign-off goals, floorplan check |
@@ -151,9 +179,10 @@ figures are in records r08 to r11.
 | static IR drop | 3% per rail, shared with the chip | 0.16% (1.87 mV) on VSS, 0.09% on VDD (1.1: 0.16%, 0.12%); the chip keeps 2.5% (integration notes) | sign-off ir |
 | layer RC before routing | within 5% of the extracted block | within 2.7% (Metal1 to Metal4), 4.1% (Metal5 capacitance) | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | make correlation |
-| bench | every run passes | 12 of 12, on both netlists from four starts | sign-off bench, gatesim |
-| coverage | 90% lines and branches | 97.8% lines, 94.7% branches | sign-off coverage |
-| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 25 of 30 (83.3%, fails by one), 16 of 20 (r15, runs/r15_mutants.rst) | sign-off mutants |
+| bench | every run passes | 12 of 12, on both netlists from four starts (r20) | sign-off bench, gatesim |
+| link rate | no sample lost over the interface's range | link period 1.75 (delays) and 2.0 (levels) core periods, misplaced mark and realignment beyond the fast edge (r19, r20) | sign-off bench |
+| coverage | 90% lines and branches | 98.1% lines, 95.1% branches (r20) | sign-off coverage |
+| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 27 of 30 (90%), 16 of 20 (80%) (r20, runs/r20_mutants.rst); 1.2: 25 of 30 | sign-off mutants |
 | scan | 8 chains, chain 7 on clk_link | 7 x 1,531 to 1,532 and 331 flops, shift simulation passes; spare flip-flops on no chain | make own-checks |
 | spare cells | about 1% in NAND2, NOR2, AND2, INV, BUF, MUX2 and scan flip-flops | 590 in 59 groups on a 208.7 um grid, inputs tied, an open input refused | make spare-check |
 | clock gates | the kit's, test enable on scan_en | 191 (1.1: 78), 96.5% of the flip-flops behind one | sign-off structure; r14 breakdown |
@@ -161,47 +190,55 @@ figures are in records r08 to r11.
 ## Status
 
 Closed: specification (the plan and the interface in doc/), design review
-table (R1 to R16, S1 to S5, F1 to F7, H1 to H11, P1 to P4), reference model
-and model checks, RTL of every unit, self-checking testbench of twelve cases
-and its power-up runs, constraints of the func, shift and capture modes,
-technology set-up, synthesis, floorplan, grid, scan, placement, clock tree,
-routing, ECO, GDS, hand-off views and the hand-off set (`make handoff`), the
-flow's reference manual (doc/flow.rst), integration notes, correlation
-tables (runs/correlation.rst), the project's own checks and CI, release 1.0
-(records r05 to r07), release 1.1 (records r08 to r11) and the power
-recovery of release 1.2: the breakdown of 1.1 (record r12), the power
-estimate and its correlation (r13), the gated RTL, the flow's recovery, tree
-and hold changes, spare cells, and the release build's sign-off record and
-power breakdown (r14), the release run r15, in which every check but mutants passed with the release bars, the deck's extra rules on its GDS (r16, passed), the gate test-pin check for the mutant prover's limit (r17), and the chip-driver table and 125 C wire estimate measured again on 1.2's build (r18).
+table (R1 to R16, S1 to S5, F1 to F7, H1 to H11, P1 to P4, T1 to T4),
+reference model and model checks, RTL of every unit, self-checking testbench
+of twelve cases and its power-up runs, constraints of the func, shift and
+capture modes, technology set-up, synthesis, floorplan, grid, scan,
+placement, clock tree, routing, ECO, GDS, hand-off views and the hand-off set
+(`make handoff`), the flow's reference manual (doc/flow.rst), integration
+notes, correlation tables (runs/correlation.rst), the project's own checks
+and CI, release 1.0 (records r05 to r07), release 1.1 (records r08 to r11),
+release 1.2's power recovery (records r12 to r18, not signed off with the
+release bars), and release 1.2.1: the link rate range and the outcome of
+words before a reset in the interface, the bench at both edges of the range
+and beyond the fast one, the power-up with the resets asserted before the
+first clock edge, each new check seen to fail once (r19), every survivor of
+run r15 built by hand and run (r20), and the release run r20, signed off with
+the release bars on a fresh clone with a layout equal to 1.2's.
 
 Open:
 
-- The bench's twelve runs take 595 to 618 s against the sign-off's guide of
-  40 s (269 to 466 s in 1.1). Every case needs the 8 ms start time of an
-  occasion, and most of the simulator's time goes to the clock gates, 191
-  of them in 1.2. The bench and its cases are locked for 1.2, so nothing
-  was cut.
+- The bench's twelve runs take 597 s (r20) against the sign-off's guide of
+  40 s (595 to 618 s in 1.2, 269 to 466 s in 1.1). Every case needs the 8 ms
+  start time of an occasion, and most of the simulator's time goes to the
+  191 clock gates. The checks of 1.2.1 lengthened delays from 15.5 to 28.8
+  ms of link time and levels from 20.1 to 21.4 ms, which adds about 19 s of
+  simulation (33 to 51 s and 40 to 41 s, the old and new cases on one build
+  side by side, record r19), about 3%. The sign-off's total, 597 s against
+  618 s in r15, varies with the machine's load by more than that.
 - The requirement's 32,000 placed cells is not met: 70,583 are placed
   without fill, 58,209 synthesized. The plan corrects the planned size
   (section Size and lane count).
-- Mutants: release run r15 caught 25 of the 30 drawn mutants against the
-  sign-off's bar of 26 (control 16 of 20, above its bar), so 1.2 is not
-  signed off with the release bars (tb/pending, row nprach_bank:mutants:all).
-  Six survivors are 1.1's; three are new and sit in the clock gating: a gate's
-  test enable held at 0 (scan only), and a read register and a request gate
-  opened in every cycle (power only). runs/r15_mutants.rst gives each its
-  cause; the causes of the new three come from reading the RTL and were not
-  run by hand. Better tests (a scan-mode or power-sensitive case) wait until
-  the bench and its cases are no longer held.
+- Survivors of the mutant check in r20 (runs/r20_mutants.rst): 1 and 103
+  (a register of the timing engine that loads 0 in reset instead of being
+  cleared) and 20 and 107 (power only) change no port under any legal input,
+  which the hand runs show; 95 changes no port in the runs made, and that
+  the extractor can never hold a bank for a whole batch rests on reading; 12
+  (a clock gate's test pin held at 0) shows only with scan_en at 1, which a
+  scan shift of the stitched netlist would catch (reading only; `make
+  gate-test-pins` checks the pin); 102 loses other words than the design
+  beyond the fast edge of the link rate, which no check at the ports tells
+  apart.
 - The sign-off's mutant prover cannot model the link FIFO's storage, which
   1.2 writes under a clock gate per word (a memory with eight write clocks),
-  so it set aside no survivor. Its rules set aside a clock gate's test pin
-  stuck at 0 while scan_en is held at 0, which survivor 12 is, and which runs
-  r05 and r10 set aside on the same pin. The pending row's reason therefore
-  begins with 'tool:'. `make gate-test-pins` stands in for that one survivor:
-  all 191 gates have their test pin on scan_en (record r17), and the check
-  refuses a copy with one test enable tied low. It does not show that the
-  bar would be met, since a set-aside mutant is replaced by another draw.
+  so it tries no survivor for equivalence and sets none aside (record r17).
+  The bar is met without it, so no row is pending.
+- The link rate range is tested at its two edges and at one point beyond the
+  fast edge. No run covers a link slower than 2.0 core periods, a short
+  excursion beyond the fast edge that loses no sample, or packet words while
+  the FIFO is full. A word one or two link cycles ahead of a reset may or may
+  not be applied, and the cases send only words whose two outcomes look the
+  same.
 - The sign-off times with its own copies of the kit's Liberty (revision
   0.1.3), the flow and the hand-off views with the kit's installed revision
   0.1.4: the worst setup slack reads +1.118 ns at sign-off (an SRAM's read
@@ -215,10 +252,9 @@ Open:
 - The capture mode holds both resets inactive, so capture patterns do not
   cover the registers' reset inputs (integration notes, section Test modes).
 
-The bench's pending list (tb/pending) is locked for 1.2 with one row, `*`,
-which the project may narrow: it now holds the mutant item alone. Of the
-open items, only the mutant prover's limit above lies with the sign-off
-command.
+Nothing is on the bench's pending list or signoff/pending. None of the open
+items above lies with the sign-off command except the prover's limit, which
+no longer stands between the design and a bar.
 
 ## Use
 
@@ -239,6 +275,7 @@ kit is read from `$PDK_ROOT`.
                                      # a sign-off run's power by unit and class
     make spare-check                 # spare cells of the routed layout
     make abstract-compare            # the abstract against release 1.1's
+    make layout-compare              # final DEF and GDS against release 1.2's
     make clock-report                # release 1.1's clock tree, as this build's
     make gate-test-pins              # every clock gate's test pin on scan_en (RTL)
     make clock-driver                # register arrivals against the chip's clock driver
