@@ -61,7 +61,10 @@ clk_link    61.44 MHz (16.276 ns)  25 MHz (40 ns)   asynchronous
 ==========  =====================  ===============  ============
 
 The two clocks have no phase or frequency relation, and the chip needs no
-balancing between them. The block builds its own clock trees from the two
+balancing between them. Their frequencies may drift apart within the link rate
+range of the interface specification (Link rate): a link period from 1.75 to
+2.0 core periods loses no sample, and a faster link loses link words until a
+reset. The block builds its own clock trees from the two
 clock pins, and the constraints assume no source latency. They assume 0.26 ns
 of setup and 0.05 ns of hold uncertainty on clk_core, and 0.49 ns of both on
 clk_link. Each clock pin drives one sg13g2_buf_16 on the first row above it,
@@ -680,8 +683,8 @@ The Liberty views leave out the following:
 What the chip provides
 ----------------------
 
-- clk_core at 115.2 MHz and clk_link at 61.44 MHz, unrelated, each within the
-  uncertainty above (0.26 ns setup and 0.05 ns hold on clk_core, 0.49 ns on
+- clk_core at 115.2 MHz and clk_link at 61.44 MHz, unrelated, with a link
+  period of 1.75 to 2.0 core periods, each within the uncertainty above (0.26 ns setup and 0.05 ns hold on clk_core, 0.49 ns on
   clk_link), each driven as by a sg13g2_buf_8 into a pin load of about
   0.02 pF, and both at 25 MHz for scan test.
 - rst_core_n and rst_link_n, sequenced as in section Reset sequencing.
