@@ -18,11 +18,27 @@ foreach master $tech(physical) {
 }
 write_verilog -remove_cells $physical [file join $out netlist.v]
 
+# a gate whose data inputs are all on one net passes it on; a mux's select
+# may sit on a tie cell instead
+proc one_input_net {inst net} {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq $net} continue
+        if {[[$term getMTerm] getName] ne "S" || [$term getNet] eq "NULL"} { return 0 }
+        set tied 0
+        foreach driver [[$term getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    return 1
+}
+
 # the scan input fed by a net, through buffers, delay cells, inverters and
 # the scan_mode gates in front of the scan outputs
 proc next_in_chain {net inverted} {
     set found {}
     set pending [list $net $inverted]
+    set expanded {}
     while {[llength $pending]} {
         set pending [lassign $pending net inverted]
         foreach bterm [$net getBTerms] {
@@ -36,6 +52,15 @@ proc next_in_chain {net inverted} {
                 lappend found [list $inst $inverted]
             } elseif {[string match scan_out_gate_* [$inst getName]]} {
                 lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[regexp {^sg13g2_(and2|mux2|nand2|nor2)_} $master -> kind] && [one_input_net $inst $net]} {
+                # a spare gate used as a delay, every input on the one net
+                if {[lsearch -exact $expanded $inst] >= 0} continue
+                lappend expanded $inst
+                set output ""
+                foreach term [$inst getITerms] { if {[$term isOutputSignal]} { set output $term } }
+                if {$output eq "" || [$output getNet] eq "NULL"} continue
+                set inverting [expr {$kind in {nand2 nor2}}]
+                lappend pending [$output getNet] [expr {$inverting ? !$inverted : $inverted}]
             } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
                 set output ""
                 foreach term [$inst getITerms] { if {[$term isOutputSignal]} { set output $term } }
