@@ -10,13 +10,13 @@
  );
  
      reg        ready;
-@@ -69,6 +70,42 @@
+@@ -69,6 +70,30 @@
          end
      end
  
 +    // overrun: a word refused at a full FIFO is flagged for one link cycle,
-+    // which the faster core clock always samples, and the core side holds it
-+    // until a link or core reset
++    // which the faster core clock always samples; the core holds it while it
++    // accepts, so a core reset or the flush after a link reset clears it
 +    reg overrun_link;
 +
 +    wire refused = in_valid & run & run_held & full;
@@ -38,20 +38,27 @@
 +        .q     (overrun_core)
 +    );
 +
+     // storage, one clock gate per word
+     reg [33:0] storage [0:7];
+ 
+@@ -123,6 +148,18 @@
+ 
+     wire accept = ready & run_core;
+ 
 +    reg overrun_held;
 +
-+    always @(posedge clk_core or negedge ptr_rst_core_n) begin
-+        if (!ptr_rst_core_n) begin
++    always @(posedge clk_core or negedge core_rst_n) begin
++        if (!core_rst_n) begin
 +            overrun_held <= 1'b0;
-+        end else if (overrun_core) begin
-+            overrun_held <= 1'b1;
++        end else begin
++            overrun_held <= accept & (overrun_held | overrun_core);
 +        end
 +    end
 +
 +    assign overrun = overrun_held;
 +
-     // storage, one clock gate per word
-     reg [33:0] storage [0:7];
+     // gray to binary
+     wire [3:0] write_bin_core;
  
 --- a/rtl/nprach_bank.v
 +++ b/rtl/nprach_bank.v
@@ -91,34 +98,35 @@
      output wire [31:0] rpt_data,
      output wire        rpt_valid,
      input  wire        rpt_ready
-@@ -161,15 +162,33 @@
+@@ -161,7 +162,26 @@
          end
      endgenerate
  
 -    // global slot
-+    // link overrun: one word for each rise of the synchronized flag; in the
-+    // cycle of a misplaced mark the mark goes first and the overrun waits
++    // link overrun: the word is offered until one leaves the slot, in cycles
++    // without a misplaced mark or a swap error, and not while one waits in it
 +    reg overrun_sent;
++    reg global_overrun;
 +
-+    wire overrun_due = overrun & ~overrun_sent;
-+    wire overrun_take = overrun_due & ~mark_error;
-+    wire mark_slot = mark_error | overrun_due;
++    wire overrun_waiting = global_valid & global_overrun;
++    wire overrun_due = overrun & ~overrun_sent & ~overrun_waiting;
++    wire overrun_take = overrun_due & ~mark_error & ~swap_error;
++    wire mark_slot = mark_error | overrun_take;
 +
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            overrun_sent <= 1'b0;
 +        end else begin
-+            overrun_sent <= overrun & (overrun_sent | ~mark_error);
++            overrun_sent <= overrun & (overrun_sent | (global_leave & global_overrun));
 +        end
 +    end
 +
 +    // global slot: a misplaced mark or an overrun takes the slot as a mark
 +    // word does, and the overrun flag picks code 53
      reg        global_mark;
-+    reg        global_overrun;
      reg [14:0] global_low;
  
-     wire global_clk;
+@@ -169,7 +189,7 @@
  
      clock_gate u_global_gate (
          .clk         (clk),
@@ -127,7 +135,7 @@
          .test_enable (scan_en),
          .gclk        (global_clk)
      );
-@@ -177,7 +196,7 @@
+@@ -177,7 +197,7 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              global_valid <= 1'b0;
@@ -136,7 +144,7 @@
              global_valid <= 1'b1;
          end else if (global_leave) begin
              global_valid <= 1'b0;
-@@ -187,10 +206,12 @@
+@@ -187,10 +207,12 @@
      always @(posedge global_clk or negedge rst_n) begin
          if (!rst_n) begin
              global_mark <= 1'b0;
@@ -151,7 +159,7 @@
                  global_low <= {(global_valid & ~global_leave) | swap_error, 14'd0};
              end else begin
                  global_low <= swap_error_count | {(global_valid & ~global_leave), 14'd0};
-@@ -216,7 +237,7 @@
+@@ -216,7 +238,7 @@
  
      wire [5:0]  slot_code = 6'd48 + {4'd0, slot_selected[24:23]};
      wire [31:0] slot_word = {slot_index, slot_code, slot_selected[22:0]};

@@ -77,8 +77,8 @@ join_pin spare_r05c02_flop_0 Q eco_overrun_link
 join_pin spare_r05c02_flop_0 CLK clknet_leaf_8_clk_link_trunk
 join_pin spare_r05c02_flop_0 RESET_B net4262
 
-# two-flop synchronizer into clk_core (groups r05c03 and r05c04) and the held
-# flag (group r05c06), all on the core side's pointer reset
+# two-flop synchronizer into clk_core (groups r05c03 and r05c04), on the
+# pointer reset of both resets together
 join_pin spare_r05c03_flop_0 D eco_overrun_link
 join_pin spare_r05c03_flop_0 Q eco_overrun_first
 join_pin spare_r05c03_flop_0 CLK clknet_leaf_108_clk_core_trunk
@@ -87,40 +87,63 @@ join_pin spare_r05c04_flop_0 D eco_overrun_first
 join_pin spare_r05c04_flop_0 Q eco_overrun_core
 join_pin spare_r05c04_flop_0 CLK clknet_leaf_74_clk_core_trunk
 join_pin spare_r05c04_flop_0 RESET_B net4261
+
+# overrun_held (group r05c06), on the core reset and cleared while the core
+# does not accept (u_lfifo/_0010_ is accept = ready & run_core):
+#   held <= accept & (held | overrun_core)
 join_pin spare_r05c06_mux2_0 A0 eco_overrun_core
 join_pin spare_r05c06_mux2_0 A1 eco_overrun
 join_pin spare_r05c06_mux2_0 S eco_overrun
-join_pin spare_r05c06_mux2_0 X eco_overrun_next
+join_pin spare_r05c06_mux2_0 X eco_overrun_or
+join_pin spare_r05c06_and2_0 A u_lfifo/_0010_
+join_pin spare_r05c06_and2_0 B eco_overrun_or
+join_pin spare_r05c06_and2_0 X eco_overrun_next
 join_pin spare_r05c06_flop_0 D eco_overrun_next
 join_pin spare_r05c06_flop_0 Q eco_overrun
 join_pin spare_r05c06_flop_0 CLK clknet_leaf_71_clk_core_trunk
-join_pin spare_r05c06_flop_0 RESET_B _0921_
+join_pin spare_r05c06_flop_0 RESET_B net5701
 
-# overrun_sent and the slot request (group r05c07), on the core reset:
-#   due = overrun & ~sent
-#   mark_slot = mark_error | due, in place of mark_error at the global slot
-#   take = due & ~mark_error
-#   sent <= overrun & (sent | ~mark_error)
+# overrun_sent and the slot request (group r05c07, and r05c08 beside the
+# slot), on the core reset:
+#   waiting_n = ~(global_valid & global_overrun)
+#   take = overrun & ~sent & ~waiting & ~mark_error & ~swap_error
+#   mark_slot = mark_error | take, in place of mark_error at the global slot
+#   sent <= overrun & (sent | (global_leave & global_overrun))
+join_pin spare_r05c08_nand2_0 A net4146
+join_pin spare_r05c08_nand2_0 B eco_global_overrun
+join_pin spare_r05c08_nand2_0 Y eco_waiting_n
+join_pin spare_r05c08_inv_1 A eco_waiting_n
+join_pin spare_r05c08_inv_1 Y eco_waiting
+join_pin spare_r05c08_nor2_1 A eco_waiting_n
+join_pin spare_r05c08_nor2_1 B {u_rpt/fifo_used[3]}
+join_pin spare_r05c08_nor2_1 Y eco_leave
+join_pin spare_r05c08_mux2_0 A0 eco_leave
+join_pin spare_r05c08_mux2_0 A1 eco_overrun_sent
+join_pin spare_r05c08_mux2_0 S eco_overrun_sent
+join_pin spare_r05c08_mux2_0 X eco_sent_or
+join_pin spare_r05c07_and2_0 A eco_overrun
+join_pin spare_r05c07_and2_0 B eco_sent_or
+join_pin spare_r05c07_and2_0 X eco_sent_next
 join_pin spare_r05c07_inv_0 A eco_overrun_sent
 join_pin spare_r05c07_inv_0 Y eco_sent_n
 join_pin spare_r05c07_nand2_0 A eco_overrun
 join_pin spare_r05c07_nand2_0 B eco_sent_n
-join_pin spare_r05c07_nand2_0 Y eco_due_n
-join_pin spare_r05c07_inv_1 A _0812_
-join_pin spare_r05c07_inv_1 Y eco_mark_n
-join_pin spare_r05c07_nand2_1 A eco_mark_n
-join_pin spare_r05c07_nand2_1 B eco_due_n
-join_pin spare_r05c07_nand2_1 Y eco_mark_slot
-join_pin spare_r05c07_nor2_0 A eco_due_n
-join_pin spare_r05c07_nor2_0 B _0812_
-join_pin spare_r05c07_nor2_0 Y eco_overrun_take
-join_pin spare_r05c07_and2_0 A eco_overrun
-join_pin spare_r05c07_and2_0 B eco_overrun_sent
-join_pin spare_r05c07_and2_0 X eco_sent_held
-join_pin spare_r05c07_mux2_0 A0 eco_overrun
-join_pin spare_r05c07_mux2_0 A1 eco_sent_held
+join_pin spare_r05c07_nand2_0 Y eco_unsent_n
+join_pin spare_r05c07_nor2_0 A eco_unsent_n
+join_pin spare_r05c07_nor2_0 B eco_waiting
+join_pin spare_r05c07_nor2_0 Y eco_due
+join_pin spare_r05c07_nor2_1 A _0812_
+join_pin spare_r05c07_nor2_1 B _0813_
+join_pin spare_r05c07_nor2_1 Y eco_errors_n
+join_pin spare_r05c07_nand2_1 A eco_due
+join_pin spare_r05c07_nand2_1 B eco_errors_n
+join_pin spare_r05c07_nand2_1 Y eco_take_n
+join_pin spare_r05c07_inv_1 A eco_take_n
+join_pin spare_r05c07_inv_1 Y eco_overrun_take
+join_pin spare_r05c07_mux2_0 A0 eco_overrun_take
+join_pin spare_r05c07_mux2_0 A1 _0812_
 join_pin spare_r05c07_mux2_0 S _0812_
-join_pin spare_r05c07_mux2_0 X eco_sent_next
+join_pin spare_r05c07_mux2_0 X eco_mark_slot
 join_pin spare_r05c07_flop_0 D eco_sent_next
 join_pin spare_r05c07_flop_0 Q eco_overrun_sent
 join_pin spare_r05c07_flop_0 CLK clknet_leaf_77_clk_core_trunk
