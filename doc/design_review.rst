@@ -10,7 +10,9 @@ fourth (H1 to H11) from a reading of release 1.0's hand-off set and layout as
 a chip integration team takes them, a fifth (P1 to P4) from release 1.1's
 power on the workload and its layout's readiness for a later fix, and a
 sixth (T1 to T4) from release 1.2's surviving mutants, read for the inputs
-that no run gave. The
+that no run gave, and a seventh (E1 to E6) from a review of release 1.3's ECO
+plan by one reviewer who had the interface, the plan and the ECO plan alone.
+The
 last column names the bench run (tb, with its case), model check (model, in
 model/checks.py) or flow run that covers the finding; a cover that does not
 exist yet is marked open.
@@ -482,3 +484,65 @@ exist yet is marked open.
        is removed. The prover's limit on the link FIFO's storage remains and
        is recorded (record r20).
      - sign-off mutants (record r20)
+   * - E1
+     - The ECO plan put overrun_held and the synchronizer on the FIFO's
+       pointer resets and took them for resets of either domain. They are
+       asserted only while both resets are asserted together, so after a
+       link reset alone the held flag and overrun_sent stayed set and a
+       second episode gave no word, and after a core reset alone the flag
+       gave a code 53 word with no word lost.
+     - high
+     - overrun_held is on the core reset and holds only while the core
+       accepts from the FIFO (accept = ready & run_core), which clears it in
+       the flush after a link reset and masks refusals still in the
+       synchronizer after either reset. overrun_sent follows it.
+     - tb delays (an episode ended by a link reset alone, and the word again
+       in the next one), tb backpressure (an episode ended by a core reset
+       alone, with no word after it); sign-off equiv and rtl on the ECO
+   * - E2
+     - The ECO plan's table of moved pins put the flag's Q straight on the
+       SCD of u_link/valid_q, a scan step of about -0.3 ns against the link
+       clock's hold uncertainty.
+     - high
+     - The table was wrong, not the script: the flag drives hold12052 through
+       inv_1, nor2_1 and buf_0, and takes its scan input from hold12051
+       through and2_0 and mux2_0 (+0.09 and +0.05 ns). The ECO plan now lists
+       every moved pin of chain 7.
+     - sign-off slack (hold, every mode); make own-checks (scan shift
+       through chain 7)
+   * - E3
+     - With the report FIFO full a waiting 53 was replaced by a later 51 or
+       52, and overrun_sent, set when the word took the slot, kept it from
+       being offered again, so the loss was never reported.
+     - medium
+     - overrun_sent is set when a 53 leaves the slot for the report FIFO,
+       and the overrun asks for the slot again whenever no 53 waits in it,
+       so it takes the slot back in the next cycle with bit 14 set. The
+       interface states the outcome (Where requests meet).
+     - open: no bench run lets a 51 or 52 meet a waiting 53; the outcome
+       rests on the model and on the ECO's equivalence with the patched RTL
+   * - E4
+     - An overrun in the cycle of a swap error took the slot and left the
+       51 word only as bit 14.
+     - low
+     - A swap error, as a misplaced mark, goes first, and the overrun takes
+       the slot in the next cycle.
+     - sign-off equiv and rtl on the ECO; no bench case puts a swap error
+       in the overrun's cycle (interface, Where requests meet)
+   * - E5
+     - A refusal held for one link cycle can fall between core clock edges
+       when the link period is under about 1.1 core periods.
+     - low
+     - The interface states that the word is sent for link periods above
+       1.1 core periods. Every period of its range and the bench's excursion
+       at 1.5 core periods leave more than 4 ns.
+     - tb delays (1.5 core periods); no run below the range
+   * - E6
+     - The interface still said that codes 53 to 63 are unused and that the
+       bank does not report a loss, and had no rows for the word where
+       requests meet or at a reset of one domain.
+     - medium
+     - The interface states the word, its timing, where it meets codes 51
+       and 52, and its outcome at each reset (Link rate, Report stream,
+       Where requests meet, Reset of one domain), as release 1.3's.
+     - model overrun; tb delays, backpressure

@@ -54,9 +54,10 @@ A word at the port is accepted only while the handshake of the plan (Link FIFO
 and reset handshake) runs. Words are ignored while either reset is asserted,
 and for up to 12 link cycles after the later of the two resets ends, while
 the start handshake completes. A word that arrives when the link FIFO is full
-is lost. Within the link rate range below the FIFO cannot fill, because the
-core reads a word in every core cycle and the channelizer keeps up with the
-samples.
+is refused and lost, and release 1.3 reports the loss with status word 53
+(Link overrun). A link that stays within the link rate range below from
+power-up never fills the FIFO, because the core reads a word in every core
+cycle and the channelizer keeps up with the samples.
 
 Link rate
 ~~~~~~~~~
@@ -80,8 +81,8 @@ Beyond the fast edge the channelizer falls behind the link by 1/4 - r/7
 samples a link cycle, with r = T_link / T_core. It holds the sample that would
 close a third frame, and the link FIFO fills behind it. Once the FIFO is
 full, every word that arrives while it is full is lost, samples and packets
-alike, while the held words keep their order. The bank does not report the
-loss itself, and keeps its alignment:
+alike, while the held words keep their order. The first lost word gives
+status word 53 (Link overrun), and the bank keeps its alignment:
 
 - The sample count runs behind the link by the lost samples, so every later
   frame mark is misplaced. It is reported with status word 52 and otherwise
@@ -93,9 +94,60 @@ loss itself, and keeps its alignment:
 
 The bank recovers only at a link reset or a core reset. The first frame mark
 after it aligns the bank again, and with the link back in the range no sample
-is lost from then on. The held samples drain at r/7 - 1/4 samples a link
-cycle once the link is back in the range (at the nominal clocks within about
-3,600 link cycles), and words that arrive before then can still be lost.
+is lost from then on, unless that mark follows a link reset by less than a
+channelizer frame (Link overrun). The held samples drain at r/7 - 1/4 samples
+a link cycle once the link is back in the range (at the nominal clocks within
+about 3,600 link cycles), and words that arrive before then can still be lost.
+
+Link overrun
+~~~~~~~~~~~~
+
+Release 1.3 reports a lost link word with status word 53 (link overrun).
+Release 1.2.1 loses words in the same way but sends no word for them.
+
+The link side of the FIFO decides on a word at the clk_link edge after the one
+that samples it at the port. It compares its write pointer with a copy of the
+read pointer taken through two clk_link flip-flops, so it sees the core's
+reads two to three link cycles late, and it refuses the word when the FIFO is
+full in that view. The first word refused after power-up or after a reset
+gives one word 53. Every further refused word is lost without a word until a
+link reset or a core reset has ended, and the first word refused after that
+gives the word again (Reset of one domain).
+
+Because the link side sees the core's reads later than the core sees the
+link's writes, a word can be refused while the core never counts eight words
+in the FIFO. Just beyond the fast edge the first lost word is usually of this
+kind, often a packet word between two samples, and it gives the word 53 like
+any other.
+
+The refused word sets a flag in clk_link for one link cycle, which at least
+one clk_core edge samples at every link period above about 1.1 core periods.
+The core takes the flag through two synchronizer flip-flops and holds it while
+it accepts words, and the held flag puts the word 53 into the global slot,
+from which it enters the report FIFO. With the global slot and the report FIFO empty,
+rpt_valid rises with the word at the fifth rising clk_core edge after the
+clk_link edge that refuses the word. That is 4 to 5 core periods after this
+edge, and 5.9 to 6.9 core periods after the edge that samples the word at the
+port (51 to 60 ns at the nominal clocks). A clk_core edge close to the
+refusing clk_link edge can add one core period in the first synchronizer
+flip-flop. Words already in the report FIFO leave first.
+
+Within the link rate range the FIFO fills only after an excursion beyond the
+fast edge, and the word 53 is sent then too:
+
+- While the samples held from beyond the fast edge drain (Link rate).
+- After a link reset that ends an excursion, when the first frame mark
+  arrives while a channelizer frame from before the reset still waits. A link
+  reset empties the FIFO but does not reset the channelizer, which can hold a
+  frame that is being read, a frame that waits and the sample that would
+  close a third. The mark, which aligns the bank again, then waits in the
+  FIFO's head register until the frame being read is done, and the eight
+  samples behind it fill the FIFO in 32 link cycles (60 core cycles at the
+  nominal clocks). A mark that arrives one channelizer frame (120 core cycles)
+  or more after the link reset asserts finds no frame waiting.
+
+A link that stays within the range from power-up never fills the FIFO and
+never gives the word.
 
 Words before a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -236,9 +288,11 @@ Code   Word                [22:15]                        [14:0]
        refused
 52     misplaced frame     0                              [14] as for 48, [13:0] 0
        mark
+53     link overrun        0                              [14] as for 48, [13:0] 0
 =====  ==================  =============================  ==============================
 
-Codes 53 to 63 are not used. Status words 51 and 52 carry carrier 0.
+Codes 54 to 63 are not used. Status words 51, 52 and 53 carry carrier 0.
+Release 1.2.1 sends no word of code 53.
 
 Every busy carrier ends its period with exactly one word of code 48 or 49.
 
@@ -266,7 +320,8 @@ the waiting one and sets bit 14. A carrier's status word does not enter the
 FIFO while a detection of the same carrier waits in front of it, so an
 end-of-period word always follows its carrier's detections. Otherwise status
 slots go first (the global slot, then carriers in ascending order), and the
-waiting detection after them.
+waiting detection after them. A link overrun word that another word replaces
+takes the global slot back (Where requests meet), so it is never lost there.
 
 Where requests meet
 -------------------
@@ -289,6 +344,20 @@ Two status words for one slot in a cycle   applied in the order skipped, end of 
                                            the last one stays and bit 14 is set
 Misplaced mark and refused swap in one      the misplaced-mark word stays in the global slot,
 cycle                                      bit 14 set
+Link overrun and a misplaced mark or a     the other word takes the global slot first, and the
+refused swap in one cycle                  link overrun word in the next cycle; when the report
+                                           FIFO does not take the other word in that cycle, it
+                                           is lost and bit 14 of the 53 is set
+Link overrun, misplaced mark and refused   the misplaced-mark word with bit 14 set, then the link
+swap in one cycle                          overrun word as above
+Link overrun while a 51 or 52 waits in     the link overrun word replaces it, bit 14 set
+the global slot
+Misplaced mark or refused swap while a     it replaces the 53 with bit 14 set, and the 53 takes
+53 waits in the global slot                the slot back in the next cycle, with bit 14 set if
+                                           that word has not left
+Link overrun due again while a 53 waits    no second word; the waiting one stands for both
+(after a reset)
+Words refused again before a reset         no further word 53
 Detection dropped in the cycle of its      counted in that end-of-period word
 carrier's end-of-period word
 Occasion due while the carrier is busy     occasion skipped, status word 50
@@ -299,6 +368,9 @@ Link reset during an occasion              period aborted, status word 49; setti
 Core reset                                 settings, slots and FIFO cleared; no word is sent
 Both resets at once                        as a core reset; the link FIFO is emptied
 =========================================  =======================================================
+
+A link overrun meets the other requests in the cycle before the fourth rising
+clk_core edge after the clk_link edge that refuses the word (Link overrun).
 
 Reset of one domain
 -------------------
@@ -315,4 +387,25 @@ rst_core_n alone             settings, frame number, alignment, engine queue, st
 access in the first cycle    a link word in the first link cycle after either reset ends is
 after a reset ends           ignored; rpt_ready in the first core cycle after rst_core_n ends
                              is sampled, with rpt_valid 0
+===========================  ==================================================================
+
+Either reset ends a loss at a full link FIFO, also while the FIFO is full when
+it asserts. In release 1.3 the link overrun word behaves as follows:
+
+===========================  ==================================================================
+Event                        Outcome for the link overrun word
+===========================  ==================================================================
+rst_link_n alone             the core stops accepting and clears the overrun flag; a word 53
+                             in the global slot or the report FIFO still leaves; a word
+                             refused less than one core period before the reset asserts may
+                             or may not give the word
+rst_core_n alone             the flag is cleared with the global slot and the report FIFO, so
+                             a word 53 not yet taken is lost; words that the link side still
+                             refuses before it has seen the reset give no word
+flush after either reset     link words are ignored, not refused, and give no word 53
+access in the first cycle    the link word is ignored and gives no word 53; after rst_core_n,
+after a reset ends           rpt_valid is 0 in the first core cycle, with no word 53 waiting
+later words                  the first word refused once the handshake runs again gives the
+                             word 53 again; within the link rate range that happens only as
+                             Link overrun says
 ===========================  ==================================================================

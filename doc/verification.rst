@@ -88,7 +88,10 @@ Word   Contents
 9      latency reference link cycle, 0 when the case gives no latency figure
 10     flags: bit 0 back-pressure case, bit 1 rpt_ready from a random pattern
 11     packet words in the first link cycle after a reset ends
-12-15  0
+12     time of the rising clk_link edge of link cycle 0 in ps when the words
+       depend on the clock edges (Link FIFO edge by edge), else 0
+13     the clk_core period in ps in such a case, else 0
+14-15  0
 =====  ======================================================================
 
 The records follow in this order:
@@ -198,7 +201,8 @@ stops with an error when a case would depend on one:
   the time that the next stretch needs to drain 64 samples. After it, every
   frame mark of the same alignment gives status word 52, no occasion of that
   alignment may still use samples, none may become due, and no packet
-  arrives until a reset.
+  arrives until a reset. The model of release 1.3 follows most such stretches
+  edge by edge instead, and lets a reset end them (Link overrun).
 
 Settings copied at the frame mark of decimated sample 2400a reach the carrier
 shifter from channelizer frame 9600a + 4 on, and the NCO phase of a frame is
@@ -228,7 +232,8 @@ reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse right behin
                           the first cycle after it and a full reload, then a detected
                           occasion
 backpressure  15.9 ms     eight carriers at threshold 0, rpt_ready low for 1 ms while
-                          they report
+                          they report; in release 1.3 (19.8 ms) a full link FIFO
+                          ended by a core reset alone follows (Link overrun)
 reset_busy    17.8 ms     a misplaced frame mark (status 52), then eight carriers at
                           threshold 0 with rpt_ready low from before their search
                           into a core reset after it, the report FIFO full and the
@@ -252,7 +257,10 @@ delays        28.8 ms     preambles at 0, 50 and 260 us, the last in format 1, w
                           link period at the fast edge (15.19 ns); after the searches
                           8,192 link cycles at 13.02 ns lose samples, the next mark is
                           misplaced (status 52), a link reset follows at the nominal
-                          period, and the mark after it aligns the bank without a word
+                          period, and the mark after it aligns the bank without a word;
+                          in release 1.3 (29.2 ms) a packet lost just beyond the fast
+                          edge and a full link FIFO ended by a link reset alone follow
+                          (Link overrun)
 levels        21.4 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
                           150 at one, each reported in the bin of its delay, with the
                           link period at the slow edge (17.36 ns)
@@ -304,7 +312,18 @@ link       the fast edge from the channelizer's budget (112 core cycles a   0 s
            frame of 64 link cycles), one misplaced mark after 8,192 link
            cycles at 1.5 core periods, a word three cycles ahead of a link
            reset applied and one two cycles ahead refused as undecided
+overrun    release 1.3: a packet lost just beyond the fast edge while       2 s
+           the core counts at most six words; a full FIFO ended by a link
+           reset alone, and one ended by a core reset alone, each aligned
+           again and full again, give the word 53 twice; a 3 ns link reset
+           that ends a full FIFO 99 link cycles before a mark refused as
+           undecided
 =========  ===============================================================  ====
+
+In the model of release 1.3 the link check expects the word 53 ahead of the
+misplaced mark. The overrun check's injected fault keeps the flag over a link
+reset, and the check then fails with ``full FIFO, link reset, full FIFO:
+words ['0x1a800000']``.
 
 With the reset timing offset of -2, a preamble at zero delay peaks 0.47 bins
 below bin 0 and is reported in bin 0.
@@ -486,6 +505,191 @@ Testbench (link FIFO pointers on the core reset alone, report slots' valid
 flags out of the core reset) still fail reset_core and reset_busy with the
 messages given there.
 
+Link overrun
+------------
+
+Release 1.3 sends status word 53 for the first word that the link FIFO
+refuses after a reset (interface specification, Link overrun). Its bench,
+model and cases are release 1.2.1's with eco/bench.patch applied. The bench
+keeps its twelve runs. It accepts code 53 as a global status word of carrier
+0, fails on codes 54 to 63, and fails a case whose header words 12 and 13
+differ from its own clock edges. The generator writes the cases from the
+patched model (``python3 model/gen_cases.py`` in the patched copy, about one
+minute for all twelve). Ten case files come out unchanged. Every case gives
+release 1.2.1's words in the same order up to the end of its 1.2.1 part,
+except delays, whose stretch beyond the fast edge now gives a word 53 ahead
+of the misplaced mark that follows it.
+
+Link FIFO edge by edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+Around a stretch beyond the fast edge the model follows the link FIFO, the
+settings unit's pop and the channelizer's sample handshake at every clock
+edge, with the RTL's registers: the link side's write pointer and its
+two-flop copy of the read pointer, the core side's two-flop copy of the write
+pointer, the head register, and the channelizer's sample count, staging
+register, frame read and waiting frame. clk_core rises at 4.34 ns and every
+8.68 ns after, and link cycle c rises at 727.399 ns plus the case's link
+periods up to c (Power-up). Edges at the same time both take the values from
+before them, and the model refuses a case in which a FIFO pointer moves at
+such an edge.
+
+The model starts at the last sample of a channelizer frame two frames or more
+before the stretch, with the FIFO empty and the channelizer idle. That is the
+RTL's state there when the link ran at 1.85 core periods or more for those two
+frames, because a frame read then ends at least 5 core cycles before the next
+frame closes. The bank must be aligned without a lost sample, and no packet
+may arrive in the 8 link cycles before that sample. Otherwise the stretch is
+handled as in Timing that the model does not fix, and its word 53 may come
+anywhere from the stretch's start to the cycle at which its backlog reaches
+128 samples. The model runs until two frames in a row close with the
+channelizer free and the FIFO empty, or up to a reset. It gives every refused
+word with its link cycle and kind, and the most words that the core counted in
+the FIFO. The first refused word after power-up or a reset gives the word 53.
+A refused sample makes every later mark of that alignment misplaced. Packets
+in that time must go to an ignored address (0x84 to 0xFF), so that a lost one
+changes nothing, and no frame mark may fall in it. No other status word may
+fall within 2,000 link cycles (grown as for the search bound) of the word 53,
+because the global slot would then decide their order.
+
+In scratch copies of the patched RTL that printed every refused word,
+delays refused 271 words in the stretches that the model follows and
+backpressure 270, in the same link cycles and of the same kinds as the
+model's. rpt_valid rose with the word 4.2 to 4.7 core periods after the
+refusing clk_link edge, at the fifth clk_core edge, as the interface
+specification states.
+
+Resets that end a full link FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset may end a full link FIFO, in the stretch's drain or while the FIFO
+is full, only where the model can say the outcome:
+
+- The link is back in the range when the reset asserts, and the stretch's
+  first refused word lies at least 32 link cycles before it. A word refused
+  less than one core period before rst_link_n asserts may or may not give
+  the word 53, and a stretch that the model does not follow edge by edge
+  places its first refused word only within a window.
+- The first frame mark after a reset that ends a full FIFO comes at least
+  128 link cycles after the reset asserts, or the reset comes after the drain
+  time. A link reset does not reset the channelizer, which can hold a frame
+  being read and one waiting from before the reset. A mark that arrives
+  while that frame waits stays in the FIFO's head register and the FIFO fills
+  behind it, which the model does not follow. The waiting frame is being
+  read at most one frame (120 core cycles, 69 link cycles at the fast edge)
+  after the reset asserts, and a mark after that is taken at once. After the
+  drain time no frame waits. A core reset clears the channelizer, and the
+  rule holds for both resets alike.
+- Before a core reset the word 53 must have left, as every report word
+  before a core reset.
+
+With these rules, after either reset the FIFO stays empty and the next word
+53 comes only with a later stretch beyond the fast edge.
+
+Phases
+~~~~~~
+
+The phases of release 1.3 follow the 1.2.1 part of two cases, each after
+every search is over with the search bound of its fastest link:
+
+- backpressure: 8,192 link cycles at 13.02 ns fill the link FIFO (word 53),
+  and a core reset alone of 300 link cycles ends it while the FIFO is full,
+  with the link back at the nominal period and a TIMING_OFFSET write in the
+  first link cycle after the reset, which must be ignored.
+- delays: its link reset has ended the first stretch. Then 15.10 ns, just
+  beyond the fast edge, with a packet to address 0xFF in every free link
+  cycle of the 1,024 before the first refused word, and the nominal period
+  again two link cycles after it: that one packet word is lost while the core
+  counts at most five words in the FIFO, and the word 53 comes again. The bank
+  keeps its alignment, and a misplaced mark follows (status 52). Then 8,192
+  link cycles at 13.02 ns fill the FIFO without a further word, and a link
+  reset alone of 200 link cycles ends it while the FIFO is full, with a
+  TIMING_OFFSET write in the first link cycle after it.
+
+The generator finds the cycle of the lost packet with the model, and stops
+unless the refused words are that packet alone and the core counted fewer
+than eight words. The misplaced mark keeps the word 53 of that phase apart
+from the later stretch: the testbench compares words in order, so a design
+that sent its word only in the later stretch would otherwise give the same
+list.
+
+===================  =================================================================
+Phase                Words at rpt_data, link cycle taken
+===================  =================================================================
+backpressure         53 at 1,151,780 (first refused word, a sample, at 1,151,776);
+                     none after the core reset at 1,159,341
+delays, first        53 at 1,213,540 (first refused word at 1,213,536), then 52 at
+stretch (1.2.1)      1,232,900 for the mark
+delays, lost packet  53 at 1,862,345 (the packet of link cycle 1,862,341), then 52 at
+                     1,865,304 for the misplaced mark
+delays, full FIFO    none; link reset at 1,877,493
+===================  =================================================================
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail once, on a scratch copy of the patched RTL
+changed by hand or with another clock:
+
+================================  ======================================  =====================================================
+Check                             Change                                  Failure
+================================  ======================================  =====================================================
+word 53 at the first refused      flag never set                          delays ``word 6 is 1a000000, expected 1a800000``,
+                                                                          backpressure ``status word 1a800000 was not
+                                                                          received``
+one word until a reset            flag not held, so every run of refused  delays ``word 7 is 1a800000, expected 1a000000``
+                                  words gives a word                      (542 failures), backpressure ``status word 1a800000
+                                                                          at link cycle 1151848, none expected``
+code 53                           code 52 in its place                    delays ``word 6 is 1a000000, expected 1a800000``,
+                                                                          backpressure ``status word 1a000000, expected
+                                                                          1a800000``
+word again after a link reset     flag cleared by a core reset only       delays ``word 8 is 1a000000, expected 1a800000``
+                                  (ready in place of accept)
+packet lost just beyond the edge  flag set from the core's count of       delays ``word 8 is 1a000000, expected 1a800000``
+                                  eight words
+no word after a core reset        held flag cleared only by both resets   backpressure ``status word 1a800000 at link cycle
+                                  together, with no accept term           1159643, none expected``, delays ``word 8 is
+                                                                          1a000000, expected 1a800000``
+clock edges of the case           +period_ns=8.70                         delays ``clock edges differ from the case's: link
+                                                                          cycle 0 at 727399 ps, clk_core period 8700 ps``
+================================  ======================================  =====================================================
+
+Release 1.2.1's RTL with this bench and these cases passes ten cases, and
+fails delays with ``word 6 is 1a000000, expected 1a800000`` and ``8 words
+received, 10 expected`` and backpressure with ``status word 1a800000 was not
+received``, where the words 53 are expected. Drawn mutant 102, built by hand
+on the patched RTL, drops the held sample instead of letting the FIFO fill,
+so no word is refused, and it fails delays and backpressure in the same way.
+In release 1.2.1's cases it survived (Mutants).
+
+Run time
+~~~~~~~~
+
+delays grows by 0.4 ms of link time to 29.2 ms and backpressure by 3.9 ms to
+19.8 ms, because its phase waits for the search bound at 13.02 ns. The other
+ten cases are unchanged. In one run of both benches side by side, eight runs
+at a time in the sign-off's Verilator build:
+
+============  =============  =============
+Case          1.2.1 (s)      1.3 (s)
+============  =============  =============
+smoke         30.6           27.9
+workload      38.1           35.1
+reset_link    43.1           44.8
+reset_core    45.2           44.4
+backpressure  34.7           37.6
+reset_busy    35.3           34.1
+coef_rate     33.0           28.5
+config_mid    48.5           51.8
+ghost         91.1           90.3
+cells         40.8           37.6
+delays        55.1           58.7
+levels        40.6           45.0
+total         536            536
+============  =============  =============
+
+Runs of unchanged cases differ by up to 14% with the load of the machine.
+
 Mutants
 -------
 
@@ -573,3 +777,30 @@ and is caught since the power-up asserts the resets before the first clock
 edge. Mutant 102 still survives, because beyond the fast edge it loses other
 words than the design does, and no check at the ports tells which words a
 full FIFO loses.
+
+Release 1.3
+~~~~~~~~~~~
+
+The ECO's configuration draws its mutants from the patched RTL with the
+patched bench. The draw comes from each expression's own text, so the draws
+of unchanged lines are expected to repeat those of run r20, and new ones can
+fall on the changed lines of the link FIFO and the report formatter. Its bars
+are the same. The plan for the new logic:
+
+- The refused term, the flag, its synchronizer, the held flag and its accept
+  term, the sent flag and the code selection are caught by delays or
+  backpressure, as the changes by hand in Link overrun show.
+- A lost reset on the held flag is unreachable as for mutants 1 and 103: the
+  flag loads 0 at every core edge in a core reset, because accept is 0 there,
+  and global_overrun loads at the first use of the slot.
+- The terms that matter only when the word 53 meets a misplaced mark or a
+  refused swap in one cycle, or waits in the global slot behind a full report
+  FIFO (the mark and swap terms of the take condition, the waiting term, the
+  leave term of the sent flag), change nothing in the cases, whose model keeps
+  other status words 2,000 link cycles away from the word 53. Such a survivor
+  is judged by a run by hand on the slot logic, and the interface
+  specification gives the outcome it would break.
+- Drawn mutant 102, if drawn again, is expected to be caught (Link overrun).
+
+Each survivor of the ECO's run is judged again as in record r20, 102 among
+them, and the judgement goes into the ECO's record.
