@@ -602,7 +602,26 @@
      int preamble_base;
      int packet_base;
      int event_base;
-@@ -358,6 +360,8 @@
+@@ -325,13 +327,17 @@
+ 
+     task automatic load_case();
+         string path;
++        string folder;
+         int handle;
+ 
+         if (!$value$plusargs("case=%s", case_name)) begin
+             fail("no +case=NAME given");
+             return;
+         end
+-        path = {"tests/cases/", case_name, ".hex"};
++        // the release 1.3 cases lie in the patched copy of the sources
++        if (!$value$plusargs("cases=%s", folder))
++            folder = "tests/cases";
++        path = {folder, "/", case_name, ".hex"};
+         handle = $fopen(path, "r");
+         if (handle == 0) begin
+             fail($sformatf("case file %s not found", path));
+@@ -358,6 +364,8 @@
          backpressure_case = case_mem[10][0];
          random_ready = case_mem[10][1];
          first_words_expected = case_mem[11];
@@ -611,7 +630,7 @@
          preamble_base = 16;
          packet_base = preamble_base + 10 * preamble_count;
          event_base = packet_base + 2 * packet_count;
-@@ -707,6 +711,12 @@
+@@ -707,6 +715,12 @@
          repeat (16) @(posedge clk_link);
          link_zero_ps = now_ps() + LINK_PERIOD_PS;
          zero_edge = link_edges + 1;
@@ -624,7 +643,7 @@
          latency_start = real'(link_zero_ps + cycle_ps(longint'(latency_cycle))) / 1000.0;
          #1;
          drive_link(0);
-@@ -990,7 +1000,7 @@
+@@ -990,7 +1004,7 @@
                  latency_end = $realtime;
                  latency_seen = 1'b1;
              end
