@@ -1,10 +1,21 @@
-"""usage: layout_compare.py REFERENCE_DIR BUILT_DIR [FILE ...]"""
+"""usage: layout_compare.py REFERENCE_DIR BUILT_DIR [FILE ...]
+       layout_compare.py --metal-only SETUP.tcl REFERENCE_DIR BUILT_DIR
+
+The first form holds DEF files to the reference byte for byte and GDS files
+record for record, the dates aside. The second holds the built final.gds of a
+metal-only change to the reference's: every layer outside the interconnect
+stack (the technology LEF's layers from its first routing layer up, with their
+other purposes in the kit's layer table) must be equal shape for shape in
+every structure, and the interconnect layers that changed are listed with
+their counts."""
 import hashlib
 import os
+import re
 import shutil
 import struct
 import subprocess
 import sys
+from collections import Counter
 
 FILES = ("final.def", "final.gds")
 SHOWN = 3
@@ -147,9 +158,151 @@ def compare_gds(name, reference_path, built_path):
     return results
 
 
+def kit_layers(setup_path):
+    """Names of the kit's layers by (layer, datatype), and the layer numbers of the interconnect stack."""
+    setup = open(setup_path).read()
+    match = re.search(r"^set tech\(tech_lef\) (.*)$", setup, re.M)
+    if not match:
+        raise ValueError("%s names no technology LEF" % setup_path)
+    stack = []
+    for name, kind in re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", open(match.group(1).strip("{}")).read(), re.M):
+        if kind == "ROUTING" or stack and kind == "CUT":
+            stack.append(name)
+    if not stack:
+        raise ValueError("%s has no routing layer" % match.group(1))
+
+    table = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
+    names = {}
+    for entry in re.findall(r"<properties>(.*?)</properties>", open(table).read(), re.S):
+        name = re.search(r"<name>([^<]*)</name>", entry)
+        source = re.search(r"<source>(\d+)/(\d+)</source>", entry)
+        if name and source:
+            names[(int(source.group(1)), int(source.group(2)))] = name.group(1)
+    if not names:
+        raise ValueError("%s holds no layer" % table)
+    interconnect = {layer for (layer, datatype), name in names.items() if name.split(".")[0] in stack}
+    missing = [name for name in stack if not any(other.split(".")[0] == name for other in names.values())]
+    if missing:
+        raise ValueError("%s has no layer %s of the technology LEF" % (table, ", ".join(missing)))
+    return names, interconnect, stack
+
+
+def compare_metal_only(setup_path, reference_path, built_path):
+    import klayout.db as db
+
+    names, interconnect, stack = kit_layers(setup_path)
+    layouts = []
+    for path in (reference_path, built_path):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    reference, built = layouts
+    print("final.gds  reference %s  built %s  %d and %d structures, interconnect %s to %s" % (
+        reference_path, built_path, reference.cells(), built.cells(), stack[0], stack[-1]))
+
+    def key(info):
+        return (info.layer, info.datatype)
+
+    def label(layer):
+        return "%s %d/%d" % (names.get(layer, "unnamed"), layer[0], layer[1])
+
+    # the layers of each structure, with those of the structures below it
+    def layers_below(layout):
+        return {cell.cell_index(): {key(layout.get_info(index)) for index in layout.layer_indexes()
+                                    if not cell.bbox(index).empty()} for cell in layout.each_cell()}
+    below = {"reference": layers_below(reference), "built": layers_below(built)}
+
+    # differences by layer and side: shapes, placements of a structure that
+    # reaches the layer, and structures of one layout alone
+    shapes = Counter()
+    placements = Counter()
+    lone = Counter()
+    where = {}
+    other = []
+    state = {}
+
+    def shape(side):
+        def count(item, property_id):
+            shapes[(state["layer"], side)] += 1
+            where.setdefault(state["layer"], set()).add(state["cell"])
+        return count
+
+    def placement(side):
+        def count(instance, property_id):
+            for layer in below[side][instance.cell_index]:
+                placements[(layer, side)] += 1
+                where.setdefault(layer, set()).add(state["cell"])
+        return count
+
+    def structure(side):
+        def count(cell):
+            for layer in below[side][cell.cell_index()]:
+                lone[(layer, side)] += 1
+                where.setdefault(layer, set()).add(cell.name)
+            other.append("note final.gds structure %s only in the %s layout" % (cell.name, side))
+        return count
+
+    diff = db.LayoutDiff()
+    diff.on_begin_cell(lambda a, b: state.update(cell=(a or b).name))
+    diff.on_begin_layer(lambda info, a, b: state.update(layer=key(info)))
+    for kind in ("polygon", "box", "path", "text", "edge", "edge_pair"):
+        getattr(diff, "on_%s_in_a_only" % kind)(shape("reference"))
+        getattr(diff, "on_%s_in_b_only" % kind)(shape("built"))
+    diff.on_instance_in_a_only(placement("reference"))
+    diff.on_instance_in_b_only(placement("built"))
+    diff.on_cell_in_a_only(structure("reference"))
+    diff.on_cell_in_b_only(structure("built"))
+    diff.on_dbu_differs(lambda a, b: other.append("FAIL final.gds database unit %g, reference %g" % (b, a)))
+    diff.on_cell_name_differs(lambda a, b: other.append("FAIL final.gds top structure %s, reference %s" % (b.name, a.name)))
+    diff.compare(reference, built, db.LayoutDiff.Verbose | db.LayoutDiff.DontSummarizeMissingLayers)
+
+    # shapes that the built layout holds on each layer, counted in its structures
+    held = Counter()
+    for layout in layouts:
+        for index in layout.layer_indexes():
+            layer = key(layout.get_info(index))
+            held[layer] += sum(cell.shapes(index).size() for cell in layout.each_cell()) if layout is built else 0
+
+    results = []
+    changed = []
+    for layer in sorted(held):
+        counts = [shapes[(layer, side)] + placements[(layer, side)] + lone[(layer, side)] for side in ("reference", "built")]
+        detail = "%d shapes and %d placements only in the reference, %d and %d only in the built layout, in %s" % (
+            shapes[(layer, "reference")], placements[(layer, "reference")], shapes[(layer, "built")],
+            placements[(layer, "built")], ", ".join(sorted(where.get(layer, ()))[:SHOWN]))
+        if layer[0] in interconnect:
+            if any(counts):
+                changed.append("%s (%d out, %d in)" % (label(layer), counts[0], counts[1]))
+                results.append("changed %s: %s" % (label(layer), detail))
+        elif any(counts):
+            results.append("FAIL final.gds %s: %s" % (label(layer), detail))
+        else:
+            results.append("PASS final.gds %s: %d shapes, equal shape for shape" % (label(layer), held[layer]))
+    results += other
+    results.append("note final.gds %d layers of the kit's table hold no shape in either layout" % len(set(names) - set(held)))
+    results.append("note final.gds interconnect layers changed: %s" % (", ".join(changed) or "none"))
+    return results
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
+    if sys.argv[1] == "--metal-only":
+        if len(sys.argv) != 5:
+            sys.exit(__doc__)
+        setup_path, reference_dir, built_dir = sys.argv[2:5]
+        try:
+            results = compare_metal_only(setup_path, os.path.join(reference_dir, "final.gds"),
+                                         os.path.join(built_dir, "final.gds"))
+        except (ImportError, OSError, ValueError, RuntimeError) as error:
+            results = ["FAIL final.gds: %s" % error]
+        for result in results:
+            print(result)
+        failures = sum(result.startswith("FAIL") for result in results)
+        print("layout-compare: %s against %s: final.gds outside the interconnect stack" % (built_dir, reference_dir))
+        print("layout-compare: %s" % ("PASS" if not failures else "FAIL"))
+        return 1 if failures else 0
+
     reference_dir, built_dir = sys.argv[1], sys.argv[2]
     names = sys.argv[3:] or FILES
     results = []
