@@ -218,23 +218,32 @@ power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
 	head -n 22 $(POWER_DIR)/breakdown.rst
 
 # Release 1.2.1 through its GDS and the ECO on it through its hand-off set, then
-# for each the sign-off command (with SIGNOFF_FLAGS, for example -j 14) into a
-# folder of its own and the project's own checks on its final layout: the
-# spare cells, the abstract against release 1.1's, and the layout against
-# release 1.2's for 1.2.1 and against 1.2.1's for the ECO. All of them run
-# even when one fails; where the ECO's layout did not build, its checks are
-# reported as not run and the target fails.
+# the sign-off command of each (with SIGNOFF_FLAGS, for example -j 7) into a
+# folder of its own, the two side by side with their output in
+# build/signoff/NAME.log, and after them the project's own checks on each final
+# layout: the spare cells, the abstract against release 1.1's, and the layout
+# against release 1.2's for 1.2.1 and against 1.2.1's for the ECO. With
+# --record in SIGNOFF_FLAGS the two sign-offs run one after the other, since
+# both write runs/signoff.csv. All of them run even when one fails; where the
+# ECO's layout did not build, its checks are reported as not run and the
+# target fails.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW)
+SIGNOFF_LOGS = $(BUILD)/signoff
 
 signoff: $(FLOW_DIR)/final.gds
-	status=0; \
-	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank || status=1; \
+	status=0; built=yes; $(MAKE) eco-final || { built=no; status=1; }; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank \
+	    > $(SIGNOFF_LOGS)/nprach_bank.log 2>&1 & base=$$!; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
+	signoff run signoff/nprach_bank_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank_eco1 \
+	    > $(SIGNOFF_LOGS)/nprach_bank_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/nprach_bank.log $(SIGNOFF_LOGS)/nprach_bank_eco1.log; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) abstract-compare || status=1; \
 	$(MAKE) layout-compare || status=1; \
-	built=yes; $(MAKE) eco-final || { built=no; status=1; }; \
-	signoff run signoff/nprach_bank_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank_eco1 || status=1; \
 	if [ $$built = yes ]; then \
 	    $(ECO_MAKE) own-checks CHECKED_DEF=$(ECO_FLOW)/final.def || status=1; \
 	    $(ECO_MAKE) spare-check || status=1; \
@@ -606,6 +615,15 @@ picture-routed: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	$(call view,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
+
+# the ECO's routed layout with the nets of its used spare cells marked
+.PHONY: picture-eco
+picture-eco: $(ECO_FLOW)/eco_routed.png
+
+$(ECO_FLOW)/eco_routed.png: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds flow/picture_eco.py
+	klayout -zz -r flow/picture_eco.py -rd design=$(ECO_FLOW)/final.def -rd gds=$(ECO_FLOW)/final.gds -rd png=$@ \
+	    > $(ECO_FLOW)/picture_eco.log 2>&1 || { tail -n 5 $(ECO_FLOW)/picture_eco.log; exit 1; }
+	tail -n 1 $(ECO_FLOW)/picture_eco.log
 
 # the abstract against that of release 1.1, which is rebuilt from the release's
 # own commit in a folder of the build, because a committed LEF would carry the

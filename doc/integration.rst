@@ -9,7 +9,9 @@ edge, and delivers report words on a valid/ready stream at its east edge.
 These notes give what the chip needs to place, connect, supply and time it.
 Every figure taken from the layout is that of the build of release 1.2
 (records r14 and r15), as measured by its sign-off runs and from its
-hand-off set, unless another run or release is named. The ports, settings and report words are specified in the NPRACH
+hand-off set, unless another run or release is named. Release 1.3 changes
+1.2.1's layout on Metal1 to Metal5 alone (section Release 1.3), and keeps the
+die, pins, abstract and every cell. The ports, settings and report words are specified in the NPRACH
 detector bank interface, and the function in the NPRACH detector bank plan.
 
 Pins
@@ -232,22 +234,24 @@ Every flip-flop is a scan flip-flop, on one of eight chains. Chain 7 holds
 the clk_link flip-flops and chains 0 to 6 the clk_core flip-flops, so no chain
 changes clock. The lengths below are traced through the routed layout:
 
-=======  ========================  ========  ============
-Chain    Ports                     Clock     Flip-flops
-=======  ========================  ========  ============
-0        scan_in[0], scan_out[0]   clk_core  1,531
-1        scan_in[1], scan_out[1]   clk_core  1,532
-2        scan_in[2], scan_out[2]   clk_core  1,531
-3        scan_in[3], scan_out[3]   clk_core  1,532
-4        scan_in[4], scan_out[4]   clk_core  1,531
-5        scan_in[5], scan_out[5]   clk_core  1,532
-6        scan_in[6], scan_out[6]   clk_core  1,532
-7        scan_in[7], scan_out[7]   clk_link  331
-=======  ========================  ========  ============
+=======  ========================  ========  ============  ============
+Chain    Ports                     Clock     1.2, 1.2.1    1.3
+=======  ========================  ========  ============  ============
+0        scan_in[0], scan_out[0]   clk_core  1,531         1,531
+1        scan_in[1], scan_out[1]   clk_core  1,532         1,532
+2        scan_in[2], scan_out[2]   clk_core  1,531         1,531
+3        scan_in[3], scan_out[3]   clk_core  1,532         1,532
+4        scan_in[4], scan_out[4]   clk_core  1,531         1,531
+5        scan_in[5], scan_out[5]   clk_core  1,532         1,537
+6        scan_in[6], scan_out[6]   clk_core  1,532         1,532
+7        scan_in[7], scan_out[7]   clk_link  331           332
+=======  ========================  ========  ============  ============
 
 The chains hold 11,052 flip-flops in all in release 1.2 (11,039 in 1.1), and
 none inverts the shifted data; the 59 spare flip-flops are on no chain. A
-full load takes 1,532 shift cycles, 61.3 us at 25 MHz.
+full load takes 1,532 shift cycles, 61.3 us at 25 MHz. Release 1.3 puts the
+six spare flip-flops that its ECO uses on chains 5 and 7 (11,058 in all), so a
+full load takes 1,537 shift cycles, 61.5 us at 25 MHz.
 
 The shift mode holds scan_en and scan_mode at 1 and runs both clocks at 25 MHz
 (40 ns), each scan port with 10 ns of the cycle. Both clocks must run during
@@ -441,6 +445,24 @@ should budget the block at 0.5% and keep 2.5% for itself, which leaves the
 block three times its measured drop. The sign-off holds the block to the whole
 3%, because its limit can't be set below the specification's in the block's
 own configuration.
+
+Release 1.3
+-----------
+
+Release 1.3 adds status word 53 (link overrun), which the interface
+specifies (Link overrun). The word is sent once for the first link word that
+the FIFO refuses after a link or core reset, so the chip can reset the link
+at once instead of waiting for a misplaced-mark word at the next frame mark.
+Within the link rate range the word comes only after an excursion beyond its
+fast edge.
+
+The change is a metal-only ECO on release 1.2.1's routed database (the ECO
+plan). It uses 31 spare cells of six groups on row 5 of the spare grid
+(r05c02, r05c03, r05c04, r05c06, r05c07 and r05c08), with six of their
+flip-flops, and leaves 559 spare cells, 53 groups of them untouched, for a
+later fix. No cell is added, removed, moved or resized, so the die, pins,
+abstract, power grid, fill and the masks below Metal1 are those of release
+1.2.1. The scan chains change as the table in section Scan gives.
 
 Spare cells
 -----------

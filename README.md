@@ -69,6 +69,36 @@ from their own commits:
 `make layout-compare` rebuilds 1.2 from its commit there and compares the
 final DEF and GDS.
 
+### What changed in 1.3
+
+Release 1.3 adds status word 53 (link overrun), sent once for the first link
+word that the FIFO refuses after a link or core reset (interface, Link
+overrun), as a metal-only ECO on release 1.2.1's routed database (rows E1 to
+E6 of the design review table in doc/design_review.rst; doc/eco_plan.rst):
+
+- The refusal is seen in clk_link, where the FIFO compares against a read
+  pointer two link cycles old, and reaches the core through a two-flop
+  synchronizer; the core holds it while it accepts from the FIFO, and the
+  global slot takes the word like a misplaced mark, gives a mark or swap
+  error in the same cycle precedence, and never loses a 53 to another global
+  word.
+- Release 1.2.1's RTL, bench, model, cases, constraints and flow are
+  unchanged. eco/ holds the change as patches (RTL, constraints, and bench
+  with model and case generator), which make applies to a copy in
+  build/eco/src; `make eco-final` builds the ECO from 1.2.1's final
+  database with flow/eco_overrun.tcl.
+- 31 spare cells of six groups on row 5 carry the change, six of them
+  flip-flops on scan chains 5 and 7; no cell is added, removed, moved,
+  renamed or resized, and every layer below Metal1 equals 1.2.1's (`make
+  layout-compare FLOW_DIR=build/eco/flow`).
+- The bench's delays and backpressure cases gain phases for a packet lost
+  just beyond the fast edge, episodes ended by a link reset alone and by a
+  core reset alone with an access in the first cycle after, and the word
+  again after a reset; the other ten cases are unchanged.
+- signoff/nprach_bank_eco1.toml signs off the ECO with the same limits, a
+  frozen table against 1.2.1's final layout and goals of no cell added,
+  removed, moved or resized; CI's sign-off checks on sources run on it.
+
 ### What changed in 1.2.1
 
 The RTL, constraints, flow and layout are 1.2's. The bench, its cases, the
