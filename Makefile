@@ -351,6 +351,19 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 	echo "own-checks-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
+# the chain trace on the ECO's layout with an input of a spare gate that
+# carries chain 7 as a scan delay moved onto its tie cell: the trace must stop
+.PHONY: chain-trace-fault
+TRACE_FAULT_DIR = $(CHECKS_DIR)/faults/trace
+
+chain-trace-fault: $(ECO_FLOW)/final.def checks/netlist.tcl tests/cases/spare_delay_tie.py
+	@mkdir -p $(TRACE_FAULT_DIR)
+	@status=0; \
+	python3 tests/cases/spare_delay_tie.py $(ECO_FLOW)/final.def $(TRACE_FAULT_DIR)/final.def spare_r05c02_and2_0 B || status=1; \
+	$(call own_fault,chain_trace,CHECKS_DIR=$(TRACE_FAULT_DIR) $(call check,checks/netlist.tcl,$(TRACE_FAULT_DIR)/final.def),chain 7: broken after); \
+	echo "chain-trace-fault: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
 # the bench from random power-up values: a short case in Verilator, the
 # simulator of the sign-off's bench, in two states from each fixed seed's
 # random start; every run must pass
