@@ -404,20 +404,31 @@ bench-powerup:
 	exit $$status
 
 # continuous integration: every step runs, also after one fails, and the last
-# line counts them; CI_CHECKS are the sign-off checks on the sources
+# line counts them; CI_CHECKS are the sign-off checks on the sources. The
+# sign-off's function checks (CI_BACKGROUND), the longest step, run beside the
+# other steps, which run one after the other; none of them builds a file that
+# another reads. Each step's log is build/ci/STEP.log, the background step's
+# printed after the others end.
 .PHONY: ci signoff-function model-checks check-place check-place-faults signoff-early
 
 include tools/equivalence.mk
 
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = signoff-function bench-powerup model-checks gate-test-pins gate-test-pins-faults place check-floorplan check-place check-place-faults equivalence signoff-early
+CI_BACKGROUND = signoff-function
+CI_STEPS = bench-powerup model-checks gate-test-pins gate-test-pins-faults place check-floorplan check-place check-place-faults equivalence signoff-early
 GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
 PLACE_FAULTS = $(CI_DIR)/faults
 
 ci:
 	@mkdir -p $(CI_DIR); \
-	rm -f $(CI_DIR)/steps.txt; \
+	rm -f $(CI_DIR)/steps.txt $(CI_DIR)/*.status $(CI_DIR)/*.seconds; \
+	begin=$$(date +%s); \
+	echo "== $(CI_BACKGROUND), beside the other steps (log $(CI_DIR)/$(CI_BACKGROUND).log)"; \
+	{ start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(CI_BACKGROUND) > $(CI_DIR)/$(CI_BACKGROUND).log 2>&1; \
+	  echo $$? > $(CI_DIR)/$(CI_BACKGROUND).status; \
+	  echo $$(( $$(date +%s) - start )) > $(CI_DIR)/$(CI_BACKGROUND).seconds; } & background=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
@@ -428,8 +439,16 @@ ci:
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
 	    echo "$$step: $$result in $$seconds s" | tee -a $(CI_DIR)/steps.txt; \
 	done; \
+	wait $$background; \
+	echo "== $(CI_BACKGROUND)"; \
+	cat $(CI_DIR)/$(CI_BACKGROUND).log; \
+	if [ "$$(cat $(CI_DIR)/$(CI_BACKGROUND).status 2>/dev/null)" = 0 ]; then result=pass; passed=$$((passed + 1)); \
+	else result=FAIL; failed=$$((failed + 1)); fi; \
+	echo "$(CI_BACKGROUND): $$result in $$(cat $(CI_DIR)/$(CI_BACKGROUND).seconds 2>/dev/null || echo '?') s, beside the others" \
+	    | tee -a $(CI_DIR)/steps.txt; \
 	echo "== steps"; \
 	cat $(CI_DIR)/steps.txt; \
+	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
