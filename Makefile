@@ -205,6 +205,13 @@ correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
 
+# the ECO's hand-off set takes release 1.2.1's tables; built here when the set
+# is made with FLOW_DIR set to the ECO's folder and the tables are not there
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(BASE_FLOW)))
+$(BASE_FLOW)/correlation.rst: $(BASE_FLOW)/final.def flow/correlation.tcl flow/correlation.py
+	$(MAKE) --no-print-directory correlation FLOW_DIR=$(BASE_FLOW)
+endif
+
 # workload power of a sign-off run by unit and class, with the clock gates'
 # and SRAMs' use (SIGNOFF_RUN: the run's folder)
 .PHONY: power-breakdown
