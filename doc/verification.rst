@@ -804,3 +804,11 @@ are the same. The plan for the new logic:
 
 Each survivor of the ECO's run is judged again as in record r20, 102 among
 them, and the judgement goes into the ECO's record.
+
+The release run r21 drew the same 50 mutants on the patched RTL, four of
+them (0, 9, 29 and 94) on lines that the patch moves down by one. The bench caught 27 of 30
+and 17 of 20. Drawn mutant 102 is caught by backpressure, whose word 53
+never comes, as expected above. The six survivors (1, 12, 20, 95, 103 and
+107) are r20's other six, in files that the ECO leaves equal; record r21's
+mutant file gives the judgement of each, which rests on r20's runs by hand
+and on reading.

@@ -197,3 +197,12 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,309,950 (cells)
+   * - r21
+     - r21_eco.rst, r21_mutants.rst
+     - release 1.3: the metal-only ECO on 1.2.1's routed database and the release run of 1.2.1 and 1.3 on a fresh clone (SIGNOFF PASS for both with the release bars, ECO mutants 27 of 30 and 17 of 20)
+     - +1.118
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 1,309,950 (cells)
