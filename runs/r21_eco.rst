@@ -2,26 +2,28 @@ Release 1.3's ECO, run r21
 ==========================
 
 Run r21 is the ECO of release 1.3 and its sign-off. ``make signoff
-SIGNOFF_FLAGS="-j 7 --release"`` ran in a fresh clone of commit bc3c058
-with an empty build folder: make built release 1.2.1 from synthesis to its
-GDS, then the ECO (``make eco-final``: the patched copy in build/eco/src, its
+SIGNOFF_FLAGS="-j 7 --release"`` ran in a fresh clone of commit bc3c058 with
+an empty build folder: make built release 1.2.1 from synthesis to its GDS,
+then the ECO (``make eco-final``: the patched copy in build/eco/src, its
 synthesis, and flow/eco_overrun.tcl on 1.2.1's final database), ran the
-sign-off of nprach_bank (release 1.2.1) and of nprach_bank_eco1 (release 1.3)
-side by side with the release bars, and then the own checks, the spare cell
-check, the abstract comparison and the layout comparison of both, and the
-hand-off set from the ECO. The make call started at 13:11 UTC; the two
+sign-off of nprach_bank (release 1.2.1) and of nprach_bank_eco1 (release
+1.3) side by side with the release bars, and then the own checks, the spare
+cell check, the abstract comparison and the layout comparison of both, and
+the hand-off set from the ECO. The make call started at 13:11 UTC on 2026-12-22; the two
 sign-offs began at 13:13, after about two minutes of synthesis and layout
-stages, and ended at about 17:07, after 14,040 s (1.2.1) and 13,959 s (ECO) side by side on 15 cores,
-most of it the gate-level runs and the mutants. The own checks and the
-comparisons of both passed after them. The hand-off step then stopped with
-``No rule to make target 'build/flow/correlation.rst', needed by
-'handoff'``: the ECO's hand-off set takes release 1.2.1's correlation
-tables, which nothing had built in a fresh clone, so make signoff exited
-with an error after both sign-offs had passed. Commit ad296fa gives the
-tables a rule of its own (Makefile only); in the same release build, pulled
-to that commit, ``make FLOW_DIR=build/eco/flow handoff`` built the tables
-and the hand-off set from the ECO's database, which were unchanged, and its
-views check passed. The sign-off's inputs are the same in both commits.
+stages, and ended at about 17:07, after 14,040 s (1.2.1) and 13,959 s (ECO)
+side by side on 15 cores, most of it the gate-level runs and the mutants.
+The own checks and the comparisons of both passed after them. The hand-off
+step then stopped with ``No rule to make target
+'build/flow/correlation.rst', needed by 'handoff'``: the ECO's hand-off set
+takes release 1.2.1's correlation tables, which nothing had built in a fresh
+clone, so make signoff exited with an error after both sign-offs had passed.
+Commit ad296fa gives the tables a rule of its own (Makefile only); in the
+same release build, pulled to that commit, ``make FLOW_DIR=build/eco/flow
+handoff`` built the tables and the hand-off set from the ECO's database,
+which were unchanged, and its views check passed. Commit ad296fa changes
+the Makefile's rules alone; the sign-off configurations, sources,
+constraints and flow scripts are those of bc3c058.
 
 The ECO plan (doc/eco_plan.rst) gives the logic, the cells, the nets and the
 budget that the script follows; this record gives what the run built and what
