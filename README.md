@@ -15,7 +15,9 @@ The routed layout of release 1.2, which release 1.2.1 keeps (`make
 picture-routed` on 1.2's release build): history and coefficient macros in a row at the north-west corner beside the channelizer,
 the filter-state macro west of the keep-out, the four 512x64 strips facing one
 channel in the south-east, the process-monitor keep-out at the north-east
-corner, Metal5 and TopMetal1 grid.
+corner, Metal5 and TopMetal1 grid. runs/eco_routed.png shows release 1.3's
+ECO on that layout, with the nets of the 31 spare cells that it uses marked
+(`make picture-eco`).
 
 **Release 1.3: signed off with the release bars.** Release 1.3 adds status
 word 53 (link overrun) as a metal-only ECO on release 1.2.1's routed
@@ -53,6 +55,11 @@ against the bar of 26.
 | 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst, r18_clock_driver_wires.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
+
+Release 1.3 and release 1.2.1 are rebuilt and signed off together by `make
+signoff SIGNOFF_FLAGS="-j 7 --release"` in a clone of commit `ad296fa` or
+later with an empty build folder; at the release commit `bc3c058` itself the
+last step, the hand-off set, stops for the missing make rule (record r21).
 
 Release 1.0 is rebuilt from its commit in a checkout of its own with an empty
 build folder. Its limits file predates the optional capture-mode entries of
