@@ -271,16 +271,19 @@ Open:
   built, but not run; the model keeps other status words 2,000 link cycles
   away from the word 53. No run goes below a link period of about 1.1 core
   periods, where the refusal can be missed (row E5).
-- CI does not meet the specification's aim of 20 minutes. The landing
-  before 1.3's records took 2,095 s on CI's machine, against 1,891 s at
-  release 1.2.1's landing; earlier landings took 1,633 to 2,391 s, so most
-  of that difference is the machine's. Since commit `54789c6` CI runs the
-  sign-off's function checks (lock, design, bench, coverage and mutants of
-  the ECO's configuration) beside its other steps instead of before them,
-  which takes the other steps' time, about four minutes on this project's
-  build machine, out of the total; CI's time for that commit is not yet
-  recorded here. The longest part is the bench, which the mutant check
-  repeats.
+- CI's time against the specification's aim of 20 minutes: `bash .ci/run`
+  on a fresh clone of commit `54789c6` with an empty build folder and an
+  empty HOME, on the project's 15-core build machine with nothing else
+  running, passed 11 of 11 steps in 931 s (15.5 minutes), the sign-off's
+  function checks taking 931 s and the other steps beside them 240 s
+  (build/ci/steps.txt of that run). CI's own machine took 2,095 s at the
+  landing before 1.3's records and 1,891 s at release 1.2.1's, with the
+  steps one after the other; earlier landings took 1,633 to 2,391 s there.
+  Whether CI's machine now meets the aim is seen from its figure for this
+  landing, which is not recorded here. Since `54789c6` CI runs the sign-off's
+  function checks (lock, design, bench, coverage and mutants of the ECO's
+  configuration) beside its other steps instead of before them. The longest
+  part is the bench, which the mutant check repeats.
 - The bench's twelve runs take 287 s of simulation on the ECO's RTL and
   280 s on 1.2.1's in the release run r21, the two side by side (597 s in
   r20 on another load), against the sign-off's guide of 40 s. Every case
