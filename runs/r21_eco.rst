@@ -223,6 +223,12 @@ hold/shift/slow_1p08V_125C     +0.286   +0.286   -0.000  same path
 hold/shift/typ_1p20V_25C       +0.177   +0.177   -0.000  same path
 =============================  =======  =======  ======  ==========================================================
 
+flow/slack_compare.py stops on an item that it cannot read: given a copy of
+the ECO's report with the text of setup/func/slow_1p08V_125C changed to
+"1.118 nanoseconds", it exited with 1 and printed ``slack_compare:
+/tmp/bad_report.json: unread item setup/func/slow_1p08V_125C: 1.118
+nanoseconds``.
+
 Setup in func is unchanged at +1.118 ns (an SRAM's read data). Shift setup
 loses up to 8 ps on the same path; its cause was not traced. The worst hold
 at the fast corner in every mode moves from +0.108 to +0.101 ns onto a new
