@@ -282,8 +282,11 @@ Open:
   Whether CI's machine now meets the aim is seen from its figure for this
   landing, which is not recorded here. Since `54789c6` CI runs the sign-off's
   function checks (lock, design, bench, coverage and mutants of the ECO's
-  configuration) beside its other steps instead of before them. The longest
-  part is the bench, which the mutant check repeats.
+  configuration) beside its other steps instead of before them; a failing
+  background step still counts (`make ci CI_BACKGROUND=no-such-step
+  CI_STEPS=gate-test-pins` printed `no-such-step: FAIL in 0 s, beside the
+  others` and `1 passed, 1 failed`, and make failed). The longest part is
+  the bench, which the mutant check repeats.
 - The bench's twelve runs take 287 s of simulation on the ECO's RTL and
   280 s on 1.2.1's in the release run r21, the two side by side (597 s in
   r20 on another load), against the sign-off's guide of 40 s. Every case
