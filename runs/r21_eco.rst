@@ -162,8 +162,16 @@ The sign-off's frozen check compared the ECO's final database with release
 1.2.1's (its start, build/flow/final.def of the same release build) and
 passed 8 of 8: ports, pins, pin_order, outline, placement, base_layers,
 TopVia1 and TopMetal1, 0 changes each. Its figures: 0 cells added, 0
-removed, 0 moved, 0 resized, and 94 nets rerouted. The script lists 84
-touched nets; which ten more the check counts was not looked into.
+removed, 0 moved, 0 resized, and 94 nets rerouted. ``python3
+flow/route_diff.py build/flow/final.def build/eco/flow/final.def
+build/eco/flow/12_eco.log`` on the release build compares the routing of
+each net in the two final DEFs: 70,453 and 70,484 nets (31 new), 94 with
+different routing, the script's 84 touched nets and ten others whose wires
+the detailed router moved beside them (net370, net5767, net6861, net903,
+u_cfg/_1446_, u_cfg/_1689_, u_cfg/_1719_, u_chan/stage_valid[4],
+u_hop/_00484_, u_hop/u_schedule.count[3][3]). It stops with an error when a
+file has no NETS section or the log no list of touched nets (seen once with
+the two swapped).
 
 Layers that changed
 -------------------
