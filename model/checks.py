@@ -258,8 +258,9 @@ def check_link(inject):
     case.link_period(mark - 20000, period)
     case.link_period(mark - 20000 + 8192, model.LINK_PERIOD_PS)
     words, entries, bank = model.run_case(case.description(mark + 4000))
-    if words != [model.status_word(0, 52, 0, 0)]:
-        failures.append("beyond the fast edge: words %s, one misplaced mark expected" % [hex(w) for w in words])
+    if words != [model.OVERRUN_WORD, model.status_word(0, 52, 0, 0)]:
+        failures.append("beyond the fast edge: words %s, a link overrun and a misplaced mark expected"
+                        % [hex(w) for w in words])
 
     # a word three cycles ahead of a link reset is applied; one two cycles ahead may or may not be
     for before, refused in ((3, False), (2, True)):
@@ -283,8 +284,62 @@ def check_link(inject):
     return failures
 
 
+def check_overrun(inject):
+    failures = []
+    mark = cases.S0 + 4 * model.SAMPLES_PER_MARK
+
+    # a packet lost just beyond the fast edge while the core never counts eight words
+    case = cases.Case("lost", s0=cases.S0)
+    cases.setup(case, {})
+    end = cases.lost_packet(case, cases.S0 + 40000)
+    words, entries, bank = model.run_case(case.description(end))
+    fifo = bank.fifos[-1]
+    print("    just beyond the fast edge: refused %s, at most %d words in the core's view"
+          % (fifo.refused, fifo.most))
+    if words != [model.OVERRUN_WORD]:
+        failures.append("just beyond the fast edge: words %s" % [hex(w) for w in words])
+
+    # a link reset alone or a core reset alone ends a full FIFO, the mark after it aligns the bank
+    # again, and the next full FIFO gives the word again; the injected fault keeps the flag at a
+    # link reset
+    link_reset = model.Bank.link_reset
+    if inject == "overrun":
+        def keep_flag(bank, cycle):
+            flag = bank.overrun
+            link_reset(bank, cycle)
+            bank.overrun = flag
+        model.Bank.link_reset = keep_flag
+    try:
+        for kind, duration, name in ((1, 200, "link reset"), (2, 300, "core reset")):
+            case = cases.Case("again", s0=cases.S0)
+            cases.setup(case, {})
+            cases.full_fifo(case, mark - 20000, kind, duration)
+            end = cases.full_fifo(case, mark + 20000, kind, duration)
+            words, entries, bank = model.run_case(case.description(end))
+            print("    full FIFO, %s, full FIFO: %d words" % (name, len(words)))
+            if words != [model.OVERRUN_WORD] * 2:
+                failures.append("full FIFO, %s, full FIFO: words %s" % (name, [hex(w) for w in words]))
+    finally:
+        model.Bank.link_reset = link_reset
+
+    # a 3 ns link reset that ends a full FIFO less than a frame before the next mark is undecided
+    case = cases.Case("soon", s0=cases.S0)
+    cases.setup(case, {})
+    end = cases.full_fifo(case, mark - 100 - 8192, 5, 0)
+    reset = max(cycle for cycle, kind, duration in case.schedule.events if kind == 5)
+    try:
+        model.run_case(case.description(end))
+        outcome = "decided"
+    except model.CaseError as error:
+        outcome = "refused (%s)" % error
+    print("    mark %d link cycles after a link reset pulse: %s" % (mark - reset, outcome))
+    if not outcome.startswith("refused"):
+        failures.append("mark right after a link reset that ends a full FIFO: %s" % outcome)
+    return failures
+
+
 CHECKS = {"prototype": check_prototype, "hop": check_hop, "gap": check_gap, "wrap": check_wrap, "tones": check_tones,
-          "levels": check_levels, "timing": check_timing, "link": check_link}
+          "levels": check_levels, "timing": check_timing, "link": check_link, "overrun": check_overrun}
 
 
 def main():

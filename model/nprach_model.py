@@ -415,6 +415,16 @@ LINK_PERIOD_PS = 16276
 FAST_EDGE = 1.75
 # samples that the channelizer, the link FIFO and the receiver can hold behind the link
 HELD_SAMPLES = 64
+# clock edges of the testbench in ps: clk_core rises at CORE_FIRST_PS + k x CORE_PERIOD_PS, link
+# cycle 0 at LINK_ZERO_PS
+CORE_FIRST_PS = 4340
+LINK_ZERO_PS = 727399
+# a stretch beyond the fast edge is followed edge by edge after two frames at this ratio or more
+STEADY_RATIO = 1.85
+# at least one channelizer frame (120 core cycles) from a reset that ends a full link FIFO to the
+# first mark after it
+FRAME_GUARD = 128
+OVERRUN_WORD = (53 << 23)
 
 
 def link_ratio(period_ps):
@@ -438,6 +448,142 @@ def link_phases(events, total):
 
 class CaseError(Exception):
     pass
+
+
+def gray(value):
+    value &= 15
+    return value ^ (value >> 1)
+
+
+def binary(code):
+    value = code & 8
+    for bit in (4, 2, 1):
+        value |= (code & bit) ^ ((value >> 1) & bit)
+    return value
+
+
+class LinkFifo:
+    # the link FIFO, the settings unit's pop and the channelizer's sample handshake, clock edge by
+    # clock edge as the RTL has them; it starts at the link cycle of a frame's last sample, with
+    # the FIFO empty and the channelizer idle, as they are at a steady link period in the range
+    def __init__(self, bank, first):
+        self.bank = bank
+        self.first = first
+        self.refused = []
+        self.most = 0
+        self.end = None
+
+        # link side
+        self.word = None
+        self.write = 0
+        self.write_gray = 0
+        self.read_seen = [0, 0]
+        self.storage = {}
+
+        # core side
+        self.write_seen = [0, 0]
+        self.read = 0
+        self.head = None
+        self.aligned = True
+        self.index = 15
+        self.staged = False
+        self.staged_closes = False
+        self.busy = False
+        self.pending = False
+        self.pair = 0
+        self.tap = 0
+        self.steady = 0
+
+    def link_edge(self, cycle, read_gray):
+        full = self.write_gray == (self.read_seen[1] ^ 12)
+        if self.word is not None:
+            if full:
+                self.refused.append((cycle - 1, self.word))
+            else:
+                self.storage[self.write] = self.word
+                self.write += 1
+                self.write_gray = gray(self.write)
+        self.read_seen = [read_gray, self.read_seen[0]]
+        self.word = self.bank.link_word(cycle)
+
+    def core_edge(self, write_gray):
+        empty = gray(self.read) == self.write_seen[1]
+        self.most = max(self.most, (binary(self.write_seen[1]) - self.read) & 15)
+        packet = self.head == "packet"
+        mark = self.head == "mark"
+        ready = not (self.pending and self.index == 15)
+        pop = self.head is not None and (packet or not (self.aligned or mark) or ready)
+        out = self.head is not None and not packet and (self.aligned or mark)
+        take = out and ready
+        align = out and not self.aligned
+        load = not empty and (self.head is None or pop)
+
+        written = self.staged
+        closed = self.staged and self.staged_closes
+        issue = self.busy and not written
+        free = not self.busy or (issue and self.pair == 15 and self.tap == 5)
+        if closed:
+            self.steady = self.steady + 1 if free and not self.pending else 0
+
+        if load:
+            self.head = self.storage.pop(self.read)
+            self.read += 1
+        elif pop:
+            self.head = None
+        if take:
+            self.aligned = True
+            accepted = 0 if align else self.index
+            self.index = (accepted + 1) & 15
+            self.staged_closes = accepted == 15
+        self.staged = take
+        if issue:
+            if self.tap == 5:
+                self.tap = 0
+                self.pair = (self.pair + 1) & 15
+            else:
+                self.tap += 1
+        if free:
+            self.busy = self.pending or closed
+            self.pending = self.pending and closed
+        elif closed:
+            self.pending = True
+        self.write_seen = [write_gray, self.write_seen[0]]
+
+    def drained(self):
+        return self.steady >= 2 and self.read == self.write and self.head is None and self.word is None
+
+    def run(self, stop, limit):
+        # to the link cycle at which the FIFO and the channelizer are steady again after the last
+        # cycle beyond the fast edge, or to the edge of a reset's cycle (limit)
+        bank = self.bank
+        cycle = self.first
+        link_time = bank.edge_ps(cycle)
+        core_time = CORE_FIRST_PS + ((bank.edge_ps(cycle - 1) - CORE_FIRST_PS) // CORE_PERIOD_PS + 1) * CORE_PERIOD_PS
+        while True:
+            write_gray = self.write_gray
+            read_gray = gray(self.read)
+            if core_time < link_time:
+                self.core_edge(write_gray)
+                core_time += CORE_PERIOD_PS
+                continue
+
+            # edges at the same time both take the values from before them
+            met = core_time == link_time
+            if met:
+                self.core_edge(write_gray)
+                core_time += CORE_PERIOD_PS
+            self.link_edge(cycle, read_gray)
+            if met and (gray(self.read) != read_gray or self.write_gray != write_gray):
+                raise CaseError("clock edges meet at link cycle %d while a link FIFO pointer moves" % cycle)
+            link_time += bank.period_ps(cycle)
+            cycle += 1
+            if limit is not None and cycle > limit:
+                return
+            if cycle > stop and self.drained():
+                self.end = cycle
+                return
+            if cycle > stop + 65536:
+                raise CaseError("link FIFO not drained after the link phase that ends at %d" % stop)
 
 
 def carrier_registers():
@@ -583,7 +729,14 @@ class Bank:
         self.core_per_link = min(CORE_PER_LINK, slowest)
         self.engine_bound = int(np.ceil(ENGINE_BOUND * self.stretch))
         self.margin = int(np.ceil(2000 * self.stretch))
-        self.slips = self.lost_samples()
+        self.rates = sorted((cycle, duration) for cycle, kind, duration in case["events"] if kind == 7)
+        self.packet_words = dict(case["packets"])
+        self.misplaced = set(cycle for cycle, kind, duration in case["events"] if kind == 6)
+        self.stretches = self.beyond_stretches()
+        self.slips = []
+        self.windows = []
+        self.fifos = []
+        self.realign_guard = None
         self.shadow = [carrier_registers() for c in range(8)]
         self.active = [carrier_registers() for c in range(8)]
         self.coefficients = Coefficients(fastest, self.stretch)
@@ -593,23 +746,125 @@ class Bank:
         self.reports = []
         self.holds = [(cycle, cycle + duration) for cycle, kind, duration in case["events"] if kind == 4]
 
-    def lost_samples(self):
-        # stretches beyond the fast edge, each long enough to lose samples once the bank is
-        # aligned, with the quiet time after it in which the held samples drain
-        slips = []
+    def beyond_stretches(self):
+        # stretches beyond the fast edge, with the quiet time after each in which the held
+        # samples drain
+        stretches = []
         for index, (start, stop, ratio) in enumerate(self.phases):
             if ratio >= FAST_EDGE:
                 continue
-            growth = 0.25 - ratio / 7.0
-            if (stop - start) * growth < 2 * HELD_SAMPLES:
-                raise CaseError("link phase at %d is beyond the fast edge but may lose no sample" % start)
             if index + 1 == len(self.phases):
                 raise CaseError("the case ends beyond the fast edge")
             drain = self.phases[index + 1][2] / 7.0 - 0.25
             if drain < 0.01:
                 raise CaseError("held samples do not drain after the link phase at %d" % start)
-            slips.append((start, stop + 2 * int(np.ceil(HELD_SAMPLES / drain))))
-        return slips
+            stretches.append((start, stop, 0.25 - ratio / 7.0, stop + 2 * int(np.ceil(HELD_SAMPLES / drain))))
+        return stretches
+
+    # link clock edges as the testbench times them
+
+    def period_ps(self, cycle):
+        period = LINK_PERIOD_PS
+        for change, new in self.rates:
+            if cycle >= change:
+                period = new
+        return period
+
+    def edge_ps(self, cycle):
+        total = LINK_ZERO_PS
+        start = 0
+        period = LINK_PERIOD_PS
+        for change, new in self.rates:
+            if change >= cycle:
+                break
+            total += (change - start) * period
+            start = change
+            period = new
+        return total + (cycle - start) * period
+
+    def link_word(self, cycle):
+        offset = cycle - self.s0
+        if offset >= 0 and offset % 4 == 0 and offset // 4 < self.samples:
+            u = offset // 4
+            return "mark" if u % SAMPLES_PER_MARK == 0 or cycle in self.misplaced else "sample"
+        return "packet" if cycle in self.packet_words else None
+
+    # link overrun
+
+    def overrun_at(self, cycle, latest):
+        # one word for the first word refused after a reset
+        if not self.overrun:
+            self.overrun = True
+            self.reports.append((cycle, latest + self.margin, "status", [status_word(0, 53, 0, 0)]))
+
+    def steady_start(self, start):
+        # a frame's last sample two frames or more before the stretch, after a steady link period
+        # and no packet in the cycles before it, or None
+        u_align = self.epoch.u_align
+        last = (start - 128 - self.s0) // 4
+        u = last - (last - u_align - 15) % 16
+        first = self.cycle_of_sample(u)
+        if u < u_align + 32 or any(first - 8 <= cycle < first for cycle in self.packet_words):
+            return None
+        for phase_start, phase_stop, ratio in self.phases:
+            if phase_start < start and phase_stop > first - 128 and ratio < STEADY_RATIO:
+                return None
+        return first
+
+    def beyond(self, stretch, resets):
+        start, stop, growth, quiet = stretch
+        if self.epoch is None:
+            raise CaseError("link phase at %d is beyond the fast edge while the bank is not aligned" % start)
+        if any(slip[0] >= self.cycle_of_sample(self.epoch.u_align) for slip in self.slips):
+            raise CaseError("link phase at %d is beyond the fast edge after lost samples" % start)
+        first = self.steady_start(start)
+        if first is None:
+            # every word refused from the stretch's start until it surely loses samples
+            if (stop - start) * growth < 2 * HELD_SAMPLES:
+                raise CaseError("link phase at %d is beyond the fast edge but may lose no sample" % start)
+            sure = start + int(np.ceil(2 * HELD_SAMPLES / growth))
+            self.windows.append({"first": start, "end": quiet, "stop": stop, "decided": sure, "exact": False})
+            self.slips.append([start, quiet])
+            self.overrun_at(start, sure)
+            return
+
+        # edge by edge to the end of the drain or to the next reset
+        limit = min([reset for reset, end, domain in resets if reset >= first], default=None)
+        if limit is not None and limit < stop:
+            raise CaseError("reset at %d while the link is beyond the fast edge" % limit)
+        fifo = LinkFifo(self, first)
+        fifo.run(stop, limit)
+        end = fifo.end if fifo.end is not None else limit
+        for cycle, word in self.packet_words.items():
+            if first - 8 <= cycle <= end and (word >> 24) < 0x84:
+                raise CaseError("packet at %d may meet a full link FIFO" % cycle)
+        for u in range((first - self.s0) // 4, (end - self.s0) // 4 + 1):
+            if u % SAMPLES_PER_MARK == 0 or self.cycle_of_sample(u) in self.misplaced:
+                raise CaseError("frame mark at %d while the link FIFO may be full" % self.cycle_of_sample(u))
+        self.fifos.append(fifo)
+        decided = fifo.refused[0][0] if fifo.refused else None
+        self.windows.append({"first": first, "end": end, "stop": stop, "decided": decided, "exact": True})
+        lost = [cycle for cycle, kind in fifo.refused if kind != "packet"]
+        if lost:
+            self.slips.append([lost[0], end])
+        if decided is not None:
+            self.overrun_at(decided, decided)
+
+    def reset_in_window(self, cycle):
+        # a reset may end a full link FIFO once the link is back in the range and the first
+        # refused word is decided; the first mark after it then finds the channelizer free
+        for window in self.windows:
+            if not window["first"] <= cycle <= window["end"]:
+                continue
+            if cycle < window["stop"]:
+                raise CaseError("reset at %d while the link is beyond the fast edge" % cycle)
+            if window["decided"] is not None and cycle < window["decided"] + FLIGHT:
+                raise CaseError("reset at %d while the first refused word may or may not reach the core" % cycle)
+            window["end"] = cycle
+            for slip in self.slips:
+                if slip[0] <= cycle <= slip[1]:
+                    slip[1] = cycle
+            self.realign_guard = cycle + FRAME_GUARD
 
     def period_at(self, cycle):
         for start, stop, ratio in self.phases:
@@ -650,6 +905,7 @@ class Bank:
         self.coefficients.reset()
         self.epoch = None
         self.busy = [None] * 8
+        self.overrun = False
 
     def cycle_of_sample(self, u):
         return self.s0 + 4 * u
@@ -801,6 +1057,7 @@ class Bank:
         self.epoch = None
         self.frame_valid = False
         self.frame_pending = None
+        self.overrun = False
 
     def latest(self, start, stop):
         # link cycle by which words made from start to stop have surely left
@@ -837,7 +1094,7 @@ class Bank:
 
     # timeline
 
-    def run(self):
+    def run(self, signal=True):
         resets = []
         # a reset ends at the first link edge after its release
         for cycle, kind, duration in self.case["events"]:
@@ -855,11 +1112,23 @@ class Bank:
                 items.append((cycle, 1, "misplaced", cycle))
         for start, stop, domain in resets:
             items.append((start, 0, domain, stop))
+        for stretch in self.stretches:
+            items.append((stretch[0], -1, "stretch", stretch))
         items.sort(key=lambda item: (item[0], item[1]))
         for cycle, order, kind, value in items:
-            for start, quiet in self.slips:
-                if start <= cycle <= quiet:
-                    raise CaseError("%s at %d while the link is beyond the fast edge or drains" % (kind, cycle))
+            if kind == "stretch":
+                self.beyond(value, resets)
+                continue
+            for window in self.windows:
+                if not window["first"] <= cycle <= window["end"] or kind in ("link", "core"):
+                    continue
+                if kind == "packet" and window["exact"] and (value >> 24) >= 0x84:
+                    continue
+                raise CaseError("%s at %d while the link is beyond the fast edge or drains" % (kind, cycle))
+            if kind in ("link", "core"):
+                self.reset_in_window(cycle)
+            if kind == "mark" and self.epoch is None and self.realign_guard is not None and cycle < self.realign_guard:
+                raise CaseError("mark at %d too soon after a reset that ends a full link FIFO" % cycle)
             if kind == "packet" and self.epoch is not None and self.slip_in(self.epoch, cycle) is not None:
                 raise CaseError("packet at %d after lost samples" % cycle)
             if kind in ("packet", "mark", "misplaced"):
@@ -897,6 +1166,8 @@ class Bank:
             occasion = self.busy[c]
             if occasion is not None and occasion.end_cycle > self.total:
                 raise CaseError("case ends before the occasion of carrier %d" % c)
+        if not signal:
+            return None
         self.compute()
         return self.assemble()
 
@@ -1022,6 +1293,9 @@ class Bank:
             for other in entries:
                 if other[2] == "search" and other[0] - 64 <= entry[0] <= other[1] + self.margin:
                     raise CaseError("status word at %d during a search" % entry[0])
+                if other is not entry and other[2] == "status" and OVERRUN_WORD in entry[3] and \
+                        other[0] <= entry[1] and entry[0] <= other[1]:
+                    raise CaseError("link overrun word at %d meets the status word at %d" % (entry[0], other[0]))
         words = []
         for entry in entries:
             words.extend(entry[3])
@@ -1032,3 +1306,10 @@ def run_case(case):
     bank = Bank(case)
     words, entries = bank.run()
     return words, entries, bank
+
+
+def run_link(case):
+    # the timeline alone, without the signal processing, for placing words around the link FIFO
+    bank = Bank(case)
+    bank.run(signal=False)
+    return bank

@@ -11,7 +11,8 @@ module link_fifo (
     output wire        out_valid,
     output wire [33:0] out_word,
     input  wire        out_pop,
-    output wire        link_up
+    output wire        link_up,
+    output wire        overrun
 );
 
     reg        ready;
@@ -69,6 +70,30 @@ module link_fifo (
         end
     end
 
+    // overrun: a word refused at a full FIFO is flagged for one link cycle,
+    // which the faster core clock always samples; the core holds it while it
+    // accepts, so a core reset or the flush after a link reset clears it
+    reg overrun_link;
+
+    wire refused = in_valid & run & run_held & full;
+
+    always @(posedge clk_link or negedge ptr_rst_link_n) begin
+        if (!ptr_rst_link_n) begin
+            overrun_link <= 1'b0;
+        end else begin
+            overrun_link <= refused;
+        end
+    end
+
+    wire overrun_core;
+
+    sync_2ff u_overrun_sync (
+        .clk   (clk_core),
+        .rst_n (ptr_rst_core_n),
+        .d     (overrun_link),
+        .q     (overrun_core)
+    );
+
     // storage, one clock gate per word
     reg [33:0] storage [0:7];
 
@@ -122,6 +147,18 @@ module link_fifo (
     end
 
     wire accept = ready & run_core;
+
+    reg overrun_held;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            overrun_held <= 1'b0;
+        end else begin
+            overrun_held <= accept & (overrun_held | overrun_core);
+        end
+    end
+
+    assign overrun = overrun_held;
 
     // gray to binary
     wire [3:0] write_bin_core;

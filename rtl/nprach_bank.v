@@ -74,6 +74,7 @@ module nprach_bank #(
     wire [33:0] fifo_word;
     wire        fifo_pop;
     wire        link_up;
+    wire        link_overrun;
 
     link_fifo u_lfifo (
         .clk_link       (clk_link),
@@ -88,7 +89,8 @@ module nprach_bank #(
         .out_valid      (fifo_valid),
         .out_word       (fifo_word),
         .out_pop        (fifo_pop),
-        .link_up        (link_up)
+        .link_up        (link_up),
+        .overrun        (link_overrun)
     );
 
     // settings and time base
@@ -332,6 +334,7 @@ module nprach_bank #(
         .mark_error       (mark_error),
         .swap_error       (swap_error),
         .swap_error_count (swap_error_count),
+        .overrun          (link_overrun),
         .rpt_data         (rpt_data),
         .rpt_valid        (rpt_valid),
         .rpt_ready        (rpt_ready)

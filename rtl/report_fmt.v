@@ -18,6 +18,7 @@ module report_fmt (
     input  wire        mark_error,
     input  wire        swap_error,
     input  wire [14:0] swap_error_count,
+    input  wire        overrun,
     output wire [31:0] rpt_data,
     output wire        rpt_valid,
     input  wire        rpt_ready
@@ -161,7 +162,26 @@ module report_fmt (
         end
     endgenerate
 
-    // global slot
+    // link overrun: the word is offered until one leaves the slot, in cycles
+    // without a misplaced mark or a swap error, and not while one waits in it
+    reg overrun_sent;
+    reg global_overrun;
+
+    wire overrun_waiting = global_valid & global_overrun;
+    wire overrun_due = overrun & ~overrun_sent & ~overrun_waiting;
+    wire overrun_take = overrun_due & ~mark_error & ~swap_error;
+    wire mark_slot = mark_error | overrun_take;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_sent <= 1'b0;
+        end else begin
+            overrun_sent <= overrun & (overrun_sent | (global_leave & global_overrun));
+        end
+    end
+
+    // global slot: a misplaced mark or an overrun takes the slot as a mark
+    // word does, and the overrun flag picks code 53
     reg        global_mark;
     reg [14:0] global_low;
 
@@ -169,7 +189,7 @@ module report_fmt (
 
     clock_gate u_global_gate (
         .clk         (clk),
-        .enable      (swap_error | mark_error),
+        .enable      (swap_error | mark_slot),
         .test_enable (scan_en),
         .gclk        (global_clk)
     );
@@ -177,7 +197,7 @@ module report_fmt (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             global_valid <= 1'b0;
-        end else if (swap_error | mark_error) begin
+        end else if (swap_error | mark_slot) begin
             global_valid <= 1'b1;
         end else if (global_leave) begin
             global_valid <= 1'b0;
@@ -187,10 +207,12 @@ module report_fmt (
     always @(posedge global_clk or negedge rst_n) begin
         if (!rst_n) begin
             global_mark <= 1'b0;
+            global_overrun <= 1'b0;
             global_low <= 15'd0;
         end else begin
-            global_mark <= mark_error;
-            if (mark_error) begin
+            global_mark <= mark_slot;
+            global_overrun <= overrun_take;
+            if (mark_slot) begin
                 global_low <= {(global_valid & ~global_leave) | swap_error, 14'd0};
             end else begin
                 global_low <= swap_error_count | {(global_valid & ~global_leave), 14'd0};
@@ -216,7 +238,7 @@ module report_fmt (
 
     wire [5:0]  slot_code = 6'd48 + {4'd0, slot_selected[24:23]};
     wire [31:0] slot_word = {slot_index, slot_code, slot_selected[22:0]};
-    wire [5:0]  global_code = global_mark ? 6'd52 : 6'd51;
+    wire [5:0]  global_code = ~global_mark ? 6'd51 : global_overrun ? 6'd53 : 6'd52;
     wire [31:0] global_word = {3'd0, global_code, 8'd0, global_low};
 
     // one of global_leave, slot_leave and waiting_leave, from registers only

@@ -62,6 +62,8 @@ module nprach_bank_tb;
     bit backpressure_case;
     bit random_ready;
     int first_words_expected;
+    longint case_zero_ps;
+    int case_core_ps;
     int preamble_base;
     int packet_base;
     int event_base;
@@ -325,13 +327,17 @@ module nprach_bank_tb;
 
     task automatic load_case();
         string path;
+        string folder;
         int handle;
 
         if (!$value$plusargs("case=%s", case_name)) begin
             fail("no +case=NAME given");
             return;
         end
-        path = {"tests/cases/", case_name, ".hex"};
+        // the release 1.3 cases lie in the patched copy of the sources
+        if (!$value$plusargs("cases=%s", folder))
+            folder = "tests/cases";
+        path = {folder, "/", case_name, ".hex"};
         handle = $fopen(path, "r");
         if (handle == 0) begin
             fail($sformatf("case file %s not found", path));
@@ -358,6 +364,8 @@ module nprach_bank_tb;
         backpressure_case = case_mem[10][0];
         random_ready = case_mem[10][1];
         first_words_expected = case_mem[11];
+        case_zero_ps = longint'(case_mem[12]);
+        case_core_ps = case_mem[13];
         preamble_base = 16;
         packet_base = preamble_base + 10 * preamble_count;
         event_base = packet_base + 2 * packet_count;
@@ -707,6 +715,12 @@ module nprach_bank_tb;
         repeat (16) @(posedge clk_link);
         link_zero_ps = now_ps() + LINK_PERIOD_PS;
         zero_edge = link_edges + 1;
+
+        // a case that follows the link FIFO edge by edge states the clock edges it assumed
+        if (case_zero_ps != 0 && (case_zero_ps != link_zero_ps || case_core_ps != $rtoi(period_ns * 1000.0 + 0.5)))
+            fail($sformatf("clock edges differ from the case's: link cycle 0 at %0d ps, clk_core period %0d ps",
+                           link_zero_ps, $rtoi(period_ns * 1000.0 + 0.5)));
+
         latency_start = real'(link_zero_ps + cycle_ps(longint'(latency_cycle))) / 1000.0;
         #1;
         drive_link(0);
@@ -990,7 +1004,7 @@ module nprach_bank_tb;
                 latency_end = $realtime;
                 latency_seen = 1'b1;
             end
-        end else if (code > 52) begin
+        end else if (code > 53) begin
             fail($sformatf("word %08h has an unused code", word));
         end else if (code >= 51 && word[31:29] != 3'd0) begin
             fail($sformatf("global status word %08h does not carry carrier 0", word));
