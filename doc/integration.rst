@@ -214,9 +214,9 @@ follow these rules:
   release, while the start handshake runs.
 - Either reset may be asserted alone at any time, for any length. A link
   reset empties the link FIFO, aborts busy carriers, clears the alignment and
-  the frame number, and keeps the settings. A core reset clears the settings
-  and every report, empties the link FIFO, and holds rpt_valid at 0 while it
-  lasts.
+  the frame number, and keeps the settings, but a FRAME value that no mark has
+  taken yet is discarded. A core reset clears the settings and every report,
+  empties the link FIFO, and holds rpt_valid at 0 while it lasts.
 - rpt_ready is not sampled while rst_core_n is asserted. It is sampled again
   from the first core cycle after the release, with rpt_valid at 0.
 - After a scan test both resets are asserted together again, as at power-up,

@@ -194,10 +194,12 @@ Address  Name            Bits         Function
 0x82     COEF_WRITE      [23:16]      tap number (0 to 191) of the prototype
                          [15:0]       value of h[tap], Q3.13, written into the loading
                                       bank
-0x83     TIMING_OFFSET   [7:0]        offset K of the timing engine, reset value 8'hFE
+0x83     TIMING_OFFSET   [7:0]        offset K of the timing engine, reset value 8'hFE,
+                                      read when the engine starts a carrier's search
 =======  ==============  ===========  =====================================================
 
-Other addresses from 0x84 to 0xFF are ignored.
+Other addresses from 0x84 to 0xFF are ignored. Bits outside the fields are
+ignored.
 
 Carrier settings
 ~~~~~~~~~~~~~~~~
@@ -227,8 +229,8 @@ Register  Name          Bits         Function
 7         ENABLE        [0]          carrier enabled
 ========  ============  ===========  ==================================================
 
-Registers 8 to 15 of a carrier are ignored. A carrier whose offset plus N_sc
-exceeds 48 never starts an occasion.
+Registers 8 to 15 of a carrier are ignored. Bits outside the fields are
+ignored. A carrier whose offset plus N_sc exceeds 48 never starts an occasion.
 
 Coefficient loads
 ~~~~~~~~~~~~~~~~~
@@ -242,18 +244,22 @@ COEF_WRITE word in 16 link cycles, with bursts of up to 8 words. A
 COEF_WRITE that finds the buffer full is dropped and counted; the link is
 never stalled. A COEF_SWAP after a load with dropped words is refused: the
 live bank stays as it is, and a coefficient error word carries the number of
-dropped words. The drop count is taken and cleared when the COEF_SWAP word
-arrives. A COEF_WRITE that arrives while a COEF_SWAP still waits for the buffer
-to drain is dropped and counted against the next load, because the buffer
-holds only words of the load that the swap makes live.
+dropped words. Such a swap is refused when it would be passed to the
+channelizer, once the buffer has drained. The drop count is taken and cleared
+when the COEF_SWAP word arrives. A COEF_WRITE that arrives while a COEF_SWAP
+still waits for the buffer to drain is dropped and counted against the next
+load, because the buffer holds only words of the load that the swap makes live.
 
 A COEF_SWAP takes effect after the buffer has drained, between two
-channelizer frames. A COEF_WRITE right behind a COEF_SWAP therefore has one of
-two outcomes. If the buffer still held words when the swap arrived, the swap
-waits, and the write is dropped and counted against the next load. If the
-buffer was empty, the swap is passed to the channelizer at once, and the write
-is kept in the buffer until the swap has taken effect. It is then written into
-the new loading bank as the first word of the next load.
+channelizer frames. A COEF_SWAP that arrives while an earlier one has been
+passed to the channelizer but has not yet taken effect waits for it, and is
+then taken. A COEF_WRITE right behind a COEF_SWAP therefore has one of two
+outcomes. If the buffer still held words when the swap arrived, the swap waits,
+and the write is dropped and counted against the next load. If the buffer was
+empty and no earlier swap is still to take effect, the swap is passed to the
+channelizer at once, and the write is kept in the buffer until the swap has
+taken effect. It is then written into the new loading bank as the first word
+of the next load.
 
 Report stream
 -------------
@@ -294,7 +300,8 @@ Code   Word                [22:15]                        [14:0]
 Codes 54 to 63 are not used. Status words 51, 52 and 53 carry carrier 0.
 Release 1.2.1 sends no word of code 53.
 
-Every busy carrier ends its period with exactly one word of code 48 or 49.
+Every busy carrier ends its period with exactly one word of code 48 or 49,
+unless a later status word of the carrier replaces it in its slot (bit 14).
 
 Order of words
 ~~~~~~~~~~~~~~
@@ -308,10 +315,10 @@ two engine lanes the order is the same.
 Back-pressure
 ~~~~~~~~~~~~~
 
-The report FIFO holds 8 words, and one further detection can wait in front of
-it. The engine never waits for the report stream: a detection that finds that
-waiting place still occupied is dropped and counted in the carrier's
-end-of-period word.
+The report FIFO holds 8 words, the one on rpt_data included, and one further
+detection can wait in front of it. The engine never waits for the report
+stream: a detection that finds that waiting place still occupied is dropped
+and counted in the carrier's end-of-period word.
 
 Status words never drop. Each carrier has one status slot and the bank one
 global slot outside the FIFO. A status word waits in its slot until the FIFO
@@ -380,7 +387,8 @@ Event                        Outcome
 ===========================  ==================================================================
 rst_link_n alone             link FIFO emptied, words at the port ignored until the handshake
                              runs again, busy carriers aborted (status 49), alignment and
-                             frame number cleared, settings and coefficients kept
+                             frame number cleared, settings and coefficients kept, but a
+                             FRAME value that no mark has taken yet is discarded
 rst_core_n alone             settings, frame number, alignment, engine queue, status slots and
                              report FIFO cleared, rpt_valid 0, link FIFO emptied, link words
                              ignored until the core is out of reset and the handshake runs

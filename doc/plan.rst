@@ -224,7 +224,8 @@ mark) is at q = 2400 a.
 A carrier's occasion starts at a frame mark with frame number n_f when the
 carrier is enabled, the frame number is valid, the bank is aligned, the
 carrier is not busy and n_f mod (P / 10) = 0, where P is the period in
-milliseconds. Its symbol group g (g = 0 to 4R - 1, R repetitions) starts at::
+milliseconds. The rule reads the active settings, also while the carrier is
+busy. Its symbol group g (g = 0 to 4R - 1, R repetitions) starts at::
 
     q_g = q_mark + 240 T_s + D_W + g L + 9600 floor(g / 256)
 
@@ -239,8 +240,9 @@ group start, so that the channelizer and decimator delay (about 2.4 decimated
 samples) stays inside the cyclic prefix.
 
 A carrier is busy from the frame mark that starts its occasion until its
-end-of-period word has been queued. An occasion that falls due while the
-carrier is busy is skipped with a status word (interface, section Report stream).
+end-of-period word has entered its status slot. An occasion that falls due
+while the carrier is busy is skipped with a status word (interface, section
+Report stream).
 
 Symbol sums and tone values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +386,9 @@ reads while not aligned becomes the alignment mark: it is sample 0, channelizer
 frame 0 starts with it, the NCO phases are reset, and the decimation phase
 follows (r[q] in frame 4q + 3). Later frame marks are expected exactly 153,600
 samples apart. A mark elsewhere is reported with a status word and otherwise
-ignored, and a radio frame that ends without a mark still counts.
+ignored, and a radio frame that ends without a mark still counts. At its end
+the frame number steps, and the settings copy and the occasion check are made
+as at a mark.
 
 The frame number is set by the FRAME setting, which gives the number of the
 next frame mark; it is valid from that mark and counts modulo 1024 at each

@@ -265,8 +265,8 @@ clone.
 
 Open:
 
-- Release 1.3: no bench run makes a word 53 meet a misplaced mark (51), a
-  refused swap (52) or a full report FIFO in one cycle, so the outcomes that
+- Release 1.3: no bench run makes a word 53 meet a misplaced mark (52), a
+  refused swap (51) or a full report FIFO in one cycle, so the outcomes that
   rows E3 and E4 of the design review fixed are stated in the interface and
   built, but not run; the model keeps other status words 2,000 link cycles
   away from the word 53. No run goes below a link period of about 1.1 core
