@@ -25,13 +25,13 @@ module cfg_regs (
     output wire [23:0]  act_reps,
     output wire [7:0]   act_format,
     output wire [119:0] act_threshold,
-    output wire [23:0]  act_period,
     output wire [23:0]  act_start,
     output wire [71:0]  act_cell,
-    output wire [7:0]   act_enable,
     output wire [7:0]   timing_offset,
-    output wire [9:0]   sfn,
-    output wire         sfn_valid,
+    output wire [7:0]   start_mask,
+    output wire         skip_valid,
+    output wire [7:0]   skip_mask,
+    output wire [7:0]   skip_sfn,
     output wire         link_abort,
     output wire         mark_error,
     output wire         swap_error,
@@ -112,6 +112,23 @@ module cfg_regs (
 
     assign mark_error = mark_error_q;
 
+    // frame boundary, in step with the packet register so that a mark follows
+    // exactly the packets decoded before it; a frame without its mark ends at
+    // the sample where the mark was due
+    wire frame_boundary = take_sample & ~link_abort_q & (aligned ? (sample_count == 18'd0) : is_mark);
+
+    reg mark_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_now <= 1'b0;
+        end else begin
+            mark_now <= frame_boundary;
+        end
+    end
+
+    wire mark_act = mark_now & ~link_abort_q;
+
     // packet register
     reg        packet_valid;
     reg [7:0]  packet_address;
@@ -147,14 +164,14 @@ module cfg_regs (
     wire offset_write = packet_valid & (packet_address == 8'h83);
     wire [2:0] register_select = packet_address[2:0];
 
-    // the offset, frame and swap registers change only with a packet, a mark,
-    // a link abort or a waiting swap
+    // the offset, frame, skip and swap registers change only with a packet, a
+    // mark, a link abort or a waiting swap
     wire control_clk;
     reg  swap_wait;
 
     clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (packet_valid | mark_tick | link_abort_q | swap_wait),
+        .enable      (packet_valid | mark_now | link_abort_q | swap_wait),
         .test_enable (scan_en),
         .gclk        (control_clk)
     );
@@ -178,6 +195,9 @@ module cfg_regs (
     reg [9:0] sfn_q;
     reg       sfn_valid_q;
 
+    wire [9:0] sfn_next = frame_pending ? frame_value : sfn_q + 10'd1;
+    wire       sfn_next_valid = frame_pending | sfn_valid_q;
+
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_value <= 10'd0;
@@ -188,16 +208,11 @@ module cfg_regs (
             frame_pending <= 1'b0;
             sfn_valid_q <= 1'b0;
         end else begin
-            if (mark_tick) begin
-                if (frame_pending) begin
-                    sfn_q <= frame_value;
-                    sfn_valid_q <= 1'b1;
-                    frame_pending <= 1'b0;
-                end else if (sfn_valid_q) begin
-                    sfn_q <= sfn_q + 10'd1;
-                end
+            if (mark_act & sfn_next_valid) begin
+                sfn_q <= sfn_next;
+                sfn_valid_q <= 1'b1;
+                frame_pending <= 1'b0;
             end
-            // a value written with the tick waits for the next mark
             if (frame_write) begin
                 frame_value <= packet_value[9:0];
                 frame_pending <= 1'b1;
@@ -205,8 +220,28 @@ module cfg_regs (
         end
     end
 
-    assign sfn = sfn_q;
-    assign sfn_valid = sfn_valid_q;
+    // frame number against the period
+    wire [3:0] digit_sum = {2'd0, sfn_next[1:0]} + {2'd0, sfn_next[3:2]} + {2'd0, sfn_next[5:4]} + {2'd0, sfn_next[7:6]} + {2'd0, sfn_next[9:8]};
+    wire [2:0] digit_sum_low = {1'b0, digit_sum[1:0]} + {1'b0, digit_sum[3:2]};
+    wire       sfn_div3 = (digit_sum_low == 3'd0) | (digit_sum_low == 3'd3) | (digit_sum_low == 3'd6);
+
+    wire [7:0] period_hits;
+
+    assign period_hits[0] = (sfn_next[1:0] == 2'd0);
+    assign period_hits[1] = (sfn_next[2:0] == 3'd0);
+    assign period_hits[2] = (sfn_next[3:0] == 4'd0);
+    assign period_hits[3] = (sfn_next[2:0] == 3'd0) & sfn_div3;
+    assign period_hits[4] = (sfn_next[4:0] == 5'd0);
+    assign period_hits[5] = (sfn_next[5:0] == 6'd0);
+    assign period_hits[6] = (sfn_next[6:0] == 7'd0);
+    assign period_hits[7] = (sfn_next[7:0] == 8'd0);
+
+    // occasion check at the mark, on the settings that the mark leaves active
+    wire [7:0] due;
+    wire [7:0] start = {8{mark_act}} & due & ~busy;
+    wire [7:0] skip = {8{mark_act}} & due & busy;
+
+    assign start_mask = start;
 
     // carrier settings, shadow and active copies
     genvar c;
@@ -225,7 +260,7 @@ module cfg_regs (
 
             clock_gate u_active_gate (
                 .clk         (clk),
-                .enable      (mark_tick & ~busy[c]),
+                .enable      (mark_act & ~busy[c]),
                 .test_enable (scan_en),
                 .gclk        (active_clk)
             );
@@ -318,19 +353,89 @@ module cfg_regs (
                 end
             end
 
-            assign act_channel[c*5 +: 5] = active_channel;
-            assign act_nco[c*16 +: 16] = active_nco;
+            // the shifter takes a mark's channel and NCO word at the frame tick,
+            // where the NCO phase rule puts the change
+            wire shift_clk;
+
+            clock_gate u_shift_gate (
+                .clk         (clk),
+                .enable      (mark_tick),
+                .test_enable (scan_en),
+                .gclk        (shift_clk)
+            );
+
+            reg [4:0]  shift_channel;
+            reg [15:0] shift_nco;
+
+            always @(posedge shift_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    shift_channel <= 5'd0;
+                    shift_nco <= 16'd0;
+                end else begin
+                    shift_channel <= active_channel;
+                    shift_nco <= active_nco;
+                end
+            end
+
+            // settings that the mark leaves active
+            wire [5:0] next_offset = busy[c] ? active_offset : shadow_offset;
+            wire [1:0] next_count = busy[c] ? active_count : shadow_count;
+            wire [2:0] next_period = busy[c] ? active_period : shadow_period;
+            wire       next_enable = busy[c] ? active_enable : shadow_enable;
+
+            reg [6:0] subcarrier_count;
+
+            always @* begin
+                case (next_count)
+                    2'd0: subcarrier_count = 7'd12;
+                    2'd1: subcarrier_count = 7'd24;
+                    2'd2: subcarrier_count = 7'd36;
+                    default: subcarrier_count = 7'd48;
+                endcase
+            end
+
+            wire set_fits = ({1'b0, next_offset} + subcarrier_count) <= 7'd48;
+
+            assign due[c] = next_enable & sfn_next_valid & period_hits[next_period] & set_fits;
+
+            assign act_channel[c*5 +: 5] = shift_channel;
+            assign act_nco[c*16 +: 16] = shift_nco;
             assign act_offset[c*6 +: 6] = active_offset;
             assign act_count[c*2 +: 2] = active_count;
             assign act_reps[c*3 +: 3] = active_reps;
             assign act_format[c] = active_format;
             assign act_threshold[c*15 +: 15] = active_threshold;
-            assign act_period[c*3 +: 3] = active_period;
             assign act_start[c*3 +: 3] = active_start;
             assign act_cell[c*9 +: 9] = active_cell;
-            assign act_enable[c] = active_enable;
         end
     endgenerate
+
+    // skipped occasions, one word per carrier in the mark's cycle
+    reg       skip_valid_q;
+    reg [7:0] skip_mask_q;
+    reg [7:0] skip_sfn_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_valid_q <= 1'b0;
+        end else begin
+            skip_valid_q <= (skip != 8'd0);
+        end
+    end
+
+    always @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_mask_q <= 8'd0;
+            skip_sfn_q <= 8'd0;
+        end else if (mark_act) begin
+            skip_mask_q <= skip;
+            skip_sfn_q <= sfn_next[7:0];
+        end
+    end
+
+    assign skip_valid = skip_valid_q;
+    assign skip_mask = skip_mask_q;
+    assign skip_sfn = skip_sfn_q;
 
     // coefficient write buffer
     wire [191:0] coef_entries;

@@ -6,23 +6,15 @@ module hop_schedule (
     input  wire [2:0]   dec_carrier,
     input  wire [31:0]  dec_data,
     input  wire         dec_first,
-    input  wire [47:0]  act_offset,
-    input  wire [15:0]  act_count,
     input  wire [23:0]  act_reps,
     input  wire [7:0]   act_format,
-    input  wire [23:0]  act_period,
     input  wire [23:0]  act_start,
-    input  wire [7:0]   act_enable,
-    input  wire [9:0]   sfn,
-    input  wire         sfn_valid,
+    input  wire [7:0]   start_mask,
     input  wire         link_abort,
     input  wire         eng_done,
     input  wire [2:0]   eng_done_carrier,
     output wire         mark_tick,
     output reg  [7:0]   busy,
-    output reg          skip_valid,
-    output reg  [2:0]   skip_carrier,
-    output reg  [7:0]   skip_sfn,
     output reg          abort_valid,
     output reg  [7:0]   abort_mask,
     output reg          sample_push,
@@ -105,16 +97,6 @@ module hop_schedule (
         end
     end
 
-    // busy flags as the settings copy saw them at the mark
-    reg [7:0] busy_at_mark;
-
-    always @(posedge frame_clk or negedge rst_n) begin
-        if (!rst_n)
-            busy_at_mark <= 8'd0;
-        else if (mark_tick)
-            busy_at_mark <= busy;
-    end
-
     // two cycles of delay, so that the settings and frame number of the mark are valid
     reg        delay_valid;
     reg [2:0]  delay_carrier;
@@ -183,51 +165,25 @@ module hop_schedule (
 
     // settings of the carrier
     wire [2:0] c = work_carrier;
-    wire [5:0] offset = act_offset[c*6 +: 6];
-    wire [1:0] count_code = act_count[c*2 +: 2];
     wire [2:0] reps = act_reps[c*3 +: 3];
     wire       format = act_format[c];
-    wire [2:0] period = act_period[c*3 +: 3];
     wire [2:0] start_code = act_start[c*3 +: 3];
-    wire       enable = act_enable[c];
 
-    reg [6:0] subcarrier_count;
+    // occasions that the mark started in link order begin their schedule at
+    // the mark's own decimated sample
+    reg [7:0] start_pending;
 
-    always @* begin
-        case (count_code)
-            2'd0: subcarrier_count = 7'd12;
-            2'd1: subcarrier_count = 7'd24;
-            2'd2: subcarrier_count = 7'd36;
-            default: subcarrier_count = 7'd48;
-        endcase
+    wire start = work_valid & ~link_abort & is_mark & start_pending[c];
+    wire [7:0] start_taken = start ? (8'd1 << c) : 8'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            start_pending <= 8'd0;
+        else if (link_abort)
+            start_pending <= 8'd0;
+        else
+            start_pending <= (start_pending | start_mask) & ~start_taken;
     end
-
-    wire set_fits = ({1'b0, offset} + subcarrier_count) <= 7'd48;
-
-    // frame number against the period
-    wire [3:0] digit_sum = {2'd0, sfn[1:0]} + {2'd0, sfn[3:2]} + {2'd0, sfn[5:4]} + {2'd0, sfn[7:6]} + {2'd0, sfn[9:8]};
-    wire [2:0] digit_sum_low = {1'b0, digit_sum[1:0]} + {1'b0, digit_sum[3:2]};
-    wire       sfn_div3 = (digit_sum_low == 3'd0) | (digit_sum_low == 3'd3) | (digit_sum_low == 3'd6);
-
-    reg period_hit;
-
-    always @* begin
-        case (period)
-            3'd0: period_hit = (sfn[1:0] == 2'd0);
-            3'd1: period_hit = (sfn[2:0] == 3'd0);
-            3'd2: period_hit = (sfn[3:0] == 4'd0);
-            3'd3: period_hit = (sfn[2:0] == 3'd0) & sfn_div3;
-            3'd4: period_hit = (sfn[4:0] == 5'd0);
-            3'd5: period_hit = (sfn[5:0] == 6'd0);
-            3'd6: period_hit = (sfn[6:0] == 7'd0);
-            default: period_hit = (sfn[7:0] == 8'd0);
-        endcase
-    end
-
-    // occasion check
-    wire due = work_valid & ~link_abort & is_mark & enable & sfn_valid & period_hit & set_fits;
-    wire start = due & ~busy_at_mark[c];
-    wire skip = due & busy_at_mark[c];
 
     // per-carrier group schedule
     reg [1:0]  state [0:7];
@@ -332,14 +288,13 @@ module hop_schedule (
 
     // busy flags and status events
     wire [7:0] done_mask = eng_done ? (8'd1 << eng_done_carrier) : 8'd0;
-    wire [7:0] start_mask = start ? (8'd1 << c) : 8'd0;
 
-    // flags and event fields change only with a sample, an engine completion or an abort
+    // flags and event fields change only with a mark, an engine completion or an abort
     wire status_clk;
 
     clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (work_valid | eng_done | link_abort),
+        .enable      ((start_mask != 8'd0) | eng_done | link_abort),
         .test_enable (scan_en),
         .gclk        (status_clk)
     );
@@ -354,28 +309,17 @@ module hop_schedule (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skip_valid <= 1'b0;
+        if (!rst_n)
             abort_valid <= 1'b0;
-        end else begin
-            skip_valid <= skip;
+        else
             abort_valid <= link_abort;
-        end
     end
 
     always @(posedge status_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skip_carrier <= 3'd0;
-            skip_sfn <= 8'd0;
+        if (!rst_n)
             abort_mask <= 8'd0;
-        end else begin
-            if (skip) begin
-                skip_carrier <= c;
-                skip_sfn <= sfn[7:0];
-            end
-            if (link_abort)
-                abort_mask <= busy & ~done_mask;
-        end
+        else if (link_abort)
+            abort_mask <= busy & ~done_mask;
     end
 
 endmodule

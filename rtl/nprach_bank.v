@@ -113,13 +113,13 @@ module nprach_bank #(
     wire [23:0]  act_reps;
     wire [7:0]   act_format;
     wire [119:0] act_threshold;
-    wire [23:0]  act_period;
     wire [23:0]  act_start;
     wire [71:0]  act_cell;
-    wire [7:0]   act_enable;
     wire [7:0]  timing_offset;
-    wire [9:0]  sfn;
-    wire        sfn_valid;
+    wire [7:0]  start_mask;
+    wire        skip_valid;
+    wire [7:0]  skip_mask;
+    wire [7:0]  skip_sfn;
     wire        link_abort;
     wire        mark_error;
     wire        swap_error;
@@ -152,13 +152,13 @@ module nprach_bank #(
         .act_reps         (act_reps),
         .act_format       (act_format),
         .act_threshold    (act_threshold),
-        .act_period       (act_period),
         .act_start        (act_start),
         .act_cell         (act_cell),
-        .act_enable       (act_enable),
         .timing_offset    (timing_offset),
-        .sfn              (sfn),
-        .sfn_valid        (sfn_valid),
+        .start_mask       (start_mask),
+        .skip_valid       (skip_valid),
+        .skip_mask        (skip_mask),
+        .skip_sfn         (skip_sfn),
         .link_abort       (link_abort),
         .mark_error       (mark_error),
         .swap_error       (swap_error),
@@ -229,9 +229,6 @@ module nprach_bank #(
     wire [2:0]  eng_done_carrier;
     wire        abort_valid;
     wire [7:0]  abort_mask;
-    wire        skip_valid;
-    wire [2:0]  skip_carrier;
-    wire [7:0]  skip_sfn;
 
     hop_extract u_hop (
         .clk              (clk_core),
@@ -245,12 +242,9 @@ module nprach_bank #(
         .act_count        (act_count),
         .act_reps         (act_reps),
         .act_format       (act_format),
-        .act_period       (act_period),
         .act_start        (act_start),
         .act_cell         (act_cell),
-        .act_enable       (act_enable),
-        .sfn              (sfn),
-        .sfn_valid        (sfn_valid),
+        .start_mask       (start_mask),
         .link_abort       (link_abort),
         .mark_tick        (mark_tick),
         .busy             (busy),
@@ -265,10 +259,7 @@ module nprach_bank #(
         .eng_done         (eng_done),
         .eng_done_carrier (eng_done_carrier),
         .abort_valid      (abort_valid),
-        .abort_mask       (abort_mask),
-        .skip_valid       (skip_valid),
-        .skip_carrier     (skip_carrier),
-        .skip_sfn         (skip_sfn)
+        .abort_mask       (abort_mask)
     );
 
     // timing engine
@@ -329,7 +320,7 @@ module nprach_bank #(
         .abort_valid      (abort_valid),
         .abort_mask       (abort_mask),
         .skip_valid       (skip_valid),
-        .skip_carrier     (skip_carrier),
+        .skip_mask        (skip_mask),
         .skip_sfn         (skip_sfn),
         .mark_error       (mark_error),
         .swap_error       (swap_error),

@@ -13,7 +13,7 @@ module report_fmt (
     input  wire        abort_valid,
     input  wire [7:0]  abort_mask,
     input  wire        skip_valid,
-    input  wire [2:0]  skip_carrier,
+    input  wire [7:0]  skip_mask,
     input  wire [7:0]  skip_sfn,
     input  wire        mark_error,
     input  wire        swap_error,
@@ -83,7 +83,7 @@ module report_fmt (
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : carrier
-            wire skip_hit = skip_valid & (skip_carrier == c);
+            wire skip_hit = skip_valid & skip_mask[c];
             wire eop_hit = eop_valid & (eop_carrier == c);
             wire abort_hit = abort_valid & abort_mask[c];
             wire drop_hit = det_drop & (det_carrier == c);
