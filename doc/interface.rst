@@ -208,7 +208,10 @@ Carrier c (0 to 7) has its registers at address {1'b0, c[2:0], register[3:0]}.
 Every carrier register has a shadow copy, which the packet writes. The
 shadow copies of carrier c are copied into the active settings at every frame
 mark at which the carrier is not busy, before that mark's occasion check, so
-a change never alters an occasion in progress. All settings reset to 0.
+a change never alters an occasion in progress. A frame mark acts at its place
+in link order, so its FRAME value, settings copy and occasion check take
+exactly the packets before it, and a carrier whose occasion it starts is busy
+from it on. All settings reset to 0.
 
 ========  ============  ===========  ==================================================
 Register  Name          Bits         Function
