@@ -78,7 +78,8 @@
       "+case=ghost",
       "+case=cells",
       "+case=delays",
-      "+case=levels"
+      "+case=levels",
+      "+case=mark_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -166,9 +166,6 @@ The report words depend on a few internal delays that the specification
 bounds but does not fix. The generator keeps every case away from them and
 stops with an error when a case would depend on one:
 
-- A packet is applied before a frame mark when it arrives before the mark's
-  sample, and after it when it arrives more than 2,048 link cycles after it.
-  No packet falls in between.
 - A carrier's search ends within 4 ms (245,760 link cycles) of the last
   sample of its last group. No frame mark that could change that carrier,
   no reset, no change of TIMING_OFFSET and no status word falls inside that
@@ -183,7 +180,9 @@ stops with an error when a case would depend on one:
   before a reset). A packet in between before a link reset alone rewrites a
   setting with its current value. Before a core reset, alone or with the link
   reset, any packet but a coefficient word may fall in between, and no
-  coefficient word falls in the 256 link cycles before it.
+  coefficient word falls in the 256 link cycles before it. A frame mark acts
+  when the core takes it from the link FIFO, so no frame mark, misplaced or
+  not, falls in the 32 link cycles before a link reset.
 - COEF_WRITE words drain at no less than one in 16 link cycles and no more
   than 0.375 a link cycle while samples stream (r - 1.5 a link cycle when the
   link period is r core periods and r is above 1.875). The drop count of a load
@@ -264,6 +263,12 @@ delays        28.8 ms     preambles at 0, 50 and 260 us, the last in format 1, w
 levels        21.4 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
                           150 at one, each reported in the bin of its delay, with the
                           link period at the slow edge (17.36 ns)
+mark_order    40.1 ms     FRAME and ENABLE words from 100 samples before to 150 after
+                          frame marks, down to the first and second link cycle after
+                          the mark, link resets of 4 link cycles 101, 450 and 799
+                          core cycles after due marks, which abort exactly the
+                          carriers that the mark started (status 49), and a skipped
+                          occasion (status 50), with no preamble and no search
 ============  ==========  ===============================================================
 
 reset_link also writes TIMING_OFFSET in the last cycles before its link
@@ -276,6 +281,22 @@ ahead up to the resets' own cycle, with 8'h30 in the first cycle after them
 and a full reload. In both cases the detection at the next mark must carry
 the default offset, which the testbench also checks against the preamble's
 delay.
+
+mark_order runs over five frame marks with the reset settings, and every
+occasion in it ends in a link reset. The alignment mark takes FRAME 1, at
+which carrier 0 is not due, and FRAME 0 in the second link cycle after the
+mark is discarded by a link reset 3,000 core cycles later, so no word comes.
+Before the second mark FRAME 0 arrives 2 samples ahead, and ENABLE words for
+the eight carriers follow the samples 30, 4 and 1 before the mark and 1, 2, 6,
+30 and 150 after it. The link reset 799 core cycles after the mark aborts the
+three carriers enabled before it. At the third mark all eight are due, and
+FRAME 1 and four ENABLE 0 words lie between the mark and the link reset 101
+core cycles after it, which aborts all eight. The fourth mark starts carriers
+0 to 3. ENABLE for the other four and FRAME 4 arrive 0 to 100 samples after
+it, so the fifth mark skips the busy four (status 50 with frame number 4) and
+starts the other four, and FRAME 1 and an ENABLE 0 written after that mark
+change nothing before the link reset 450 core cycles after it aborts all
+eight. The generator stops unless the model gives these 23 words.
 
 Model runs
 ----------
@@ -414,10 +435,11 @@ check at the ports tells the two apart.
 
 The twelve runs take 276 to 466 s of simulation together in the sign-off's
 Verilator build, depending on the load of the machine, against the
-sign-off's guide of 40 s. Every case needs at least the 8 ms start time of an
-occasion after its first frame mark, the preamble itself and up to 4 ms of
-search, 14 to 44 ms of link time, and the generator already ends each case
-2,000 link cycles after its last search. A profile of the smoke run's
+sign-off's guide of 40 s, and mark_order adds 87 s in the build of
+``make bench-powerup``. Every case but mark_order needs at least the 8 ms
+start time of an occasion after its first frame mark, the preamble itself and
+up to 4 ms of search, 14 to 44 ms of link time, and the generator already ends
+each case 2,000 link cycles after its last search. A profile of the smoke run's
 simulator shows about two thirds of the time in the evaluation of the 78
 clock gates, whose kit latch models are evaluated on every clock edge, and
 about a tenth outside the design, the bench included, so no change to the

@@ -402,7 +402,6 @@ def carrier_freq(channel, word):
 # bank model at link-cycle level
 
 ENGINE_BOUND = 245760
-MARK_GUARD = 2048
 RESET_GUARD = 64
 FLIGHT = 32
 COEF_FLIGHT = 256
@@ -1144,15 +1143,13 @@ class Bank:
                         self.before_reset(cycle, value, start, resets)
                     elif kind == "misplaced" and start - FLIGHT <= cycle < start and domain == "link":
                         raise CaseError("misplaced mark at %d in flight at a reset" % cycle)
+                    elif kind == "mark" and start - FLIGHT <= cycle < start and domain == "link":
+                        raise CaseError("frame mark at %d in flight at a link reset" % cycle)
                 if ignored:
                     continue
                 if kind == "misplaced":
                     self.misplaced_mark(cycle)
                 elif kind == "packet":
-                    u = max(0, self.sample_before(cycle) - 1)
-                    mark = self.cycle_of_sample(u - u % SAMPLES_PER_MARK)
-                    if mark <= cycle <= mark + MARK_GUARD:
-                        raise CaseError("packet at %d too close after a mark" % cycle)
                     self.packet(cycle, value)
                 else:
                     self.mark(cycle, value)
