@@ -8,27 +8,9 @@ BUILD = build
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
-CONSTRAINTS = constraints
 RTL = $(wildcard rtl/*.v)
 NETLIST = $(SYNTH_DIR)/nprach_bank.v
-SDC = $(CONSTRAINTS)/func.sdc
-
-# Release 1.3 is an ECO on the final database of release 1.2.1 (BASE_FLOW),
-# built in build/eco from a copy of the sources with the patches of eco/
-# applied. With FLOW_DIR set to the ECO's layout folder, synthesis, the views,
-# the checks and the hand-off below take the ECO's sources and layout.
-BASE_FLOW = $(BUILD)/flow
-ECO_DIR = $(BUILD)/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_START = $(BASE_FLOW)/final.odb
-ECO_LAYOUT := $(filter $(abspath $(ECO_FLOW)),$(abspath $(FLOW_DIR)))
-
-ifneq ($(ECO_LAYOUT),)
-SYNTH_DIR = $(ECO_DIR)/synth
-CONSTRAINTS = $(ECO_SRC)/constraints
-RTL = $(wildcard $(ECO_SRC)/rtl/*.v)
-endif
+SDC = constraints/func.sdc
 
 include tools/tools.mk
 
@@ -51,8 +33,7 @@ stamped = @if [ -e $@ ] && [ "$$($(input_hash))" = "$$(cat $@.sha256 2>/dev/null
     fi
 
 STAMPED = $(NETLIST) $(foreach stage,1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_detail_place \
-    7_place_repair 8_cts 9_shift_hold 11_route 12_eco,$(FLOW_DIR)/$(stage).odb) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds \
-    $(ECO_SRC)/design.json
+    7_place_repair 8_cts 9_shift_hold 11_route 12_eco,$(FLOW_DIR)/$(stage).odb) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 $(STAMPED): FORCE
 
@@ -72,7 +53,7 @@ synth: $(NETLIST)
 $(NETLIST): $(TECH_DIR)/setup.tcl $(SYNTHESIS_SCRIPT) $(SDC) $(RTL)
 	mkdir -p $(SYNTH_DIR)
 	$(call stamped,$(call synthesize,$(TECH_DIR)/setup.tcl,$(SYNTH_DIR),$(SDC),$(RTL)))
-	$(if $(ECO_LAYOUT),,cp $(SYNTH_DIR)/cell_counts.rst runs/cell_counts.rst)
+	cp $(SYNTH_DIR)/cell_counts.rst runs/cell_counts.rst
 
 # layout stages, each from the database of the one before
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -127,7 +108,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.png
 
 # clock tree, routing, ECO and the sign-off views
-.PHONY: cts route eco final gds correlation signoff
+.PHONY: cts route final gds correlation signoff
 
 $(FLOW_DIR)/7_place_repair.odb: $(FLOW_DIR)/6_detail_place.odb flow/place_repair.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/place_repair.tcl,$(FLOW_DIR)/7_place_repair.log))
@@ -146,16 +127,8 @@ $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/9_shift_hold.odb flow/route.tcl $(FLOW_COM
 
 route: $(FLOW_DIR)/11_route.odb
 
-# the ECO's layout starts from release 1.2.1's final database in place of
-# stage 12
-ifeq ($(ECO_LAYOUT),)
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_route.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/eco.tcl,$(FLOW_DIR)/12_eco.log))
-else
-$(FLOW_DIR)/12_eco.odb: $(ECO_START) flow/eco_overrun.tcl $(FLOW_COMMON)
-	mkdir -p $(FLOW_DIR)
-	$(call stamped,ECO_START=$(ECO_START) $(call layout,flow/eco_overrun.tcl,$(FLOW_DIR)/12_eco.log))
-endif
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/12_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call stamped,$(call layout,flow/finish.tcl,$(FLOW_DIR)/13_final.log))
@@ -168,49 +141,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Release 1.3's ECO. The copy holds the sources with the patches applied and
-# a design description whose paths point into it. Case files that the patched
-# generator writes again are made by ECO_CASES, a command run in the copy's
-# root.
-.PHONY: eco-src eco-synth eco-final
-
-ECO_PATCHES = eco/rtl.patch eco/constraints.patch eco/bench.patch
-ECO_FOLDERS = rtl tb model tests/cases constraints
-ECO_SOURCES = $(shell find $(ECO_FOLDERS) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort)
-ECO_CASES = python3 model/gen_cases.py backpressure delays
-ECO_NETLIST = $(ECO_DIR)/synth/nprach_bank.v
-
-$(ECO_SRC)/design.json: design.json $(ECO_SOURCES) $(ECO_PATCHES) flow/eco_design.py
-	$(call stamped,rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && tar --exclude=__pycache__ -cf - $(ECO_FOLDERS) | tar -xf - -C $(ECO_SRC) && \
-	    for patch in $(ECO_PATCHES); do patch -p1 -F 0 -N -s -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done && \
-	    $(if $(ECO_CASES),(cd $(ECO_SRC) && $(ECO_CASES)) &&) \
-	    python3 flow/eco_design.py design.json $(ECO_SRC) $(ECO_FOLDERS) > $@.new && mv $@.new $@)
-
-$(addprefix $(ECO_SRC)/constraints/,func.sdc shift.sdc capture.sdc): $(ECO_SRC)/design.json ;
-
-eco-src: $(ECO_SRC)/design.json
-
-# each in the ECO's folders, after release 1.2.1's final database is built
-eco-synth: eco-src
-	$(MAKE) --no-print-directory $(ECO_NETLIST) FLOW_DIR=$(ECO_FLOW)
-
-eco: eco-src $(BASE_FLOW)/final.def
-	$(MAKE) --no-print-directory $(ECO_FLOW)/12_eco.odb FLOW_DIR=$(ECO_FLOW)
-
-eco-final: eco-src $(BASE_FLOW)/final.def
-	$(MAKE) --no-print-directory $(ECO_NETLIST) $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds FLOW_DIR=$(ECO_FLOW)
-
 # layer rc and stage margins against the extracted routed block
 correlation: $(FLOW_DIR)/final.def flow/correlation.tcl flow/correlation.py
 	$(call check,flow/correlation.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/correlation.log 2>&1; \
 	status=$$?; cat $(FLOW_DIR)/correlation.rst; tail -1 $(FLOW_DIR)/correlation.log; exit $$status
-
-# the ECO's hand-off set takes release 1.2.1's tables; built here when the set
-# is made with FLOW_DIR set to the ECO's folder and the tables are not there
-ifneq ($(abspath $(FLOW_DIR)),$(abspath $(BASE_FLOW)))
-$(BASE_FLOW)/correlation.rst: $(BASE_FLOW)/final.def flow/correlation.tcl flow/correlation.py
-	$(MAKE) --no-print-directory correlation FLOW_DIR=$(BASE_FLOW)
-endif
 
 # workload power of a sign-off run by unit and class, with the clock gates'
 # and SRAMs' use (SIGNOFF_RUN: the run's folder)
@@ -224,42 +158,22 @@ power-breakdown: flow/power_netlist.tcl flow/power_breakdown.py
 	python3 flow/power_breakdown.py $(SIGNOFF_RUN) $(POWER_DIR)/connectivity.tsv $(POWER_DIR)/breakdown.rst
 	head -n 22 $(POWER_DIR)/breakdown.rst
 
-# Release 1.2.1 through its GDS and the ECO on it through its hand-off set, then
-# the sign-off command of each (with SIGNOFF_FLAGS, for example -j 7) into a
-# folder of its own, the two side by side with their output in
-# build/signoff/NAME.log, and after them the project's own checks on each final
-# layout: the spare cells, the abstract against release 1.1's, and the layout
-# against release 1.2's for 1.2.1 and against 1.2.1's for the ECO. With
-# --record in SIGNOFF_FLAGS the two sign-offs run one after the other, since
-# both write runs/signoff.csv. All of them run even when one fails; where the
-# ECO's layout did not build, its checks are reported as not run and the
-# target fails.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW)
+# every stage through the GDS, then the sign-off command (with SIGNOFF_FLAGS,
+# for example -j 14) with its output kept in build/signoff/nprach_bank.log, the
+# project's own checks on the final layout (with the spare cells and the
+# abstract against release 1.1's) and the hand-off set, all of them even when
+# one fails
 SIGNOFF_LOGS = $(BUILD)/signoff
 
 signoff: $(FLOW_DIR)/final.gds
-	status=0; built=yes; $(MAKE) eco-final || { built=no; status=1; }; \
-	mkdir -p $(SIGNOFF_LOGS); \
-	signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank \
-	    > $(SIGNOFF_LOGS)/nprach_bank.log 2>&1 & base=$$!; \
-	$(if $(findstring --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
-	signoff run signoff/nprach_bank_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank_eco1 \
-	    > $(SIGNOFF_LOGS)/nprach_bank_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/nprach_bank.log $(SIGNOFF_LOGS)/nprach_bank_eco1.log; \
+	status=0; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/nprach_bank.status; \
+	{ signoff run signoff/nprach_bank.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nprach_bank 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/nprach_bank.status; } | tee $(SIGNOFF_LOGS)/nprach_bank.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/nprach_bank.status 2>/dev/null)" = 0 ] || status=1; \
 	$(MAKE) own-checks CHECKED_DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) abstract-compare || status=1; \
-	$(MAKE) layout-compare || status=1; \
-	if [ $$built = yes ]; then \
-	    $(ECO_MAKE) own-checks CHECKED_DEF=$(ECO_FLOW)/final.def || status=1; \
-	    $(ECO_MAKE) spare-check || status=1; \
-	    $(ECO_MAKE) abstract-compare || status=1; \
-	    $(ECO_MAKE) layout-compare || status=1; \
-	    $(ECO_MAKE) handoff || status=1; \
-	else \
-	    echo "signoff: the ECO's own checks, abstract, layout comparison and hand-off not run, its layout did not build"; \
-	fi; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # own checks: scan shift through every chain, no unknown control output after
@@ -275,13 +189,6 @@ CHECKS_DIR = $(BUILD)/checks
 CHECKED_DEF = $(FLOW_DIR)/6_detail_place.def
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
 START_DEF = $(FLOW_DIR)/2_scan_swap.def
-
-# the ECO keeps release 1.2.1's floorplan and placement
-ifneq ($(ECO_LAYOUT),)
-CHECKS_DIR = $(ECO_DIR)/checks
-PLACED_DEF = $(BASE_FLOW)/6_detail_place.def
-START_DEF = $(BASE_FLOW)/2_scan_swap.def
-endif
 FEEDS = signoff/feeds.toml
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -356,19 +263,6 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 	$(call own_fault,feeds_shift,FEEDS=$(CHECKS_DIR)/faults/feeds_shift.toml $(call check,checks/feeds_check.tcl,$(CHECKED_DEF)),is on no TopMetal1 stripe); \
 	$(call own_fault,feeds_missing,FEEDS=$(CHECKS_DIR)/faults/missing.toml $(call check,checks/feeds_check.tcl,$(CHECKED_DEF)),FAIL no feed model); \
 	echo "own-checks-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
-	exit $$status
-
-# the chain trace on the ECO's layout with an input of a spare gate that
-# carries chain 7 as a scan delay moved onto its tie cell: the trace must stop
-.PHONY: chain-trace-fault
-TRACE_FAULT_DIR = $(CHECKS_DIR)/faults/trace
-
-chain-trace-fault: $(ECO_FLOW)/final.def checks/netlist.tcl tests/cases/spare_delay_tie.py
-	@mkdir -p $(TRACE_FAULT_DIR)
-	@status=0; \
-	python3 tests/cases/spare_delay_tie.py $(ECO_FLOW)/final.def $(TRACE_FAULT_DIR)/final.def spare_r05c02_and2_0 B || status=1; \
-	$(call own_fault,chain_trace,CHECKS_DIR=$(TRACE_FAULT_DIR) $(call check,checks/netlist.tcl,$(TRACE_FAULT_DIR)/final.def),chain 7: broken after); \
-	echo "chain-trace-fault: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
 # the bench from random power-up values: a short case in Verilator, the
@@ -459,10 +353,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the sources that change are the ECO's, so the sign-off checks on sources run
-# on its configuration
-signoff-function: eco-src
-	signoff run signoff/nprach_bank_eco1.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
+signoff-function:
+	signoff run signoff/nprach_bank.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
 
 # every clock gate's test pin on scan_en in the RTL; the faults step ties one
 # gate's test enable low in a copy of its file, which the check must refuse
@@ -530,18 +422,16 @@ signoff-early: $(FLOW_DIR)/6_detail_place_plain_vias.def
 # spare cells of the routed layout: every group in place, the unused ones with
 # their inputs on tie cells and outputs open, the used ones driven, loaded and
 # scanned, with their table; a copy with an unused spare's input left open must
-# be refused. The grid follows release 1.2.1's synthesized count, also in the
-# ECO.
+# be refused
 .PHONY: spare-check
 
 SPARE_FAULTS = $(FLOW_DIR)/spare_faults
 SPARE_OPEN_INPUT = spare_r00c00_nand2_0 A
-SPARE_NETLIST = $(BUILD)/synth/nprach_bank.v
 
 spare-check: $(FLOW_DIR)/final.def flow/spare_check.tcl flow/spare_cells.tcl flow/spare_groups.py
 	@mkdir -p $(SPARE_FAULTS)
 	@status=0; \
-	NETLIST=$(SPARE_NETLIST) $(call check,flow/spare_check.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/spare_check.log 2>&1 || status=1; \
+	$(call check,flow/spare_check.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/spare_check.log 2>&1 || status=1; \
 	grep -e '^FAIL' -e '^spare cells' $(FLOW_DIR)/spare_check.log | head -n 20; \
 	python3 flow/spare_groups.py $(FLOW_DIR)/spare_cells.rst $(FLOW_DIR)/spare_groups.rst || status=1; \
 	if ! grep -q '^$(word 1,$(SPARE_OPEN_INPUT)) .* unused ' $(FLOW_DIR)/spare_cells.rst; then \
@@ -549,7 +439,7 @@ spare-check: $(FLOW_DIR)/final.def flow/spare_check.tcl flow/spare_cells.tcl flo
 	    status=1; \
 	fi; \
 	sed -e 's/ ( $(SPARE_OPEN_INPUT) )//' $(FLOW_DIR)/final.def > $(SPARE_FAULTS)/open_input.def; \
-	if FLOW_DIR=$(SPARE_FAULTS) NETLIST=$(SPARE_NETLIST) $(call check,flow/spare_check.tcl,$(SPARE_FAULTS)/open_input.def) \
+	if FLOW_DIR=$(SPARE_FAULTS) $(call check,flow/spare_check.tcl,$(SPARE_FAULTS)/open_input.def) \
 	        > $(SPARE_FAULTS)/open_input.log 2>&1; then \
 	    echo "spare-check: the open input was not refused"; status=1; \
 	elif grep -q '^FAIL $(SPARE_OPEN_INPUT) floating' $(SPARE_FAULTS)/open_input.log; then \
@@ -599,12 +489,9 @@ $(firstword $(VIEW_SPEF)): $(FLOW_DIR)/final.def flow/views.tcl flow/settings.tc
 $(wordlist 2,$(words $(VIEW_SPEF)),$(VIEW_SPEF)): $(firstword $(VIEW_SPEF)) ;
 
 # each mode's constraints with the port budgets resolved on the extracted block;
-# the Liberty views and the timing reports read these, not constraints/. The
-# script reads constraints/MODE.sdc in the folder where it runs, which is the
-# patched copy for the ECO.
-$(VIEWS_DIR)/nprach_bank_%.sdc: $(CONSTRAINTS)/%.sdc flow/handoff_sdc.tcl $(VIEW_SPEF) $(FLOW_DIR)/final.def
-	$(call stamped,(cd $(CONSTRAINTS)/.. && MODE=$* TECH_DIR=$(abspath $(TECH_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    $(call check,$(abspath flow/handoff_sdc.tcl),$(abspath $(FLOW_DIR)/final.def))) > $(FLOW_DIR)/views_$*_sdc.log 2>&1)
+# the Liberty views and the timing reports read these, not constraints/
+$(VIEWS_DIR)/nprach_bank_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(VIEW_SPEF) $(FLOW_DIR)/final.def
+	$(call stamped,MODE=$* $(call check,flow/handoff_sdc.tcl,$(FLOW_DIR)/final.def) > $(FLOW_DIR)/views_$*_sdc.log 2>&1)
 
 # each corner and mode in a session of its own
 $(VIEW_LIBS): $(VIEWS_DIR)/nprach_bank_%.lib: $(FLOW_DIR)/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SPEF) $(VIEW_SDC)
@@ -655,15 +542,6 @@ picture-routed: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	$(call view,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
 
-# the ECO's routed layout with the nets of its used spare cells marked
-.PHONY: picture-eco
-picture-eco: $(ECO_FLOW)/eco_routed.png
-
-$(ECO_FLOW)/eco_routed.png: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds flow/picture_eco.py
-	klayout -zz -r flow/picture_eco.py -rd design=$(ECO_FLOW)/final.def -rd gds=$(ECO_FLOW)/final.gds -rd png=$@ \
-	    > $(ECO_FLOW)/picture_eco.log 2>&1 || { tail -n 5 $(ECO_FLOW)/picture_eco.log; exit 1; }
-	tail -n 1 $(ECO_FLOW)/picture_eco.log
-
 # the abstract against that of release 1.1, which is rebuilt from the release's
 # own commit in a folder of the build, because a committed LEF would carry the
 # name of the tool that wrote it; ABSTRACT_REFERENCE can name another LEF. A
@@ -694,63 +572,6 @@ abstract-compare: $(VIEWS_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE) flow/abstract_co
 	    tail -n 5 $(ABSTRACT_FAULTS)/moved_pin.log; echo "abstract-compare: refused without the expected message"; status=1; \
 	fi; \
 	echo "abstract-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
-
-# the final DEF and GDS against those of release 1.2, rebuilt from the commit
-# that recorded it in the same way as the abstract's reference. The DEF must
-# match byte for byte and the GDS record for record, except for the dates that
-# the GDS writer stamps. A copy with one shape moved must be refused.
-#
-# The ECO's GDS is held to release 1.2.1's instead: every layer outside the
-# interconnect stack equal shape for shape, and the metal and via layers that
-# changed listed. A copy with one shape of those layers moved (the first Activ
-# shape, layer 1, of the spare nand2's layout) must be refused.
-.PHONY: layout-compare
-
-LAYOUT_COMMIT = 7271027534f088dea64e991d487d9f7e9e2f5f88
-LAYOUT_REFERENCE_DIR = $(BUILD)/reference/$(LAYOUT_COMMIT)
-LAYOUT_REFERENCE = $(LAYOUT_REFERENCE_DIR)/build/flow
-LAYOUT_FAULTS = $(FLOW_DIR)/layout_faults
-ECO_MOVED_SHAPE = sg13g2_nand2_2 1
-
-ifeq ($(ECO_LAYOUT),)
-$(LAYOUT_REFERENCE)/final.gds:
-	rm -rf $(LAYOUT_REFERENCE_DIR)/source && mkdir -p $(LAYOUT_REFERENCE_DIR)/source
-	git archive $(LAYOUT_COMMIT) | tar -x -C $(LAYOUT_REFERENCE_DIR)/source
-	env MAKEFLAGS= make -C $(LAYOUT_REFERENCE_DIR)/source BUILD=$(abspath $(LAYOUT_REFERENCE_DIR)/build) THREADS=$(THREADS) \
-	    $(abspath $@) > $(LAYOUT_REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(LAYOUT_REFERENCE_DIR)/build.log; exit 1; }
-
-layout-compare: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(LAYOUT_REFERENCE)/final.gds flow/layout_compare.py \
-    tests/cases/gds_moved_shape.py
-	@mkdir -p $(LAYOUT_FAULTS)
-	@status=0; \
-	python3 flow/layout_compare.py $(LAYOUT_REFERENCE) $(FLOW_DIR) || status=1; \
-	python3 tests/cases/gds_moved_shape.py $(FLOW_DIR)/final.gds $(LAYOUT_FAULTS)/final.gds $(TOP) || status=1; \
-	if python3 flow/layout_compare.py $(LAYOUT_REFERENCE) $(LAYOUT_FAULTS) final.gds > $(LAYOUT_FAULTS)/moved_shape.log 2>&1; then \
-	    echo "layout-compare: the moved shape was not refused"; status=1; \
-	elif grep -q '^FAIL final.gds record .*: XY of a .* in $(TOP)$$' $(LAYOUT_FAULTS)/moved_shape.log; then \
-	    grep -m 2 '^FAIL' $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: the moved shape was refused"; \
-	else \
-	    tail -n 5 $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: refused without the expected message"; status=1; \
-	fi; \
-	echo "layout-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
-else
-layout-compare: $(FLOW_DIR)/final.gds $(BASE_FLOW)/final.gds $(TECH_DIR)/setup.tcl flow/layout_compare.py \
-    tests/cases/gds_moved_shape.py
-	@mkdir -p $(LAYOUT_FAULTS)
-	@status=0; \
-	python3 flow/layout_compare.py --metal-only $(TECH_DIR)/setup.tcl $(BASE_FLOW) $(FLOW_DIR) || status=1; \
-	python3 tests/cases/gds_moved_shape.py $(FLOW_DIR)/final.gds $(LAYOUT_FAULTS)/final.gds $(ECO_MOVED_SHAPE) || status=1; \
-	if python3 flow/layout_compare.py --metal-only $(TECH_DIR)/setup.tcl $(BASE_FLOW) $(LAYOUT_FAULTS) \
-	        > $(LAYOUT_FAULTS)/moved_shape.log 2>&1; then \
-	    echo "layout-compare: the moved shape was not refused"; status=1; \
-	elif grep -q '^FAIL final.gds .* $(word 2,$(ECO_MOVED_SHAPE))/[0-9]*: 1 shapes .* in $(word 1,$(ECO_MOVED_SHAPE))$$' \
-	        $(LAYOUT_FAULTS)/moved_shape.log; then \
-	    grep -m 2 '^FAIL' $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: the moved shape was refused"; \
-	else \
-	    tail -n 5 $(LAYOUT_FAULTS)/moved_shape.log; echo "layout-compare: refused without the expected message"; status=1; \
-	fi; \
-	echo "layout-compare: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
-endif
 
 # the clock network of release 1.1 after its tree stage, rebuilt from its
 # commit as for the abstract, in the form of this build's reports
@@ -814,31 +635,23 @@ $(TIMING_DIR)/%.rpt: $(FLOW_DIR)/final.def $(VIEW_FILES) flow/timing_reports.tcl
 
 timing-reports: $(TIMING_REPORTS)
 
-# Release 1.3 hands off the ECO, so plain make handoff builds the set from the
-# ECO's layout. The correlation tables are those of release 1.2.1's build,
-# whose stages made every layout stage that the ECO keeps.
-ifeq ($(ECO_LAYOUT),)
-handoff: eco-final correlation
-	$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW)
-else
-handoff: views timing-reports $(BASE_FLOW)/correlation.rst
+handoff: views timing-reports correlation
 	mkdir -p $(HANDOFF_DIR)/setup
 	cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 	cp $(TECH_DIR)/setup.tcl $(TECH_DIR)/dont_use.txt $(TECH_DIR)/cells.txt $(TECH_DIR)/layer_rc.tcl $(HANDOFF_DIR)/setup/
-	cp $(BASE_FLOW)/correlation.rst $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/correlation.rst $(HANDOFF_DIR)/
 	VIEWS_DIR=$(HANDOFF_DIR) $(call check,flow/views_check.tcl,$(FLOW_DIR)/final.def) > $(HANDOFF_DIR)/views_check.log 2>&1; \
 	status=$$?; grep -e '^FAIL' -e '^views' $(HANDOFF_DIR)/views_check.log; \
 	{ echo "hand-off set of $(TOP), built by make handoff"; cat $(HANDOFF_DIR)/contents.txt; \
 	  echo "$(TOP).odb  routed database"; echo "$(TOP).def  routed DEF"; \
 	  echo "timing/  extracted timing of each mode at its corners: summary, clock latency, worst paths"; \
 	  echo "setup/  technology set-up: cell lists, layer rc, stage margins"; \
-	  echo "correlation.rst  layer rc and stage margins against the extracted routed block of release 1.2.1"; } \
+	  echo "correlation.rst  layer rc and stage margins against the extracted routed block"; } \
 	    > $(HANDOFF_DIR)/contents.new; \
 	mv $(HANDOFF_DIR)/contents.new $(HANDOFF_DIR)/contents.txt; \
 	exit $$status
-endif
 
 # workload power of a layout at placement or later: activity of every register
 # and clock gate from the workload on the RTL, the layout's own parasitics
