@@ -68,10 +68,6 @@ foreach cell [all_registers -cells -clock clk_core] {
     if {![string match u_lfifo/* $name]} continue
     if {[regexp {_sync[./]first} $name]} { lappend into_core $name }
 }
-
-# The overrun flag's synchronizer is built from spare flip-flops in the
-# layout, where its first stage keeps the spare's name.
-if {[llength [get_cells -quiet spare_r05c03_flop_0]]} { lappend into_core spare_r05c03_flop_0 }
 foreach name $fifo_link {
     if {[regexp {_sync[./]first} $name]} { lappend into_link $name }
 }

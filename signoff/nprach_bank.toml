@@ -54,6 +54,11 @@ from = ["u_lfifo.read_gray", "u_lfifo.ready", "u_lfifo.run", "u_lfifo.write_gray
 reason = "link FIFO Gray pointers and the run/ready handshake flags, each taken by a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lfifo.overrun_link"]
+reason = "link overrun flag, set in clk_link by a word refused at a full FIFO and taken by a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_link_n"]
