@@ -71,9 +71,7 @@ flow/views.tcl         views/                    LEF, SPEF at each corner, Liber
 =====================  ========================  ==========================================  ==============
 
 A stage without a target of its own is built by naming its database, for
-example ``make build/flow/3_pdn.odb``. ``make eco`` builds the ECO of release
-1.3 (section ECO of release 1.3), so stage 12 is built as
-``make build/flow/12_eco.odb``. The shift-hold stage reads
+example ``make build/flow/3_pdn.odb``. The shift-hold stage reads
 constraints/shift.sdc and then constraints/capture.sdc, each in a session of
 its own, in place of the functional constraints, and marks the cells it adds
 as do-not-touch, so that the later repairs, which see no hold on those paths,
@@ -559,8 +557,7 @@ Hand-off set
 ------------
 
 ``make handoff`` builds the views, the timing reports and the correlation
-tables, and collects them in build/handoff. Release 1.3 hands off the ECO, so
-the set is built from its layout (section ECO of release 1.3). The views check then runs on
+tables, and collects them in build/handoff. The views check then runs on
 the collected set itself, and contents.txt names every file. ``make
 signoff`` builds the set after the sign-off command and the own checks.
 
@@ -618,100 +615,23 @@ capture  slow_1p08V_125C   6.021           0.237
 capture  fast_1p32V_m40C   7.669           0.084
 =======  ================  ==============  =============
 
-ECO of release 1.3
-------------------
+Sign-off run
+------------
 
-Release 1.3 adds the link overrun status word as a change on the metal
-layers of release 1.2.1's routed database, made with the spare cells. The
-RTL, bench, model, cases, constraints and stage scripts of release 1.2.1 are
-not edited, so make still rebuilds its layout and its stamps hold. The change
-is kept as patches in eco/ (rtl.patch, constraints.patch and bench.patch),
-which make applies to a copy of the sources, and every file of the ECO is
-written below build/eco.
+``make signoff`` builds the GDS and runs the sign-off of
+signoff/nprach_bank.toml into build/signoff/nprach_bank, with its output in
+build/signoff/nprach_bank.log. The own checks, spare-check, abstract-compare
+and the hand-off set follow on the same build. Every step runs even when one
+fails, and the target fails if any of them failed. Continuous integration
+runs the sign-off's checks on the sources (lock, design, bench, coverage and
+mutants) on the same configuration. signoff/nprach_bank_extra_rules.toml is
+the same configuration with the deck's extra rules, for a run of the drc
+check alone on the final GDS (``--only drc``).
 
-The views, the own checks, the spare, abstract and layout comparisons and the
-hand-off use the same rules for both layouts. With FLOW_DIR set to
-build/eco/flow they take the ECO's sources and layout: synthesis reads the
-patched RTL and constraints into build/eco/synth, stage 12 becomes the ECO
-stage, the own checks write into build/eco/checks, and flow/handoff_sdc.tcl,
-which reads constraints/MODE.sdc in its working folder, runs in
-build/eco/src. The floorplan and placement checks of own-checks read
-release 1.2.1's DEF files, which the ECO keeps.
-
-==========  ===========================================  ===========================================
-Target      Reads                                        Writes
-==========  ===========================================  ===========================================
-eco-src     design.json, rtl/, tb/, model/,              build/eco/src/: the five folders with the
-            tests/cases/, constraints/, the patches      patches applied (patch -p1, no fuzz), and
-            in eco/                                      design.json with every path into them
-                                                         pointing into the copy and +cases= the
-                                                         copy's case folder on each bench run
-                                                         (flow/eco_design.py)
-eco-synth   build/eco/src/rtl/, build/eco/src/           build/eco/synth/nprach_bank.v, the ECO's
-            constraints/func.sdc, tools/synth.tcl        netlist for the equivalence check, with its
-                                                         count by unit
-eco         build/flow/final.odb, build/eco/src/         build/eco/flow/12_eco.odb and .def, and a
-            constraints/func.sdc, flow/eco_overrun.tcl   database after each step of the script
-eco-final   build/eco/flow/12_eco.odb,                   final.def, final.odb, final.v, final.sdc,
-            build/eco/synth/nprach_bank.v                final.spef, final.gds and synth.v in
-                                                         build/eco/flow (flow/finish.tcl and
-                                                         flow/gds.py, as for release 1.2.1)
-==========  ===========================================  ===========================================
-
-Each target first builds the ones above it and release 1.2.1's final
-database. The copy and the ECO stage are stamped like the other stages.
-The cases that the patched generator writes again, delays and backpressure,
-are made by ECO_CASES (``python3 model/gen_cases.py backpressure delays``, in
-the copy's root). runs/cell_counts.rst keeps release 1.2.1's count.
-
-The checks of the ECO are run by naming its folder, for example
-``make layout-compare FLOW_DIR=build/eco/flow``:
-
-================  ================================================================
-Target            On the ECO
-================  ================================================================
-spare-check       the spare grid of release 1.2.1's synthesized count; a spare is
-                  used once an input is driven by anything but a tie cell, and
-                  must then have every input driven, a load, and for a flip-flop
-                  a clock and a scan enable off the tie cells; every unused spare
-                  is held to its ties and open outputs as before. Writes
-                  spare_cells.rst, spare_groups.rst (used cells by group) and
-                  spare_check.log in build/eco/flow. SPARE_OPEN_INPUT must name an
-                  unused spare.
-layout-compare    final.gds against build/flow/final.gds: every layer of the kit's
-                  table (sg13g2.lyp) outside the interconnect stack, which is the
-                  technology LEF's layers from Metal1 up, equal shape for shape in
-                  every structure; the metal and via layers that changed, with the
-                  shapes and via placements that differ. A copy with the first
-                  Activ shape of sg13g2_nand2_2 moved must be refused.
-abstract-compare  the ECO's abstract against release 1.1's
-own-checks        scan shift through every chain and the reset runs on the ECO's
-                  final and synthesized netlists (CHECKED_DEF set to its
-                  final.def)
-handoff           plain ``make handoff`` builds the set from the ECO's layout,
-                  with the correlation tables of release 1.2.1's build, whose
-                  stages the ECO keeps
-================  ================================================================
-
-The ECO's sign-off configuration is signoff/nprach_bank_eco1.toml. It
-includes the same limits and feed model as signoff/nprach_bank.toml, reads
-the design description of the copy, the ECO's netlist, DEF and GDS and the
-patched constraints of each mode, and holds the final layout to release
-1.2.1's final DEF in its [frozen] table: ports, pins, pin order, outline,
-placement and the layers below Metal1, and the wires and vias of TopVia1 and
-TopMetal1, which carry only the grid. Its goals are no cell added, removed,
-moved or resized, and the workload power within release 1.2's 50.0 mW.
-
-``make signoff`` builds release 1.2.1 and runs its sign-off into
-build/signoff/nprach_bank with its own checks, spare-check, abstract-compare
-and layout-compare against release 1.2. It then builds the ECO through
-eco-final and runs its sign-off into build/signoff/nprach_bank_eco1, its own
-checks, spare-check, abstract-compare, layout-compare against release 1.2.1
-and the hand-off set. Every step runs even when one fails. If the ECO's
-layout does not build, its checks are reported as not run and the target
-fails. Continuous integration runs the sign-off's checks on the sources
-(lock, design, bench, coverage and mutants) on the ECO's configuration,
-after eco-src, since release 1.2.1's sources no longer change.
+Release 1.3 was a metal-only ECO on release 1.2.1's routed database. Its
+patches, sign-off configuration and scripts are kept in eco/ and are not part
+of the build. They run from commit ``66c8684``, whose Makefile has the
+targets eco-src, eco-final and picture-eco.
 
 Timing figures
 --------------
