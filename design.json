@@ -78,8 +78,7 @@
       "+case=ghost",
       "+case=cells",
       "+case=delays",
-      "+case=levels",
-      "+case=mark_order"
+      "+case=levels"
     ]
   },
   "spec": "doc/plan.rst",

@@ -233,11 +233,17 @@ reset_core    24.5 ms     rst_core_n in an occasion and a 3 ns pulse right behin
 backpressure  15.9 ms     eight carriers at threshold 0, rpt_ready low for 1 ms while
                           they report; in release 1.3 (19.8 ms) a full link FIFO
                           ended by a core reset alone follows (Link overrun)
-reset_busy    17.8 ms     a misplaced frame mark (status 52), then eight carriers at
+reset_busy    60.1 ms     a misplaced frame mark (status 52), then eight carriers at
                           threshold 0 with rpt_ready low from before their search
                           into a core reset after it, the report FIFO full and the
                           end-of-period words in their slots, and a packet in the
-                          first cycle after the reset
+                          first cycle after the reset, then over five frame marks
+                          FRAME and ENABLE words from 100 samples before to 150
+                          after a mark, down to the first and second link cycle
+                          after it, link resets of 4 link cycles 101, 450 and 799
+                          core cycles after due marks, which abort exactly the
+                          carriers that the mark started (status 49), and a skipped
+                          occasion (status 50)
 coef_rate     14.5 ms     a half-gain prototype loaded at the rate bound and swapped, a
                           write while that swap waits, which refuses the next swap
                           (status 51 with 1), a load far over the bound refused
@@ -263,12 +269,6 @@ delays        28.8 ms     preambles at 0, 50 and 260 us, the last in format 1, w
 levels        21.4 ms     a preamble of amplitude 6,000 at two repetitions, 1,200 and
                           150 at one, each reported in the bin of its delay, with the
                           link period at the slow edge (17.36 ns)
-mark_order    40.1 ms     FRAME and ENABLE words from 100 samples before to 150 after
-                          frame marks, down to the first and second link cycle after
-                          the mark, link resets of 4 link cycles 101, 450 and 799
-                          core cycles after due marks, which abort exactly the
-                          carriers that the mark started (status 49), and a skipped
-                          occasion (status 50), with no preamble and no search
 ============  ==========  ===============================================================
 
 reset_link also writes TIMING_OFFSET in the last cycles before its link
@@ -282,21 +282,22 @@ and a full reload. In both cases the detection at the next mark must carry
 the default offset, which the testbench also checks against the preamble's
 delay.
 
-mark_order runs over five frame marks with the reset settings, and every
-occasion in it ends in a link reset. The alignment mark takes FRAME 1, at
-which carrier 0 is not due, and FRAME 0 in the second link cycle after the
-mark is discarded by a link reset 3,000 core cycles later, so no word comes.
-Before the second mark FRAME 0 arrives 2 samples ahead, and ENABLE words for
-the eight carriers follow the samples 30, 4 and 1 before the mark and 1, 2, 6,
-30 and 150 after it. The link reset 799 core cycles after the mark aborts the
-three carriers enabled before it. At the third mark all eight are due, and
-FRAME 1 and four ENABLE 0 words lie between the mark and the link reset 101
-core cycles after it, which aborts all eight. The fourth mark starts carriers
-0 to 3. ENABLE for the other four and FRAME 4 arrive 0 to 100 samples after
-it, so the fifth mark skips the busy four (status 50 with frame number 4) and
-starts the other four, and FRAME 1 and an ENABLE 0 written after that mark
-change nothing before the link reset 450 core cycles after it aborts all
-eight. The generator stops unless the model gives these 23 words.
+After its core reset, reset_busy loads the prototype again and runs over the
+next five frame marks with the reset settings, and every occasion there ends
+in a link reset. The alignment mark takes FRAME 1, at which carrier 0 is not
+due, and FRAME 0 in the second link cycle after the mark is discarded by a
+link reset 3,000 core cycles later, so no word comes. Before the second mark
+FRAME 0 arrives 2 samples ahead, and ENABLE words for the eight carriers
+follow the samples 30, 4 and 1 before the mark and 1, 2, 6, 30 and 150 after
+it. The link reset 799 core cycles after the mark aborts the three carriers
+enabled before it. At the third mark all eight are due, and FRAME 1 and four
+ENABLE 0 words lie between the mark and the link reset 101 core cycles after
+it, which aborts all eight. The fourth mark starts carriers 0 to 3. ENABLE for
+the other four and FRAME 4 arrive 0 to 100 samples after it, so the fifth mark
+skips the busy four (status 50 with frame number 4) and starts the other four,
+and FRAME 1 and an ENABLE 0 written after that mark change nothing before the
+link reset 450 core cycles after it aborts all eight. The generator stops
+unless the model gives the misplaced-mark word and these 23 words.
 
 Model runs
 ----------
@@ -384,12 +385,12 @@ the 4 ms search bound, and ends the hold halfway through the reset. The report
 FIFO is then full and the eight end-of-period words wait in their slots. The
 model drops such words only when a ready hold runs from before the first of
 them to the reset and the search bound has passed, and stops with an error for
-any other core reset while words may wait. The only expected word is the
-misplaced-mark word at 3 ms, checked in strict order, so a held word that leaves
-after the reset fails the run. With the carrier slots' valid flags left out of
-the core reset in a copy of the report formatter, the run failed with ``word
-18000000 at link cycle 1090510, none expected`` and seven more, and reset_core
-passed on that copy.
+any other core reset while words may wait. Up to the reset the only expected
+word is the misplaced-mark word at 3 ms, and the words are checked in strict
+order, so a held word that leaves after the reset fails the run. With the
+carrier slots' valid flags left out of the core reset in a copy of the report
+formatter, the run failed with ``word 18000000 at link cycle 1090510, none
+expected`` and seven more, and reset_core passed on that copy.
 
 Before the 3 ns core reset pulse of reset_core, the link carries a
 TIMING_OFFSET write of 8'h10 in every free link cycle from 16 cycles before
@@ -435,8 +436,9 @@ check at the ports tells the two apart.
 
 The twelve runs take 276 to 466 s of simulation together in the sign-off's
 Verilator build, depending on the load of the machine, against the
-sign-off's guide of 40 s, and mark_order adds 87 s in the build of
-``make bench-powerup``. Every case but mark_order needs at least the 8 ms
+sign-off's guide of 40 s, with reset_busy up to its core reset. The frame
+marks after that reset add 42.3 ms of link time and about 90 s of simulation
+in the build of ``make bench-powerup``. Every case needs at least the 8 ms
 start time of an occasion after its first frame mark, the preamble itself and
 up to 4 ms of search, 14 to 44 ms of link time, and the generator already ends
 each case 2,000 link cycles after its last search. A profile of the smoke run's

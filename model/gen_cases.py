@@ -501,7 +501,70 @@ def reset_busy():
     case.schedule.event(end - 2000, 4, reset + duration // 2 - (end - 2000))
     case.schedule.event(reset, 2, duration)
     case.schedule.put(first_cycle(case, reset, duration), carrier_word(0, 7, 1))
-    return finish(case, reset + duration + 2000)
+
+    # frame marks in link order, from the alignment after the reset
+    stop, words = mark_order(case, reset + duration + 2000)
+    result = finish(case, stop)
+    expected = [model.status_word(0, 52, 0, 0)] + words
+    if result[1] != expected:
+        raise model.CaseError("reset_busy: words %s" % [hex(word) for word in result[1]])
+    return result
+
+
+def mark_order(case, start):
+    # packets just before and just after frame marks, and short link resets soon after due marks;
+    # every occasion is aborted, so no search runs
+    def exact(cycle, word):
+        if case.schedule.put(cycle, word) != cycle:
+            raise model.CaseError("mark_order: link cycle %d is taken" % cycle)
+
+    def near(a, samples, word):
+        # in the free link cycle after the sample that lies this many samples from mark a
+        exact(marks[a] + 4 * samples + 1, word)
+
+    def link_reset(cycle):
+        case.schedule.event(cycle, 1, 4)
+
+    # carrier 0 enabled with its reset settings and frame 1 at the alignment mark, so it is not
+    # due; FRAME 0 two cycles after the mark, then a link reset that gives no word
+    cycle = case.load(start, prototype())
+    cycle = case.schedule.put(cycle + 8, global_word(0x80, 1)) + 4
+    cycle = case.schedule.put(cycle, carrier_word(0, 7, 1))
+    first = (cycle - S0) // (4 * model.SAMPLES_PER_MARK) + 1
+    marks = [S0 + 4 * mark_u(a) for a in range(first, first + 5)]
+    exact(marks[0] + 2, global_word(0x80, 0))
+    link_reset(marks[0] + 2 + 1600)
+
+    # eight carriers enabled around a due mark, three of them before it
+    case.schedule.put(marks[0] + MS, carrier_word(0, 7, 0))
+    near(1, -2, global_word(0x80, 0))
+    for samples, carrier in ((-30, 5), (-4, 2), (-1, 7), (1, 0), (2, 4), (6, 1), (30, 6), (150, 3)):
+        near(1, samples, carrier_word(carrier, 7, 1))
+    link_reset(marks[1] + 426)
+
+    # all eight due, with FRAME 1 and four ENABLE words after the mark and before the link reset
+    near(2, -1, global_word(0x80, 0))
+    exact(marks[2] + 1, global_word(0x80, 1))
+    for samples, carrier in ((1, 4), (2, 5), (3, 6), (4, 7)):
+        near(2, samples, carrier_word(carrier, 7, 0))
+    link_reset(marks[2] + 54)
+
+    # carriers 0 to 3 start at the next mark, and FRAME 4 and the other four carriers come after
+    # it, so that the mark after that skips the busy four and starts the other four
+    near(3, -100, global_word(0x80, 0))
+    exact(marks[3] + 1, carrier_word(6, 7, 1))
+    near(3, 12, carrier_word(4, 7, 1))
+    near(3, 50, carrier_word(7, 7, 1))
+    near(3, 97, carrier_word(5, 7, 1))
+    near(3, 100, global_word(0x80, 4))
+    near(4, 2, global_word(0x80, 1))
+    near(4, 20, carrier_word(4, 7, 0))
+    link_reset(marks[4] + 240)
+
+    aborted = [model.status_word(c, 49, 0, 0) for c in range(8)]
+    words = [aborted[c] for c in (2, 5, 7)] + aborted + \
+        [model.status_word(c, 50, 4, 0) for c in range(4)] + aborted
+    return marks[4] + 240 + 2000, words
 
 
 def coef_rate():
@@ -648,69 +711,9 @@ def levels():
     return result
 
 
-def mark_order():
-    # packets just before and just after frame marks, and short link resets soon after due marks;
-    # every occasion is aborted, so no search runs
-    case = Case("mark_order", s0=S0)
-    marks = [S0 + 4 * mark_u(a) for a in range(5)]
-
-    def exact(cycle, word):
-        if case.schedule.put(cycle, word) != cycle:
-            raise model.CaseError("mark_order: link cycle %d is taken" % cycle)
-
-    def near(a, samples, word):
-        # in the free link cycle after the sample that lies this many samples from mark a
-        exact(marks[a] + 4 * samples + 1, word)
-
-    def link_reset(cycle):
-        case.schedule.event(cycle, 1, 4)
-
-    # carrier 0 enabled with its reset settings and frame 1 at the alignment mark, so it is not
-    # due; FRAME 0 two cycles after the mark, then a link reset that gives no word
-    cycle = setup(case, {}, frame=1)
-    case.schedule.put(cycle, carrier_word(0, 7, 1))
-    exact(marks[0] + 2, global_word(0x80, 0))
-    link_reset(marks[0] + 2 + 1600)
-
-    # eight carriers enabled around a due mark, three of them before it
-    case.schedule.put(marks[0] + MS, carrier_word(0, 7, 0))
-    near(1, -2, global_word(0x80, 0))
-    for samples, carrier in ((-30, 5), (-4, 2), (-1, 7), (1, 0), (2, 4), (6, 1), (30, 6), (150, 3)):
-        near(1, samples, carrier_word(carrier, 7, 1))
-    link_reset(marks[1] + 426)
-
-    # all eight due, with FRAME 1 and four ENABLE words after the mark and before the link reset
-    near(2, -1, global_word(0x80, 0))
-    exact(marks[2] + 1, global_word(0x80, 1))
-    for samples, carrier in ((1, 4), (2, 5), (3, 6), (4, 7)):
-        near(2, samples, carrier_word(carrier, 7, 0))
-    link_reset(marks[2] + 54)
-
-    # carriers 0 to 3 start at the next mark, and FRAME 4 and the other four carriers come after
-    # it, so that the mark after that skips the busy four and starts the other four
-    near(3, -100, global_word(0x80, 0))
-    exact(marks[3] + 1, carrier_word(6, 7, 1))
-    near(3, 12, carrier_word(4, 7, 1))
-    near(3, 50, carrier_word(7, 7, 1))
-    near(3, 97, carrier_word(5, 7, 1))
-    near(3, 100, global_word(0x80, 4))
-    near(4, 2, global_word(0x80, 1))
-    near(4, 20, carrier_word(4, 7, 0))
-    link_reset(marks[4] + 240)
-
-    result = finish(case, marks[4] + 240 + 2000)
-    aborted = [model.status_word(c, 49, 0, 0) for c in range(8)]
-    expected = [aborted[c] for c in (2, 5, 7)] + aborted + \
-        [model.status_word(c, 50, 4, 0) for c in range(4)] + aborted
-    if result[1] != expected:
-        raise model.CaseError("mark_order: words %s" % [hex(word) for word in result[1]])
-    return result
-
-
 BUILDERS = {"smoke": smoke, "workload": workload, "reset_link": reset_link, "reset_core": reset_core,
             "backpressure": backpressure, "reset_busy": reset_busy, "coef_rate": coef_rate,
-            "config_mid": config_mid, "ghost": ghost, "cells": cells, "delays": delays, "levels": levels,
-            "mark_order": mark_order}
+            "config_mid": config_mid, "ghost": ghost, "cells": cells, "delays": delays, "levels": levels}
 
 
 def main(names):
