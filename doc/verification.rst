@@ -387,10 +387,11 @@ model drops such words only when a ready hold runs from before the first of
 them to the reset and the search bound has passed, and stops with an error for
 any other core reset while words may wait. Up to the reset the only expected
 word is the misplaced-mark word at 3 ms, and the words are checked in strict
-order, so a held word that leaves after the reset fails the run. With the
-carrier slots' valid flags left out of the core reset in a copy of the report
-formatter, the run failed with ``word 18000000 at link cycle 1090510, none
-expected`` and seven more, and reset_core passed on that copy.
+order, so a held word that leaves after the reset fails the run. A copy of
+the report formatter whose carrier slots' valid flags are left out of the
+core reset still passes the case: while the reset is held the slots empty
+into the report FIFO, which the reset holds empty, so no held word is left
+afterwards. No run catches that fault.
 
 Before the 3 ns core reset pulse of reset_core, the link carries a
 TIMING_OFFSET write of 8'h10 in every free link cycle from 16 cycles before
