@@ -96,7 +96,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $into_link
 set_max_delay 8.68 -ignore_clock_latency -from $storage -to [get_clocks clk_core]
 set_false_path -hold -from $storage -to [get_clocks clk_core]
 
-# The reset inputs are asynchronous to both clocks and are released through the
-# reset synchronizers of each domain.
+# The reset inputs are asynchronous to both clocks. They reach only the first
+# two flops of each reset synchronizer, which asserts and releases the resets
+# of the registers at an edge of its own clock.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]

@@ -24,10 +24,14 @@ module nprach_bank #(
     wire link_rst_n;
     wire ptr_rst_core_n;
     wire ptr_rst_link_n;
+    wire report_rst_n;
 
     // the fifo pointers reset only when both resets are asserted together
     wire both_rst_n = rst_core_n | rst_link_n;
 
+    // Each synchronizer asserts and releases its reset at an edge of its own
+    // clock, so that no register takes a value that a reset changes inside
+    // the cycle.
     reset_sync u_core_rst (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
@@ -55,6 +59,21 @@ module nprach_bank #(
         .scan_mode (scan_mode),
         .rst_out_n (ptr_rst_link_n)
     );
+
+    // rpt_valid falls as soon as rst_core_n asserts, while the report
+    // formatter runs on until its own reset arrives two edges later
+    reset_sync #(
+        .SYNC_ASSERT (0)
+    ) u_report_rst (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (report_rst_n)
+    );
+
+    wire report_valid;
+
+    assign rpt_valid = report_valid & report_rst_n;
 
     // link receiver
     wire        in_valid;
@@ -327,7 +346,7 @@ module nprach_bank #(
         .swap_error_count (swap_error_count),
         .overrun          (link_overrun),
         .rpt_data         (rpt_data),
-        .rpt_valid        (rpt_valid),
+        .rpt_valid        (report_valid),
         .rpt_ready        (rpt_ready)
     );
 

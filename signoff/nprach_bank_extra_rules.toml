@@ -58,14 +58,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_link_n"]
 to = ["u_link_rst.first", "u_link_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
-reason = "asynchronous link reset, released through a reset synchronizer in each domain that it reaches"
+reason = "asynchronous link reset, captured by a reset synchronizer in each domain that it reaches, which asserts and releases it at that domain's clock edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_core_rst.first", "u_core_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second"]
-reason = "asynchronous core reset, released through a reset synchronizer in each domain that it reaches"
+to = ["u_core_rst.first", "u_core_rst.second", "u_ptr_core_rst.first", "u_ptr_core_rst.second", "u_ptr_link_rst.first", "u_ptr_link_rst.second", "u_report_rst.first", "u_report_rst.second"]
+reason = "asynchronous core reset, captured by a reset synchronizer in each domain that it reaches, which asserts and releases it at that domain's clock edges; u_report_rst clears rpt_valid as soon as it asserts"
 
 [[crossing]]
 scheme = "qualified"
