@@ -242,6 +242,7 @@ own-checks: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF) $(START_DEF)
 	$(call own_check,start_utilization,$(call check,flow/check_floorplan.tcl,$(START_DEF))); \
 	$(call own_check,size,NETLIST=$(NETLIST) $(call check,checks/size.tcl,$(PLACED_DEF))); \
 	$(call own_check,feeds,FEEDS=$(FEEDS) $(call check,checks/feeds_check.tcl,$(CHECKED_DEF))); \
+	$(call own_check,reset_assertion,python3 checks/reset_assertion.py $(NETLIST) $(CHECKS_DIR)/reset_assertion); \
 	echo "own-checks: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
@@ -264,6 +265,33 @@ own-checks-faults: $(LAYOUT_NETLIST) $(NETLIST) $(PLACED_DEF)
 	$(call own_fault,feeds_missing,FEEDS=$(CHECKS_DIR)/faults/missing.toml $(call check,checks/feeds_check.tcl,$(CHECKED_DEF)),FAIL no feed model); \
 	echo "own-checks-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
+
+# Reset assertion in the synthesized netlist: no register takes a flop that a
+# reset can clear at any time unless that reset also clears it, and the flops
+# of a reset asserted at clock edges feed registers of that clock only. A copy
+# whose link side takes the link reset from its synchronizer's second stage
+# must be refused.
+.PHONY: reset-assertion
+
+RESET_ASSERTION_DIR = $(BUILD)/reset_assertion
+RESET_ASSERTION_FAULTS = $(RESET_ASSERTION_DIR)/faults
+
+reset-assertion: $(NETLIST) checks/reset_assertion.py tests/cases/reset_bypass.py
+	@rm -rf $(RESET_ASSERTION_FAULTS) && mkdir -p $(RESET_ASSERTION_FAULTS)
+	@status=0; \
+	python3 checks/reset_assertion.py $(NETLIST) $(RESET_ASSERTION_DIR) > $(RESET_ASSERTION_DIR)/check.log 2>&1 || status=1; \
+	grep -v -e '^reset from' -e '^    ' $(RESET_ASSERTION_DIR)/check.log | tail -n 12; \
+	if ! python3 tests/cases/reset_bypass.py $(NETLIST) $(RESET_ASSERTION_FAULTS)/reset_bypass.v u_link_rst; then \
+	    echo "reset-assertion: the faulty copy was not written"; status=1; \
+	elif python3 checks/reset_assertion.py $(RESET_ASSERTION_FAULTS)/reset_bypass.v $(RESET_ASSERTION_FAULTS) \
+	        > $(RESET_ASSERTION_FAULTS)/check.log 2>&1; then \
+	    echo "reset-assertion: the bypassed link reset was not refused"; status=1; \
+	elif grep -q '^FAIL  u_lfifo.write_gray\[0\] .* u_link_rst.second clears at any time' $(RESET_ASSERTION_FAULTS)/check.log; then \
+	    grep -m 2 '^FAIL' $(RESET_ASSERTION_FAULTS)/check.log; echo "reset-assertion: the bypassed link reset was refused"; \
+	else \
+	    tail -n 5 $(RESET_ASSERTION_FAULTS)/check.log; echo "reset-assertion: refused without the expected message"; status=1; \
+	fi; \
+	echo "reset-assertion: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # the bench from random power-up values: a short case in Verilator, the
 # simulator of the sign-off's bench, in two states from each fixed seed's
@@ -317,7 +345,7 @@ include tools/equivalence.mk
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_BACKGROUND = signoff-function
-CI_STEPS = bench-powerup model-checks gate-test-pins gate-test-pins-faults place check-floorplan check-place check-place-faults equivalence signoff-early
+CI_STEPS = bench-powerup model-checks gate-test-pins gate-test-pins-faults reset-assertion place check-floorplan check-place check-place-faults equivalence signoff-early
 GLOBAL_PLACE_DEF = $(FLOW_DIR)/4_global_place.def
 PLACE_FAULTS = $(CI_DIR)/faults
 
