@@ -262,10 +262,10 @@ def check_link(inject):
         failures.append("beyond the fast edge: words %s, a link overrun and a misplaced mark expected"
                         % [hex(w) for w in words])
 
-    # a word three cycles ahead of a link reset is applied; one two cycles ahead may or may not be
-    for before, refused in ((3, False), (2, True)):
-        if inject == "link" and before == 2:
-            before = 3
+    # a word two cycles ahead of a link reset is applied; one in the reset's own cycle may or may not be
+    for before, refused in ((2, False), (0, True)):
+        if inject == "link" and before == 0:
+            before = 2
         case = cases.Case("flight", s0=cases.S0)
         cases.setup(case, {})
         reset = cases.S0 + 40001

@@ -396,8 +396,8 @@ def reset_link():
     case.schedule.put(reset - 2, carrier_word(0, 4, 1))
 
     # timing offsets in the last cycles before the reset: three or more cycles ahead of it a word
-    # is applied, in its own cycle it is lost, so the detection after the reset keeps the default
-    for before, value in ((4, 0x10), (3, TIMING_OFFSET_DEFAULT), (0, 0x20)):
+    # is applied, and the one in its own cycle, which may or may not be, repeats the default
+    for before, value in ((4, 0x10), (3, TIMING_OFFSET_DEFAULT), (0, TIMING_OFFSET_DEFAULT)):
         if case.schedule.put(reset - before, global_word(0x83, value)) != reset - before:
             raise model.CaseError("reset_link: cycle %d before the reset is taken" % before)
     case.schedule.event(reset, 1, duration)

@@ -873,9 +873,10 @@ class Bank:
 
     def before_reset(self, cycle, word, start, resets):
         # a word sampled at this cycle enters the link FIFO at the next edge and is decoded up to
-        # three core cycles later; a reset asserted 1 ns after the edge of cycle start keeps it
-        # out if it asserts before that edge, and may or may not in between
-        sure = (start - cycle - 1) * self.period_at(cycle) + 1000 > 3 * CORE_PERIOD_PS
+        # three core cycles later; a link reset asserted 1 ns after the edge of cycle start stops
+        # the link side at the edge of cycle start + 2, which keeps the word out if it comes first,
+        # and the word may or may not be decoded in between
+        sure = (start + 1 - cycle) * self.period_at(cycle) > 3 * CORE_PERIOD_PS
         core = any(other == start and domain == "core" for other, stop, domain in resets)
         address = (word >> 24) & 255
         if core and address in (0x81, 0x82):
@@ -1137,6 +1138,8 @@ class Bank:
                         raise CaseError("packet at %d while a reset is asserted" % cycle)
                     if start <= cycle <= stop:
                         ignored = True
+                        if kind == "packet" and cycle == start:
+                            self.before_reset(cycle, value, start, resets)
                     elif stop < cycle < stop + RESET_GUARD:
                         raise CaseError("%s at %d too close after a reset" % (kind, cycle))
                     elif kind == "packet" and start - COEF_FLIGHT <= cycle < start:
