@@ -202,16 +202,22 @@ Release 1.1 gave 1.233 ns of setup and 0.094 ns of hold at the same points
 Reset sequencing
 ----------------
 
-Each clock domain has its own active-low reset. Both are asserted
-asynchronously and released through a two-flop synchronizer in their own
-domain, so each clock must run for a release to take effect. The chip must
-follow these rules:
+Each clock domain has its own active-low reset. A reset synchronizer in each
+domain captures the input at once and passes it through two more flip-flops,
+so the registers take the reset at the second rising edge of their clock after
+the input asserts and leave it at the fourth after the input releases, one
+edge later when the input changes less than about 0.7 ns before an edge. A
+pulse of any length is held until a clock edge has sampled it, and resets the
+domain for at least one cycle. Each clock must therefore run while its reset
+is asserted, for the assertion and for the release to take effect. rpt_valid
+alone falls at once with rst_core_n. The chip must follow these rules:
 
 - At power-up both resets are asserted together. This is the only event that
   resets the link FIFO pointers.
 - The resets may be released in either order. Link words are ignored while
-  either reset is asserted and for up to 12 link cycles after the later
-  release, while the start handshake runs.
+  either reset is asserted, from the edge at which its domain takes it (NPRACH
+  detector bank interface, section Words before a reset), and for up to 12
+  link cycles after the later release, while the start handshake runs.
 - Either reset may be asserted alone at any time, for any length. A link
   reset empties the link FIFO, aborts busy carriers, clears the alignment and
   the frame number, and keeps the settings, but a FRAME value that no mark has

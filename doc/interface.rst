@@ -52,7 +52,8 @@ bank is not aligned, and frame marks must follow each other by exactly
 
 A word at the port is accepted only while the handshake of the plan (Link FIFO
 and reset handshake) runs. Words are ignored while either reset is asserted,
-and for up to 12 link cycles after the later of the two resets ends, while
+from the edge at which its domain takes it (Words before a reset), and for up
+to 12 link cycles after the later of the two resets ends, while
 the start handshake completes. A word that arrives when the link FIFO is full
 is refused and lost, and release 1.3 reports the loss with status word 53
 (Link overrun). A link that stays within the link rate range below from
@@ -153,11 +154,14 @@ Words before a reset
 ~~~~~~~~~~~~~~~~~~~~
 
 A word sampled at a rising edge of clk_link enters the link FIFO at the next
-rising edge, and the core decodes it within three core cycles after that. A
-word is lost when a reset asserts before that next edge. A word that
-entered the FIFO more than three core periods before either reset asserts
-has been decoded. In between, the word is applied or lost as a whole, because
-the write pointer and the run flag reach the core through separate
+rising edge, and the core decodes it within three core cycles after that. The
+link side stops at the second rising clk_link edge after rst_link_n asserts,
+or at the third when it asserts less than about 0.7 ns before an edge. A word
+sampled before the edge at which it stops still enters the FIFO, also after
+rst_link_n has asserted, and a word sampled at that edge or later is lost. A
+word that entered the FIFO more than three core periods before the link side
+stops has been decoded. In between, the word is applied or lost as a whole,
+because the write pointer and the run flag reach the core through separate
 synchronizers.
 
 =============================  =============================================================
@@ -168,12 +172,15 @@ rst_core_n alone               cleared with the settings
 both at once                   cleared with the settings, as for rst_core_n alone
 =============================  =============================================================
 
-With the nominal clocks and a reset asserted just after the clk_link edge of
-link cycle R, a packet word of link cycle R - 3 or earlier is decoded, one of
-cycle R is lost, and one of cycle R - 2 or R - 1 can be either. The
-coefficient write buffer is cleared by a core reset, so a COEF_WRITE decoded
-in the last 128 link cycles before rst_core_n asserts may or may not reach the
-loading bank. A full load after a core reset defines every tap again.
+With the nominal clocks and rst_link_n asserted just after the clk_link edge
+of link cycle R, the link side stops at the edge of link cycle R + 2. A packet
+word of link cycle R - 1 or earlier is decoded, one of cycle R or R + 1 can be
+either, and one of cycle R + 2 or later is lost. The core takes rst_core_n in
+the same way, at the second or third rising clk_core edge, and words that it
+decodes until then are cleared with the settings. The coefficient write buffer
+is cleared by a core reset, so a COEF_WRITE decoded in the last 128 link
+cycles before the core takes rst_core_n may or may not reach the loading bank.
+A full load after a core reset defines every tap again.
 
 Packets
 -------
@@ -408,8 +415,8 @@ Event                        Outcome for the link overrun word
 ===========================  ==================================================================
 rst_link_n alone             the core stops accepting and clears the overrun flag; a word 53
                              in the global slot or the report FIFO still leaves; a word
-                             refused less than one core period before the reset asserts may
-                             or may not give the word
+                             refused less than one core period before the link side stops
+                             (Words before a reset) may or may not give the word
 rst_core_n alone             the flag is cleared with the global slot and the report FIFO, so
                              a word 53 not yet taken is lost; words that the link side still
                              refuses before it has seen the reset give no word

@@ -417,9 +417,13 @@ func    constraints/func.sdc    functional periods           scan_en = 0, scan_m
 shift   constraints/shift.sdc   both at 40 ns (25 MHz)       scan_en = 1, scan_mode = 1
 ======  ======================  ===========================  ==========================
 
-Each domain has its own active-low reset (rst_core_n, rst_link_n), asserted
-asynchronously and released through a ``reset_sync`` of that domain. In scan
-mode the synchronizers are bypassed so that the tester controls reset.
+Each domain has its own active-low reset (rst_core_n, rst_link_n). A
+``reset_sync`` of that domain captures the input asynchronously and passes it
+through two more flip-flops, so the registers take the reset at the second
+rising edge after it asserts and leave it at the fourth after it releases. A
+register therefore never sees a reset change inside a clock cycle. rpt_valid
+alone is cleared as soon as rst_core_n asserts. In scan mode the
+synchronizers are bypassed so that the tester controls reset.
 
 Link FIFO and reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +445,7 @@ handshake over two synchronized flags:
   clear; cleared by a core reset.
 
 The link side copies the synchronized ready into run, and a link reset clears
-run at once. While the core sees run clear, it flushes the FIFO every cycle
+run at the edge at which the link domain takes it. While the core sees run clear, it flushes the FIFO every cycle
 (read pointer := synchronized write pointer) and decodes nothing. Flushing is
 synchronous, so it never disturbs a register that the reset does not clear,
 and it continues for as long as run is seen clear, so a pointer update that
@@ -451,9 +455,12 @@ A link reset alone therefore empties the FIFO, aborts every busy carrier with
 an abort word, clears the alignment and the frame number, and keeps the
 settings. A core reset alone clears settings and all detection state, drops
 rpt_valid and stops the link side from pushing until the core is out of reset.
-A short reset pulse of either domain is stretched by its ``reset_sync`` to at
-least two cycles of that domain, which the other side's two-flip-flop
-synchronizer always sees.
+A reset pulse of any length is held by its ``reset_sync`` until a clock edge
+has sampled it, so the domain takes every reset for at least one cycle. run
+then stays clear for at least two more link cycles, while the ready
+synchronizer leaves its reset, and ready stays clear until the core sees run
+clear, so the other side's two-flip-flop synchronizer always sees the flag
+clear.
 
 Crossings
 ~~~~~~~~~
