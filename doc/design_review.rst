@@ -10,9 +10,10 @@ fourth (H1 to H11) from a reading of release 1.0's hand-off set and layout as
 a chip integration team takes them, a fifth (P1 to P4) from release 1.1's
 power on the workload and its layout's readiness for a later fix, and a
 sixth (T1 to T4) from release 1.2's surviving mutants, read for the inputs
-that no run gave, and a seventh (E1 to E6) from a review of release 1.3's ECO
-plan by one reviewer who had the interface, the plan and the ECO plan alone.
-The
+that no run gave, a seventh (E1 to E6) from a review of release 1.3's ECO
+plan by one reviewer who had the interface, the plan and the ECO plan alone,
+and an eighth (M1 to M3) from a reading of release 1.3's RTL and documents
+against the interface and the integration notes. The
 last column names the bench run (tb, with its case), model check (model, in
 model/checks.py) or flow run that covers the finding; a cover that does not
 exist yet is marked open.
@@ -546,3 +547,31 @@ exist yet is marked open.
        and 52, and its outcome at each reset (Link rate, Report stream,
        Where requests meet, Reset of one domain), as release 1.3's.
      - model overrun; tb delays, backpressure
+   * - M1
+     - A FRAME word in the free link cycle after a mark numbered that mark, a
+       setting written up to about 97 samples after a mark was copied at it,
+       and a link reset 100 to 375 core cycles after a due mark left its
+       occasions without a word 49: the mark acted at the hop extractor's
+       frame tick, about 724 core cycles after it was decoded.
+     - high
+     - The mark acts where cfg_regs decodes it, in link order: frame number,
+       settings copy, occasion check and busy. The shifter still takes the
+       channel and NCO word at the tick (interface, Carrier settings).
+     - tb reset_busy (frame-mark episodes after its core reset)
+   * - M2
+     - rst_link_n falling just before a clk_link edge that pushes a word
+       cleared run inside the cycle, so write_bin, write_gray and the word's
+       clock gate, which only both resets clear, could take different values
+       of push; the read side had the same fault with rst_core_n.
+     - high
+     - Every reset synchronizer asserts at a clock edge through two clocked
+       stages after the capture (interface, Words before a reset).
+     - make reset-assertion (own checks, CI); model link; tb reset_link
+   * - M3
+     - The interface and the plan left open what a frame without its mark,
+       a pending FRAME value at a link reset, bits outside the fields, a
+       second swap and the report FIFO's depth do, and README gave the codes
+       51 and 52 the wrong way round.
+     - low
+     - The documents state what the RTL does.
+     - none (documents)
