@@ -62,7 +62,7 @@ set settings(layer_rc) {
     Metal2 0.437 0.129
     Metal3 0.441 0.158
     Metal4 0.434 0.142
-    Metal5 0.440 0.132
+    Metal5 0.440 0.126
 }
 
 # extraction with the kit's rules; capacitance scaled by corner as the sign-off does
