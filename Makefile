@@ -629,6 +629,51 @@ clock-driver: $(FLOW_DIR)/final.def $(VIEW_SPEF) $(VIEWS_DIR)/nprach_bank_func.s
 	    grep -e '^corner' -e '^slew' -e '^sg13g2' $(CLOCK_DRIVER_DIR)/$$corner.log; \
 	done
 
+# assertion paths of the resets, from a register through a flop's clear or
+# preset pin to the next register, which the sign-off does not time: setup at
+# the slow corner and hold at the fast one. The faults step cuts both clock
+# periods in a copy of the constraints, and the link domain must then fail setup.
+.PHONY: reset-timing reset-timing-faults
+
+RESET_TIMING_DIR = $(FLOW_DIR)/reset_timing
+RESET_TIMING_RUNS = $(firstword $(VIEW_CORNERS)):setup $(lastword $(VIEW_CORNERS)):hold
+RESET_TIMING_LINES = -e '^corner' -e '^parasitics' -e '^endpoints' -e '^not judged' -e '^registers' \
+    -e '^clk_' -e '^FAIL' -e '^reset timing'
+RESET_FAULT_PERIODS = clk_core 4.3400 clk_link 5.0000
+
+reset-timing: $(FLOW_DIR)/final.def $(VIEW_SPEF) $(VIEWS_DIR)/nprach_bank_func.sdc checks/reset_timing.tcl
+	@mkdir -p $(RESET_TIMING_DIR)
+	@status=0; \
+	for run in $(RESET_TIMING_RUNS); do \
+	    corner=$${run%:*}; analysis=$${run#*:}; log=$(RESET_TIMING_DIR)/$$analysis.log; \
+	    CORNER=$$corner ANALYSIS=$$analysis TIMING_SDC=$(VIEWS_DIR)/nprach_bank_func.sdc \
+	        $(call check,checks/reset_timing.tcl,$(FLOW_DIR)/final.def) > $$log 2>&1 || status=1; \
+	    grep $(RESET_TIMING_LINES) $$log || tail -n 5 $$log; \
+	    grep -q '^reset timing .*: PASS' $$log || status=1; \
+	done; \
+	echo "reset-timing: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+reset-timing-faults: $(FLOW_DIR)/final.def $(VIEW_SPEF) $(VIEWS_DIR)/nprach_bank_func.sdc checks/reset_timing.tcl
+	@mkdir -p $(RESET_TIMING_DIR)/faults
+	@sed -e 's/^\(create_clock -name $(word 1,$(RESET_FAULT_PERIODS)) -period \)[0-9.]*/\1$(word 2,$(RESET_FAULT_PERIODS))/' \
+	    -e 's/^\(create_clock -name $(word 3,$(RESET_FAULT_PERIODS)) -period \)[0-9.]*/\1$(word 4,$(RESET_FAULT_PERIODS))/' \
+	    $(VIEWS_DIR)/nprach_bank_func.sdc > $(RESET_TIMING_DIR)/faults/fast_clocks.sdc
+	@status=0; log=$(RESET_TIMING_DIR)/faults/fast_clocks.log; \
+	for clock in $(word 1,$(RESET_FAULT_PERIODS)):$(word 2,$(RESET_FAULT_PERIODS)) \
+	        $(word 3,$(RESET_FAULT_PERIODS)):$(word 4,$(RESET_FAULT_PERIODS)); do \
+	    grep -q "^create_clock -name $${clock%:*} -period $${clock#*:} " $(RESET_TIMING_DIR)/faults/fast_clocks.sdc || \
+	        { echo "reset-timing-faults: no period of $${clock%:*} cut in the copy"; status=1; }; \
+	done; \
+	if CORNER=$(firstword $(VIEW_CORNERS)) ANALYSIS=setup TIMING_SDC=$(RESET_TIMING_DIR)/faults/fast_clocks.sdc \
+	        $(call check,checks/reset_timing.tcl,$(FLOW_DIR)/final.def) > $$log 2>&1; then \
+	    echo "reset-timing-faults: the cut periods were not refused"; status=1; \
+	elif grep -q '^FAIL clk_link setup: .* worst slack -' $$log; then \
+	    grep -e '^FAIL' -e '^reset timing' $$log; echo "reset-timing-faults: the cut periods were refused"; \
+	else \
+	    tail -n 5 $$log; echo "reset-timing-faults: refused without the expected message"; status=1; \
+	fi; \
+	echo "reset-timing-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
+
 # the worst setup endpoints at the slow corner with the wire resistance of
 # 125 C, from the kit's temperature coefficient of 0.00353 per kelvin
 .PHONY: wire-resistance
