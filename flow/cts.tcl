@@ -171,6 +171,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 
+# A reset asserts at a clock edge, and its tree must then clear the flops in
+# time for the registers behind them, so repair times the clear arcs too.
+set ::sta_preset_clear_arcs_enabled 1
+# rst_core_n clears rpt_valid through u_report_rst at any time, by design
+set_false_path -from [get_ports rst_core_n] -to [get_ports rpt_valid]
+
 # electrical limits, setup, then hold into every register and SRAM at both
 # corners; the delay cells serve hold repair alone
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)

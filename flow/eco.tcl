@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 open_stage 11_route
 set_propagated_clock [all_clocks]
 set_max_fanout $settings(max_fanout) [current_design]
+
+# A reset asserts at a clock edge, and its tree must then clear the flops in
+# time for the registers behind them, so repair times the clear arcs too.
+set ::sta_preset_clear_arcs_enabled 1
+# rst_core_n clears rpt_valid through u_report_rst at any time, by design
+set_false_path -from [get_ports rst_core_n] -to [get_ports rpt_valid]
+
 set_routing_layers -signal [join $settings(route_layers) -] -clock [join $settings(route_layers) -]
 foreach {layer adjustment} $settings(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -3,6 +3,12 @@ open_stage 6_detail_place
 
 set_max_fanout $settings(max_fanout) [current_design]
 
+# A reset asserts at a clock edge, and its tree must then clear the flops in
+# time for the registers behind them, so repair times the clear arcs too.
+set ::sta_preset_clear_arcs_enabled 1
+# rst_core_n clears rpt_valid through u_report_rst at any time, by design
+set_false_path -from [get_ports rst_core_n] -to [get_ports rpt_valid]
+
 # a buffer at every port that switches
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
