@@ -174,6 +174,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) abstract-compare || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) reset-timing || status=1; \
+	$(MAKE) reset-timing-faults || status=1; \
 	exit $$status
 
 # own checks: scan shift through every chain, no unknown control output after

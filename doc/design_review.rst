@@ -566,7 +566,8 @@ exist yet is marked open.
      - high
      - Every reset synchronizer asserts at a clock edge through two clocked
        stages after the capture (interface, Words before a reset).
-     - make reset-assertion (own checks, CI); model link; tb reset_link
+     - make reset-assertion (own checks, CI), make reset-timing; model link;
+       tb reset_link
    * - M3
      - The interface and the plan left open what a frame without its mark,
        a pending FRAME value at a link reset, bits outside the fields, a

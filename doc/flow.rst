@@ -547,10 +547,24 @@ own-checks-faults    own-checks on broken copies                    chain 3 cut,
                                                                     east, no feed model
 feeds                writes signoff/feeds.toml, where the chip's    checked by own-checks
                      TopMetal2 straps fall on the block's stripes
+reset-assertion      in the synthesized netlist, no register, clock  the link domain's reset taken from
+                     gate or SRAM input reads a flop that a reset    its synchronizer's second stage
+                     clears inside a cycle without being cleared
+                     by it (also in own-checks and CI)
+reset-timing         the resets' assertion paths on the routed       see reset-timing-faults
+                     layout with the clear arcs timed: setup at
+                     the slow corner, hold at the fast one, each
+                     domain
+reset-timing-faults  reset-timing with both periods cut in a copy    the link domain's setup miss
+                     of the hand-off constraints
 ===================  =============================================  ======================================
 
 own-checks runs on the placed design unless CHECKED_DEF names another, and
-``make signoff`` runs it on final.def. The scan and reset checks run in the
+``make signoff`` runs it on final.def. A reset asserts at a clock edge, and
+its tree must clear the flops in time for the registers behind them, which the
+sign-off does not time because the timer leaves the clear arcs out. The
+repairs at placement, after the tree and in the ECO stage time those arcs,
+with rst_core_n to rpt_valid false, and reset-timing checks the result. The scan and reset checks run in the
 simulator named in tools/.
 
 Hand-off set
@@ -620,8 +634,9 @@ Sign-off run
 
 ``make signoff`` builds the GDS and runs the sign-off of
 signoff/nprach_bank.toml into build/signoff/nprach_bank, with its output in
-build/signoff/nprach_bank.log. The own checks, spare-check, abstract-compare
-and the hand-off set follow on the same build. Every step runs even when one
+build/signoff/nprach_bank.log. The own checks, spare-check, abstract-compare,
+the hand-off set, reset-timing and reset-timing-faults follow on the same
+build. Every step runs even when one
 fails, and the target fails if any of them failed. Continuous integration
 runs the sign-off's checks on the sources (lock, design, bench, coverage and
 mutants) on the same configuration. signoff/nprach_bank_extra_rules.toml is
