@@ -240,24 +240,22 @@ Every flip-flop is a scan flip-flop, on one of eight chains. Chain 7 holds
 the clk_link flip-flops and chains 0 to 6 the clk_core flip-flops, so no chain
 changes clock. The lengths below are traced through the routed layout:
 
-=======  ========================  ========  ============  ============
-Chain    Ports                     Clock     1.2, 1.2.1    1.3
-=======  ========================  ========  ============  ============
-0        scan_in[0], scan_out[0]   clk_core  1,531         1,531
-1        scan_in[1], scan_out[1]   clk_core  1,532         1,532
-2        scan_in[2], scan_out[2]   clk_core  1,531         1,531
-3        scan_in[3], scan_out[3]   clk_core  1,532         1,532
-4        scan_in[4], scan_out[4]   clk_core  1,531         1,531
-5        scan_in[5], scan_out[5]   clk_core  1,532         1,537
-6        scan_in[6], scan_out[6]   clk_core  1,532         1,532
-7        scan_in[7], scan_out[7]   clk_link  331           332
-=======  ========================  ========  ============  ============
+=======  ========================  ========  ============
+Chain    Ports                     Clock     Flip-flops
+=======  ========================  ========  ============
+0        scan_in[0], scan_out[0]   clk_core  1,558
+1        scan_in[1], scan_out[1]   clk_core  1,558
+2        scan_in[2], scan_out[2]   clk_core  1,558
+3        scan_in[3], scan_out[3]   clk_core  1,558
+4        scan_in[4], scan_out[4]   clk_core  1,558
+5        scan_in[5], scan_out[5]   clk_core  1,558
+6        scan_in[6], scan_out[6]   clk_core  1,558
+7        scan_in[7], scan_out[7]   clk_link  336
+=======  ========================  ========  ============
 
-The chains hold 11,052 flip-flops in all in release 1.2 (11,039 in 1.1), and
-none inverts the shifted data; the 59 spare flip-flops are on no chain. A
-full load takes 1,532 shift cycles, 61.3 us at 25 MHz. Release 1.3 puts the
-six spare flip-flops that its ECO uses on chains 5 and 7 (11,058 in all), so a
-full load takes 1,537 shift cycles, 61.5 us at 25 MHz.
+The chains hold 11,242 flip-flops in all, and none inverts the shifted data;
+the 59 spare flip-flops are on no chain. A full load takes 1,558 shift
+cycles, 62.3 us at 25 MHz.
 
 The shift mode holds scan_en and scan_mode at 1 and runs both clocks at 25 MHz
 (40 ns), each scan port with 10 ns of the cycle. Both clocks must run during
