@@ -547,10 +547,10 @@ own-checks-faults    own-checks on broken copies                    chain 3 cut,
                                                                     east, no feed model
 feeds                writes signoff/feeds.toml, where the chip's    checked by own-checks
                      TopMetal2 straps fall on the block's stripes
-reset-assertion      in the synthesized netlist, no register, clock  the link domain's reset taken from
-                     gate or SRAM input reads a flop that a reset    its synchronizer's second stage
-                     clears inside a cycle without being cleared
-                     by it (also in own-checks and CI)
+reset-assertion      in the synthesized netlist, no register,       the link domain's reset taken from
+                     clock gate or SRAM input reads a flop that a   its synchronizer's second stage
+                     reset clears inside a cycle without being
+                     cleared by it (also in own-checks and CI)
 reset-timing         the resets' assertion paths on the routed       see reset-timing-faults
                      layout with the clear arcs timed: setup at
                      the slow corner, hold at the fast one, each

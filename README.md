@@ -11,55 +11,51 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout of release 1.2, which release 1.2.1 keeps (`make
-picture-routed` on 1.2's release build): history and coefficient macros in a row at the north-west corner beside the channelizer,
-the filter-state macro west of the keep-out, the four 512x64 strips facing one
-channel in the south-east, the process-monitor keep-out at the north-east
-corner, Metal5 and TopMetal1 grid. runs/eco_routed.png shows release 1.3's
-ECO on that layout, with the nets of the 31 spare cells that it uses marked
-(`make picture-eco`).
+The routed layout of release 1.4 (`make picture-routed` on the layout of
+its release run r22): history and coefficient macros in a row at the
+north-west corner beside the channelizer, the filter-state macro west of the
+keep-out, the four 512x64 strips facing one channel in the south-east, the
+process-monitor keep-out at the north-east corner, Metal5 and TopMetal1 grid.
+The floorplan, pins and grid are those of 1.1 to 1.3.
 
-**Release 1.3: signed off with the release bars.** Release 1.3 adds status
-word 53 (link overrun) as a metal-only ECO on release 1.2.1's routed
-database, built from 31 of its spare cells, with every layer below Metal1
-kept (see What changed in 1.3). A fresh clone of commit `bc3c058` with an
-empty build folder was built and signed off by `make signoff
-SIGNOFF_FLAGS="-j 7 --release"` (record r21): SIGNOFF PASS for nprach_bank
-(release 1.2.1, 30 checks passed) and for nprach_bank_eco1 (release 1.3, 31
-checks passed), with nothing pending. On the ECO's RTL the bench caught 27
-of 30 drawn mutants (bar 26) and 17 of 20 in control logic (bar 14); drawn
-mutant 102, a survivor of 1.2.1, is caught by the word 53. The own checks,
-the spare cell check, the abstract comparison with 1.1 and the layout
-comparisons (1.2.1 against 1.2, the ECO against 1.2.1) of both passed in the
-same call. Its last step, the hand-off set, stopped for a missing make rule
-(release 1.2.1's correlation tables); commit `ad296fa` adds the rule, and
-with it the set was built from the same ECO database in the same build, its
-views check passing (runs/r21_eco.rst). The ECO draws 31.6 mW on the
-workload (goal 50.0 mW) with the die, pins, bus order and abstract of 1.1.
-Later commits change the Makefile's hand-off rule, CI, documents and
-records only. See Status for what is open.
-
-Release 1.2.1 (commit `18e09dd`, record r20) was signed off with the release
-bars and is rebuilt unchanged by the same make call: the release build's
-final DEF equals 1.2.1's and 1.2's byte for byte (sha256 5a77da75...49eb8d,
-run r21). Release 1.2 (commit `7271027`, records r13 to r18) was not signed
-off with the release bars: its release run r15 caught 25 of 30 drawn mutants
-against the bar of 26.
+**Release 1.4: built and checked, not yet signed off with the release
+bars.** Release 1.4 makes a frame mark act at its place in link order and
+asserts every reset at a clock edge, as a full layout of the RTL with 1.3's
+link overrun word built in (see What changed in 1.4). Its release run r22,
+`make signoff THREADS=8 SIGNOFF_FLAGS="-j 9 --release"` in a fresh clone of
+commit `f94c905` with an empty build folder, passed 25 checks of the
+sign-off with the release bars (lock, design, size, structure, antenna,
+equiv, grid, placement, crossings, bench, parasitics, electrical, corners,
+slack, coverage, drc, lvs, rtl, constrained, clocks, exceptions, sdc,
+routing, power, macros) and was stopped after 2 h 15 min, with the mutants
+and the gate-level runs still going (the final netlist's reset_busy run
+takes about 80 minutes), so there is no verdict yet (runs/r22_release.rst).
+The DRC deck's extra rules passed on the same GDS (record r23), and the own
+checks, the spare cell check, the abstract comparison with 1.1, the hand-off
+set and the reset timing were run on the same layout in the working build
+(its final DEF equals the release build's byte for byte). The block draws
+31.7 mW on the workload (goal 50.0 mW) with the die, pins, bus order and
+abstract of 1.1. Release 1.3 (commit `bc3c058`, record r21) is the last
+release signed off with the release bars. See Status for what is open.
 
 ## Releases
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
+| 1.4 | `f94c905` | runs/r22_release.rst, r23_drc_extra_rules.rst | a frame mark acts at its place in link order, every reset asserts at a clock edge; a full layout of the RTL with 1.3's word 53 built in, and its DRC with the deck's extra rules; not yet signed off with the release bars (run r22 stopped without a verdict) |
 | 1.3 | `bc3c058` | runs/r21_eco.rst, r21_mutants.rst | status word 53 (link overrun) as a metal-only ECO on 1.2.1's routed database with 31 spare cells; signed off with the release bars (mutants 27 of 30 and 17 of 20); the hand-off set built with the make rule of `ad296fa` |
 | 1.2.1 | `18e09dd` | runs/r19_link_rate_resets.rst, r20_release.rst, r20_mutants.rst | the bench at the link clock's range and beyond it, words before a reset, a power-up with the resets asserted before the first clock edge; the layout of 1.2; signed off with the release bars (mutants 27 of 30) |
 | 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst, r18_clock_driver_wires.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
-Release 1.3 and release 1.2.1 are rebuilt and signed off together by `make
-signoff SIGNOFF_FLAGS="-j 7 --release"` in a clone of commit `ad296fa` or
-later with an empty build folder; at the release commit `bc3c058` itself the
-last step, the hand-off set, stops for the missing make rule (record r21).
+Release 1.4 is rebuilt and signed off by `make signoff SIGNOFF_FLAGS="-j 9
+--release"` in a clone of its commit with an empty build folder. Release 1.3
+and release 1.2.1 are rebuilt and signed off together by `make signoff
+SIGNOFF_FLAGS="-j 7 --release"` in a clone of commit `66c8684` (or of
+`ad296fa` to `66c8684`) with an empty build folder; at the release commit
+`bc3c058` itself the last step, the hand-off set, stops for a missing make
+rule (record r21), and later commits no longer build the ECO.
 
 Release 1.0 is rebuilt from its commit in a checkout of its own with an empty
 build folder. Its limits file predates the optional capture-mode entries of
@@ -85,6 +81,39 @@ from their own commits:
 (`5851e0b`) through its views in build/reference/ and compare with it, and
 `make layout-compare` rebuilds 1.2 from its commit there and compares the
 final DEF and GDS.
+
+### What changed in 1.4
+
+Release 1.4 repairs two faults of 1.3 at the ports and is a new full layout
+of the RTL, with 1.3's link overrun word built in (rows M1 to M3 of the
+design review table in doc/design_review.rst):
+
+- A frame mark acts at its place in link order (interface, Carrier
+  settings). Its FRAME value, the copy of the shadow settings and the occasion
+  check take exactly the packets decoded before the mark's sample, and a
+  carrier whose occasion it starts is busy from it, so a link reset right
+  after a due mark aborts that occasion with status word 49. The group timing and
+  the NCO phase rule of the plan are unchanged, and a frame without its mark
+  acts at the sample where the mark was due.
+- Every reset synchronizer asserts its reset at a clock edge. The input is
+  captured at once, so a pulse of any length is seen, and two clocked stages
+  follow, so no register sees a reset change inside a cycle, the link FIFO's
+  pointers and storage, which only both resets clear, among them. The
+  link side stops at the second clk_link edge after rst_link_n asserts
+  (interface, Words before a reset), and rpt_valid alone still falls at once
+  with rst_core_n.
+- The bench's reset_busy case runs on over five more frame marks after its
+  core reset, with FRAME and ENABLE words from 100 samples before to 150
+  after the marks and link resets 101, 450 and 799 core cycles after due
+  marks. `make reset-assertion`, part of the own checks and CI, lists every
+  register whose input depends on a flop that a reset can clear inside a
+  cycle without clearing the register, and finds none. The repairs of the flow time the clear
+  arcs, so the reset tree clears the flops in time for the registers behind
+  them, and `make reset-timing` checks that on the routed layout, which the
+  sign-off does not time.
+- The specification fills nine gaps at the ports and corrects two
+  statements (the status codes 51 and 52, and an end-of-period word that a
+  later status word replaces in its slot).
 
 ### What changed in 1.3
 
@@ -200,138 +229,121 @@ table in doc/design_review.rst):
 
 ## Targets and results
 
-Figures of release 1.2.1: the release run r20 on a fresh clone of commit
-`18e09dd` with an empty build folder (runs/r20_release.rst). Its final DEF
-equals release 1.2's byte for byte and its GDS record for record, dates
-aside, so the layout figures are those of 1.2's records r13 to r18 as well,
-and the sign-off's timing, power, IR and layout figures of r20 equal r15's.
-runs/signoff.csv holds the recorded figures. Release 1.1's figures are in
-records r08 to r11. The column of release 1.3 gives the ECO's figures from
-the release run r21 on a fresh clone of commit `bc3c058`
-(runs/r21_eco.rst), where not stated otherwise.
+Figures of release 1.4 come from its release run r22 on a fresh clone of
+commit `f94c905` (runs/r22_release.rst), from the recorded figures of the
+same layout (runs/signoff.csv, written by the sign-off's --record in the
+working build) and from record r23; the run was stopped before its mutant
+and gate-level checks ended. The column of release 1.3 gives its release run
+r21 (runs/r21_eco.rst), the last signed off with the release bars.
 
-| Target | Specification | Measured (1.2.1 r20, layout figures also 1.2 r14 and r15) | Measured (1.3 ECO, r21) | Check |
+| Target | Specification | Measured (1.4, r22) | Release 1.3 (r21) | Check |
 |---|---|---|---|---|
-| power on the workload | at most 50.0 mW (goal of 1.2) | 31.6 mW (1.1: 62.1); by unit in r14_breakdown_1.2.rst | 31.631 mW (r21) | sign-off power, goals |
-| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +1.118 ns slack (extracted); 1.1: +1.233 | +1.118 ns (r21), same path | sign-off slack |
-| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.108 ns at fast, in func, shift and capture | +0.101 ns at fast in func, shift and capture (r21): the scan step into the link overrun flag | sign-off slack |
-| scan test | shift and capture at 25 MHz | shift +27.15 ns, capture +6.94 ns setup | shift +27.145 ns, capture +6.937 ns setup (r21) | sign-off slack |
-| link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns in func and capture | as 1.2.1, and the overrun flag's two-flop synchronizer (r21 crossings, 9 of 9) | sign-off crossings, constrained |
-| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,563 (r20; 397,562 in 1.2, link cycle 0 moved with the power-up) | 397,563 (r21) | sign-off bench, workload case |
-| cells | about 32,000 placed | 58,209 synthesized (1.1: 60,961), 70,583 placed without fill (590 spares and 236 ties among them); planned size corrected (plan, section Size and lane count) | 58,380 synthesized; the 70,583 placed cells of 1.2.1, none added, removed, moved or resized | sign-off size, placement |
-| SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | as 1.2.1 | sign-off macros |
-| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), as 1.1; 52.2% at the start with the frozen die | as 1.2.1 (frozen) | sign-off goals, floorplan check |
-| abstract | that of 1.1 | equal to 1.1's: size, 92 pins with their layers and shapes, bus order, obstructions; a moved pin is refused | equal to 1.1's (make abstract-compare on the ECO) | make abstract-compare |
-| keep-out | north-east, a fifth of the width | 494.46 um square, empty | as 1.2.1 | floorplan check |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | Metal1 to Metal5 and Via1 to Via4 changed, every layer below Metal1, TopVia1 and TopMetal1 equal to 1.2.1's (make layout-compare, r21 frozen) | sign-off routing; finish stage |
-| DRC and LVS | clean | clean (r15), also with the deck's extra rules (record r16) | clean (r21) | sign-off drc, lvs |
-| static IR drop | 3% per rail, shared with the chip | 0.16% (1.87 mV) on VSS, 0.09% on VDD (1.1: 0.16%, 0.12%); the chip keeps 2.5% (integration notes) | 0.16% (1.87 mV) on VSS, 0.09% on VDD (r21) | sign-off ir |
-| layer RC before routing | within 5% of the extracted block | within 2.7% (Metal1 to Metal4), 4.1% (Metal5 capacitance) | 1.2.1's tables (the ECO places nothing) | make correlation |
+| power on the workload | at most 50.0 mW (goal of 1.2) | 31.749 mW (1.1: 62.1) | 31.631 mW | sign-off power, goals |
+| core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +0.959 ns slack (extracted), an SRAM's read data | +1.118 ns | sign-off slack |
+| hold | slow and fast, 0.05 ns (core), 0.49 ns (link) | +0.120 ns | +0.101 ns | sign-off slack |
+| reset assertion | registers never see a reset change inside a cycle | none reads a flop cleared inside a cycle (reset-assertion); assertion paths +0.303 ns setup, +0.279 ns hold (reset-timing) | not met: asserted inside the cycle | make reset-assertion, reset-timing |
+| frame marks | FRAME and settings in link order | reset_busy's frame-mark episodes pass | not met | sign-off bench |
+| link clock | 61.44 MHz, asynchronous | timed, crossings bounded at 8.68 ns in func and capture (crossings 9 of 9) | as 1.4 | sign-off crossings, constrained |
+| report latency, 8 aligned carriers | at most 460,800 core cycles | 397,563 | 397,563 | sign-off bench, workload case |
+| cells | about 32,000 placed | 58,719 synthesized, 72,062 placed without fill; planned size corrected (plan, section Size and lane count) | 58,380 synthesized, 70,583 placed | sign-off size, placement |
+| SRAM macros | 8 | 8 (3 x 256x32, 1 x 64x64, 4 x 512x64) | 8 | sign-off macros |
+| outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), as 1.1 | as 1.4 | sign-off goals, floorplan check |
+| abstract | that of 1.1 | equal to 1.1's: size, 92 pins with their layers and shapes, bus order, obstructions; a moved pin is refused | equal to 1.1's | make abstract-compare |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | as 1.4 | sign-off routing; finish stage |
+| DRC and LVS | clean | clean with the deck's default rules (r22) and with its extra rules (r23), both on 1.4's GDS; LVS clean (r22) | clean with the default rules (r21); the extra rules never ran on 1.3's ECO metal | sign-off drc, lvs |
+| static IR drop | 3% per rail, shared with the chip | not measured: the run was stopped before the ir check | 0.16% on VSS, 0.09% on VDD | sign-off ir |
+| layer RC before routing | within 5% of the extracted block | within 2.4% (Metal5 capacitance 0.4%) | 1.2.1's tables | make correlation |
 | stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | 1.2.1's tables | make correlation |
-| bench | every run passes | 12 of 12, on both netlists from four starts (r20) | 12 of 12, on both netlists from four starts (r21) | sign-off bench, gatesim |
-| link rate | no sample lost over the interface's range | link period 1.75 (delays) and 2.0 (levels) core periods, misplaced mark and realignment beyond the fast edge (r19, r20) | also the word 53 beyond the fast edge, a packet lost just beyond it, episodes ended by either reset alone | sign-off bench |
-| coverage | 90% lines and branches | 98.1% lines, 95.1% branches (r20) | 98.2% lines, 95.1% branches (r21) | sign-off coverage |
-| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 27 of 30 (90%), 16 of 20 (80%) (r20, runs/r20_mutants.rst); 1.2: 25 of 30 | 27 of 30 (90%), 17 of 20 (85%); 102 caught by the word 53 (r21, runs/r21_mutants.rst) | sign-off mutants |
-| scan | 8 chains, chain 7 on clk_link | 7 x 1,531 to 1,532 and 331 flops, shift simulation passes; spare flip-flops on no chain | chains 5 and 7 of 1,537 and 332 flops, shift simulation passes on the ECO | make own-checks |
-| spare cells | about 1% in NAND2, NOR2, AND2, INV, BUF, MUX2 and scan flip-flops | 590 in 59 groups on a 208.7 um grid, inputs tied, an open input refused | 31 used in six groups, 559 unused with tied inputs (make spare-check on the ECO) | make spare-check |
-| clock gates | the kit's, test enable on scan_en | 191 (1.1: 78), 96.5% of the flip-flops behind one | as 1.2.1 | sign-off structure; r14 breakdown |
+| bench | every run passes | 12 of 12 (r22); the gate-level runs did not end | 12 of 12, on both netlists from four starts | sign-off bench, gatesim |
+| coverage | 90% lines and branches | passed (r22) | 98.2% lines, 95.1% branches | sign-off coverage |
+| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | not ended (r22 stopped) | 27 of 30, 17 of 20 | sign-off mutants |
+| scan | 8 chains, chain 7 on clk_link | 7 x 1,558 and 336 flops, shift simulation passes on the final netlist | shift simulation passes | make own-checks |
+| spare cells | about 1% in NAND2, NOR2, AND2, INV, BUF, MUX2 and scan flip-flops | 590 in 59 groups on a 208.7 um grid, all unused with tied inputs, an open input refused | 31 used, 559 unused | make spare-check |
 
 ## Status
 
 Closed: specification (the plan and the interface in doc/), design review
-table (R1 to R16, S1 to S5, F1 to F7, H1 to H11, P1 to P4, T1 to T4),
-reference model and model checks, RTL of every unit, self-checking testbench
-of twelve cases and its power-up runs, constraints of the func, shift and
-capture modes, technology set-up, synthesis, floorplan, grid, scan,
-placement, clock tree, routing, ECO, GDS, hand-off views and the hand-off set
-(`make handoff`), the flow's reference manual (doc/flow.rst), integration
-notes, correlation tables (runs/correlation.rst), the project's own checks
-and CI, release 1.0 (records r05 to r07), release 1.1 (records r08 to r11),
-release 1.2's power recovery (records r12 to r18, not signed off with the
-release bars), and release 1.2.1: the link rate range and the outcome of
-words before a reset in the interface, the bench at both edges of the range
-and beyond the fast one, the power-up with the resets asserted before the
-first clock edge, each new check seen to fail once (r19), every survivor of
-run r15 built by hand and run (r20), and the release run r20, signed off with
-the release bars on a fresh clone with a layout equal to 1.2's. Release 1.3:
-status word 53 (link overrun) in the interface, the model, the bench's
-delays and backpressure cases and the RTL patch, the ECO plan and its review
-(E1 to E6), the metal-only ECO on 31 spare cells (flow/eco_overrun.tcl), its
-sign-off configuration with the frozen layout, the layout comparison, the
-spare cell check and the chain trace through spare gates, each new check
-seen to fail once, CI on the ECO's sources, and the release run r21 of 1.2.1
-and 1.3 side by side, both signed off with the release bars on a fresh
-clone.
+table (R1 to R16, S1 to S5, F1 to F7, H1 to H11, P1 to P4, T1 to T4, E1 to
+E6, M1 to M3), reference model and model checks, RTL of every unit,
+self-checking testbench of twelve cases and its power-up runs, constraints of
+the func, shift and capture modes, technology set-up, synthesis, floorplan,
+grid, scan, placement, clock tree, routing, ECO stage, GDS, hand-off views and
+the hand-off set (`make handoff`), the flow's reference manual
+(doc/flow.rst), integration notes, correlation tables (runs/correlation.rst),
+the project's own checks and CI, releases 1.0 (records r05 to r07), 1.1
+(r08 to r11), 1.2 (r12 to r18, not signed off with the release bars), 1.2.1
+(r19, r20) and 1.3 (r21), and release 1.4: a frame mark acting at its place
+in link order, the resets asserted at clock edges, the checks of both seen
+to fail on 1.3's RTL or on the first layout, the reset timing in the flow's
+repairs, the nine gaps and two false statements of the documents, the full
+layout, the DRC deck's extra rules on its GDS (r23), and the release run
+r22 on a fresh clone.
 
 Open:
 
-- Release 1.3: no bench run makes a word 53 meet a misplaced mark (52), a
+- Release 1.3's word 53: no bench run makes it meet a misplaced mark (52), a
   refused swap (51) or a full report FIFO in one cycle, so the outcomes that
   rows E3 and E4 of the design review fixed are stated in the interface and
   built, but not run; the model keeps other status words 2,000 link cycles
   away from the word 53. No run goes below a link period of about 1.1 core
   periods, where the refusal can be missed (row E5).
-- CI's time against the specification's aim of 20 minutes: `bash .ci/run`
-  on a fresh clone of commit `54789c6` with an empty build folder and an
-  empty HOME, on the project's 15-core build machine with nothing else
-  running, passed 11 of 11 steps in 931 s (15.5 minutes), the sign-off's
-  function checks taking 931 s and the other steps beside them 240 s
-  (build/ci/steps.txt of that run). CI's own machine took 2,095 s at the
-  landing before 1.3's records and 1,891 s at release 1.2.1's, with the
-  steps one after the other; earlier landings took 1,633 to 2,391 s there.
-  Whether CI's machine now meets the aim is seen from its figure for this
-  landing, which is not recorded here. Since `54789c6` CI runs the sign-off's
-  function checks (lock, design, bench, coverage and mutants of the ECO's
-  configuration) beside its other steps instead of before them; a failing
-  background step still counts (`make ci CI_BACKGROUND=no-such-step
-  CI_STEPS=gate-test-pins` printed `no-such-step: FAIL in 0 s, beside the
-  others` and `1 passed, 1 failed`, and make failed). The longest part is
-  the bench, which the mutant check repeats.
-- The bench's twelve runs take 287 s of simulation on the ECO's RTL and
-  280 s on 1.2.1's in the release run r21, the two side by side (597 s in
-  r20 on another load), against the sign-off's guide of 40 s. Every case
-  needs the 8 ms start time of an occasion, and most of the simulator's time
-  goes to the 191 clock gates. 1.3's phases lengthen delays by 0.4 ms and
-  backpressure by 3.9 ms of link time (verification plan, Link overrun). The
-  gate-level runs and the mutants repeat the bench, so a release run takes
-  about four hours with both configurations side by side.
-- The requirement's 32,000 placed cells is not met: 70,583 are placed
-  without fill, 58,209 synthesized in 1.2.1 and 58,380 in the ECO's
-  synthesis (which the layout does not use: the ECO places no cell). The plan corrects the planned size
-  (section Size and lane count).
-- Survivors of the mutant check on the ECO in r21 (runs/r21_mutants.rst),
-  six of r20's seven with the same change in files that the ECO leaves
-  equal: 1 and 103 (a register of the timing engine that loads 0 in reset
-  instead of being cleared) and 20 and 107 (power only) change no port under
-  any legal input, which r20's hand runs on 1.2's RTL show; 95 changes no
-  port in the runs made, and that the extractor can never hold a bank for a
-  whole batch rests on reading; 12 (a clock gate's test pin held at 0) shows
-  only with scan_en at 1, which a scan shift of the stitched netlist would
-  catch (reading only; `make gate-test-pins` checks the pin). None was run
-  again by hand on the ECO's RTL. Mutant 102 is now caught.
+- CI's time against the specification's aim of 20 minutes: CI's machine
+  took 963 s for the landing of 1.3's records (commit `66c8684`), with the
+  sign-off's function checks beside the other steps. This landing adds
+  `make reset-assertion` (41 s) and lengthens reset_busy from 17.8 to
+  60.1 ms of link time (about 127 s of simulation instead of 38), which the
+  mutant check repeats. A fresh clone of commit `7c844a4` with an empty
+  build folder and an empty HOME passed CI's eleven other steps in 284 s
+  (`make ci CI_BACKGROUND=model-checks`); the whole `bash .ci/run` was not
+  run on this landing, so its time is seen from CI's figure for it.
+- The bench's twelve runs took 474 s of simulation together in run r22,
+  reset_busy 88 s of it with its frame-mark episodes (60.1 ms of link time),
+  against the sign-off's guide of 40 s. Every case but the frame-mark part needs the
+  8 ms start time of an occasion, and most of the simulator's time goes to
+  the 191 clock gates. The gate-level runs and the mutants repeat the bench:
+  on the final netlist reset_busy takes about 80 minutes a start, so a
+  release run takes over four hours.
+- The requirement's 32,000 placed cells is not met: 72,062 are placed without fill, 58,719
+  synthesized (590 spares among the placed cells). The plan
+  corrects the planned size (section Size and lane count).
+- The mutant check of release 1.4 has not ended: run r22 was stopped while it
+  ran, so the bars of 26 of 30 and 14 of 20 are not shown for 1.4's RTL.
+  Release 1.3's survivors (1, 12, 20, 95 and 103, 107; runs/r21_mutants.rst)
+  were judged by hand runs on 1.2's RTL and by reading.
 - The sign-off's mutant prover cannot model the link FIFO's storage, which
-  1.2 writes under a clock gate per word (a memory with eight write clocks),
+  is written under a clock gate per word (a memory with eight write clocks),
   so it tries no survivor for equivalence and sets none aside (record r17).
   The bar is met without it, so no row is pending.
 - The link rate range is tested at its two edges and at one point beyond the
   fast edge. No run covers a link slower than 2.0 core periods, a short
-  excursion beyond the fast edge that loses no sample. Release 1.3's delays
-  phase loses one packet word just beyond the fast edge; no other run sends
-  packet words while the FIFO is full. A word one or two link cycles ahead of a reset may or may
-  not be applied, and the cases send only words whose two outcomes look the
-  same.
+  excursion beyond the fast edge that loses no sample. The delays case loses
+  one packet word just beyond the fast edge; no other run sends packet words
+  while the FIFO is full. A word in the link cycle of a link reset or the one
+  after may or may not be applied, and the cases send only words whose two
+  outcomes look the same.
+- The resets' assertion paths are timed by the project's own check
+  (`make reset-timing`, +0.303 ns of setup at the slow corner and +0.279 ns of hold at the fast one), not by the sign-off, whose timer
+  leaves the clear arcs out. rst_core_n reaches rpt_valid through a clear
+  arc by design, and nothing times that path.
+- After lost samples beyond the fast edge the RTL acts a frame at the sample
+  where its count reaches the mark, and the model at the tag-2 sample. No
+  packet may arrive in between, and no case puts a link reset there.
+- A report formatter whose carrier slots' valid flags miss the core reset
+  passes every case (the slots empty into the report FIFO while the reset
+  holds it empty); no run catches that fault (verification plan,
+  Testbench).
 - The sign-off times with its own copies of the kit's Liberty (revision
   0.1.3), the flow and the hand-off views with the kit's installed revision
-  0.1.4: the worst setup slack reads +1.118 ns at sign-off (an SRAM's read
-  data) and +1.013 ns in the hand-off reports (the engine lane's product);
-  in 1.1 +1.233 and +0.992 ns, all of it the revision. Both meet; the
-  figures quoted are the sign-off's (doc/flow.rst, section Timing figures).
-  The 1.2 difference was not taken apart.
+  0.1.4, so the hand-off reports read setup differently (+0.959 ns at sign-off, +0.772 ns in the hand-off reports at the slow corner; the difference of 1.4 was not taken apart). Both
+  meet; the figures quoted are the sign-off's (doc/flow.rst, section Timing
+  figures).
 - The power estimate reads 4 to 5% high on 1.2 once the tree is built
   (record r13), against -0.7% on 1.1: its combinational model takes a
   cell's inputs as independent. The sign-off's figure is the one quoted.
 - The capture mode holds both resets inactive, so capture patterns do not
   cover the registers' reset inputs (integration notes, section Test modes).
+- eco/ keeps release 1.3's patches, ECO script and sign-off configuration,
+  which the build no longer runs; they run from commit `66c8684`.
 
 Nothing is on the bench's pending list or signoff/pending. None of the open
 items above lies with the sign-off command except the prover's limit, which
@@ -356,27 +368,24 @@ kit is read from `$PDK_ROOT`.
                                      # a sign-off run's power by unit and class
     make spare-check                 # spare cells of the routed layout
     make abstract-compare            # the abstract against release 1.1's
-    make layout-compare              # final DEF and GDS against release 1.2's
     make clock-report                # release 1.1's clock tree, as this build's
     make gate-test-pins              # every clock gate's test pin on scan_en (RTL)
+    make reset-assertion             # no register reads a flop that a reset clears
+                                     # inside a cycle (synthesized netlist)
+    make reset-timing reset-timing-faults
+                                     # the resets' assertion paths on the routed layout
     make clock-driver                # register arrivals against the chip's clock driver
     make wire-resistance             # worst endpoints with 125 C wire resistance
-    make eco-final                   # release 1.3: the ECO on 1.2.1's final database
-                                     # in build/eco (patched copy, synthesis, ECO, GDS)
-    make own-checks spare-check abstract-compare layout-compare handoff FLOW_DIR=build/eco/flow
-                                     # the own checks and the hand-off set of the ECO
-    make picture-eco                 # the ECO's layout with its spare cells' nets marked
-    make chain-trace-fault           # the chain trace refuses a spare delay gate on two nets
-    make signoff SIGNOFF_FLAGS="-j 7"    # every stage of 1.2.1 and the ECO, the sign-off of
-                                     # both side by side, their own checks and the
-                                     # hand-off set from the ECO
+    make signoff SIGNOFF_FLAGS="-j 9"    # every stage, the sign-off, the own checks,
+                                     # the hand-off set and the reset timing
     python3 model/checks.py
     python3 model/gen_cases.py
 
 build/ holds every result and is rebuilt from the committed files; a stage is
-redone when its inputs' content changes. Release 1.3's sources are release
-1.2.1's with the patches in eco/ applied in build/eco/src; FLOW_DIR=build/eco/flow
-points the own checks, the views and the hand-off set at the ECO, and plain
-`make handoff` builds the hand-off set from it. signoff/nprach_bank.toml signs
-off release 1.2.1 and signoff/nprach_bank_eco1.toml release 1.3. The flow is described in
-doc/flow.rst, the block's use in a chip in doc/integration.rst.
+redone when its inputs' content changes. signoff/nprach_bank.toml signs off
+the layout of build/flow, and signoff/nprach_bank_extra_rules.toml runs the
+DRC deck's extra rules on it (`signoff run
+signoff/nprach_bank_extra_rules.toml --only drc`). eco/ holds release 1.3's
+patches, ECO script and sign-off configuration, which the build no longer
+uses; they run from commit `66c8684`. The flow is described in doc/flow.rst,
+the block's use in a chip in doc/integration.rst.
