@@ -78,9 +78,10 @@ from their own commits:
     make signoff SIGNOFF_FLAGS="-j 14"
 
 `make abstract-compare` and `make clock-report` rebuild 1.1 from its commit
-(`5851e0b`) through its views in build/reference/ and compare with it, and
-`make layout-compare` rebuilds 1.2 from its commit there and compares the
-final DEF and GDS.
+(`5851e0b`) through its views in build/reference/ and compare with it. Up
+to commit `66c8684`, `make layout-compare` rebuilt 1.2 from its commit there
+and compared the final DEF and GDS; a new full layout has no earlier one to
+equal, so the target is gone.
 
 ### What changed in 1.4
 
@@ -116,6 +117,9 @@ design review table in doc/design_review.rst):
   later status word replaces in its slot).
 
 ### What changed in 1.3
+
+The make targets and paths named here are those of commit `66c8684`; later
+commits keep the patches, the ECO script and the configuration in eco/.
 
 Release 1.3 adds status word 53 (link overrun), sent once for the first link
 word that the FIFO refuses after a link or core reset (interface, Link
