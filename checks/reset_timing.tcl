@@ -23,7 +23,7 @@ read_spef [file join $views_dir $settings(top)_$corner_name.spef]
 sta::set_path_divider /
 
 # The hand-off constraints are read, not constraints/func.sdc, because their
-# port budgets are resolved on this routed block and need no helper script.
+# port budgets are resolved on this routed block and need no script of the sign-off.
 read_sdc $::env(TIMING_SDC)
 puts "corner $corner_name, $analysis, constraints [file tail $::env(TIMING_SDC)]"
 set failures 0
