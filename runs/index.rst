@@ -206,3 +206,30 @@ in ns; area is the standard-cell area in um2.
      - 0
      - 0
      - 1,309,950 (cells)
+   * - r22
+     - r22_release.rst
+     - release 1.4: the new full layout of the repaired RTL (commit f94c905) and its release run on a fresh clone, stopped after 25 checks without a verdict
+     - +0.959
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1,330,750 (cells)
+   * - r23
+     - r23_drc_extra_rules.rst
+     - the DRC deck's extra rules on release 1.4's GDS (0 markers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - r24
+     - r24_release.rst, r24_mutants.rst, r24_breakdown_1.4.rst
+     - release run of 1.4 on a fresh clone of fd52f22 (SIGNOFF PASS with the release bars, mutants 27 of 30 and 17 of 20), layout equal to r22's
+     - +0.959
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1,330,750 (cells)
