@@ -84,36 +84,39 @@ SRAMs' input hold times. The register range is the one to balance against.
 ==========  ===============  ==================  ====================
 Clock       Corner           Registers (ns)      SRAM clock pins (ns)
 ==========  ===============  ==================  ====================
-clk_core    slow_1p08V_125C  1.627 to 2.173      1.168 to 1.517
-clk_core    typ_1p20V_25C    1.023 to 1.398      0.752 to 0.988
-clk_core    fast_1p32V_m40C  0.677 to 0.968      0.521 to 0.684
-clk_link    slow_1p08V_125C  0.954 to 1.155
-clk_link    typ_1p20V_25C    0.629 to 0.775
-clk_link    fast_1p32V_m40C  0.446 to 0.549
+clk_core    slow_1p08V_125C  1.546 to 2.100      1.124 to 1.413
+clk_core    typ_1p20V_25C    0.970 to 1.376      0.731 to 0.933
+clk_core    fast_1p32V_m40C  0.642 to 0.964      0.503 to 0.650
+clk_link    slow_1p08V_125C  0.986 to 1.155
+clk_link    typ_1p20V_25C    0.635 to 0.757
+clk_link    fast_1p32V_m40C  0.439 to 0.527
 ==========  ===============  ==================  ====================
 
-The table is that of release 1.2, from the hand-off timing reports of its
-build (build/handoff/timing/func_CORNER.rpt, section clock arrival, record
-r15). Release 1.1 had 1.383 to 1.917 ns at the registers of clk_core and
-0.713 to 0.828 ns on clk_link at the slow corner: the tree of 1.2 is built
-from smaller buffers below its root and runs through 191 clock gates instead
-of 78, which adds about 0.25 ns of insertion delay and 0.14 ns of spread on
-clk_core. The chip balances against the new figures.
+The table is that of release 1.4, from the hand-off timing reports of its
+release build (build/handoff/timing/func_CORNER.rpt, section clock arrival,
+record r24): 10,906 register clock pins and 8 SRAM clock pins on clk_core,
+336 register clock pins on clk_link. Release 1.2 had 1.627 to 2.173 ns at
+the registers of clk_core and 0.954 to 1.155 ns on clk_link at the slow
+corner, and release 1.1 1.383 to 1.917 ns and 0.713 to 0.828 ns: the trees
+of 1.2 and later are built from smaller buffers below their roots and run
+through 191 (1.2) or 199 (1.4) clock gates instead of 78. The chip balances
+against the figures of the release it takes.
 
-The trees of release 1.2 and 1.1 after the tree stage, from build/flow/
-clock_tree.rpt of the release build and ``make clock-report`` (release 1.1
-rebuilt from its commit):
+The trees after the tree stage, from build/flow/clock_tree.rpt of the
+release builds of 1.4 (record r24) and 1.2, and ``make clock-report``
+(release 1.1 rebuilt from its commit):
 
-=============  ============  ============  =================  =================
-Cell           1.1 count     1.2 count     1.1 inputs (pF)    1.2 inputs (pF)
-=============  ============  ============  =================  =================
-sg13g2_buf_16  129           173           2.229              2.989
-sg13g2_buf_8   310           286           2.687              2.479
-sg13g2_buf_4   1,365         1,817         5.176              6.890
-total          1,804         2,276         10.091             12.358
-=============  ============  ============  =================  =================
+=============  =========  =========  =========  ===========  ===========  ===========
+Cell           1.1 count  1.2 count  1.4 count  1.1 inputs   1.2 inputs   1.4 inputs
+                                                (pF)         (pF)         (pF)
+=============  =========  =========  =========  ===========  ===========  ===========
+sg13g2_buf_16  129        173        176        2.229        2.989        3.041
+sg13g2_buf_8   310        286        360        2.687        2.479        3.120
+sg13g2_buf_4   1,365      1,817      1,782      5.176        6.890        6.757
+total          1,804      2,276      2,318      10.091       12.358       12.918
+=============  =========  =========  =========  ===========  ===========  ===========
 
-1.2 has 191 clock gates against 78. The trees have 187 roots, those below
+The rest of this section gives release 1.2's build. 1.2 has 191 clock gates against 78. The trees have 187 roots, those below
 the gates that drive more than a few registers included: 171 sg13g2_buf_16
 and 16 sg13g2_buf_8, beside the two sg13g2_buf_16 at the clock pins. Below
 the roots the trees use drive 4 and 8 only.
@@ -303,9 +306,9 @@ covered by them. Both resets are asserted together after the test, as in
 section Reset sequencing.
 
 The capture mode times scan_en as a clk_core input with 10 ns of the cycle,
-like every other port. Its tree reaches the SCE pins of the 11,052 scan
-flip-flops and the test enables of the 191 clock gates (sg13g2_slgcp_1) of
-release 1.2, with setup and hold checks at every one. The capture mode
+like every other port. Its tree reaches the SCE pins of the scan
+flip-flops and the test enables of the clock gates (sg13g2_slgcp_1), 11,242
+and 199 in release 1.4, with setup and hold checks at every one. The capture mode
 also times every functional path of each domain at 40 ns and the scan paths
 between the flip-flops of a chain. The shift mode holds scan_en at 1 and
 times only the shift. The flow repairs hold under the shift and the capture
@@ -353,18 +356,19 @@ block.
 Power
 -----
 
-The block draws 31.6 mW on the specification's workload (the sign-off's
+The block draws 31.7 mW on the specification's workload (the sign-off's
 power figure: typical corner, the workload case simulated on the routed
-netlist at 115.2 and 61.44 MHz, record r14), against 62.1 mW for release 1.1.
-Leakage is 0.02 mW of it. By unit, in mW:
+netlist at 115.2 and 61.44 MHz; 31.749 mW in release run r24), against
+62.1 mW for release 1.1. Leakage is 0.02 mW of it. By unit, in mW (record
+r24's breakdown):
 
 ===============  =====  ===============  =====
 Unit             Power  Unit             Power
 ===============  =====  ===============  =====
-channelizer      23.60  timing engine    1.68
-carrier shifter  2.73   link and FIFO    0.91
-hop extractor    2.06   settings         0.40
-report           0.22   spare cells      0.00
+channelizer      23.55  timing engine    1.56
+carrier shifter  2.71   link and FIFO    1.00
+hop extractor    2.15   settings         0.51
+report           0.28   spare cells      0.00
 ===============  =====  ===============  =====
 
 The channelizer's MAC lanes, FFT stages and its coefficient and history SRAMs
@@ -425,25 +429,25 @@ The specification limits the static IR drop to 3% of the supply on each
 rail. The drops of the levels add, so the 3% is shared between the block,
 from its feed points to its cells, and the chip, from its supply pads through
 its own grid and straps to the feed points. The block's share was measured
-by the sign-off on the build of release 1.2 (record r15), at the workload's
-power (31.6 mW) with ideal supplies at the feed points:
+by the sign-off on the release build of 1.4 (record r24), at the workload's
+power (31.7 mW) with ideal supplies at the feed points:
 
 =====  ================  ===================================================
 Rail   Block's drop      Worst point
 =====  ================  ===================================================
-VDD    0.09% (1.06 mV)   a fill cell at the west edge (12, 1,391 um)
-VSS    0.16% (1.87 mV)   a fill cell on the first row at the south edge
-                         (715, 11 um), beside the clock pin buffers
+VDD    0.074% (0.89 mV)  clk_core's pin buffer on the first row at the
+                         south edge (722, 15 um)
+VSS    0.149% (1.79 mV)  the same buffer (722, 12 um)
 =====  ================  ===================================================
 
-Release 1.1 measured 0.12% (1.42 mV) on VDD and 0.16% (1.94 mV) on VSS at
-62.1 mW, and release 1.0 0.070% and 0.078%. The worst VSS point of 1.1 and
-1.2 lies beside the two sg13g2_buf_16 that drive the clock trunks from the
-first row above the clock pins, which switch in every cycle whatever the
-gates do; the analysis was not repeated without them, so their share of the
-drop is not measured.
+Release 1.2 measured 0.09% (1.06 mV) on VDD and 0.16% (1.87 mV) on VSS,
+release 1.1 0.12% (1.42 mV) and 0.16% (1.94 mV) at 62.1 mW, and release 1.0
+0.070% and 0.078%. The worst points lie at or beside the sg13g2_buf_16 that
+drive the clock trunks from the first row above the clock pins, which switch
+in every cycle whatever the gates do; the analysis was not repeated without
+them, so their share of the drop is not measured.
 
-The chip's pads, grid and straps may therefore drop the remaining 2.84% of
+The chip's pads, grid and straps may therefore drop the remaining 2.85% of
 the supply. The block's figure is measured on one workload, so the chip
 should budget the block at 0.5% and keep 2.5% for itself, which leaves the
 block three times its measured drop. The sign-off holds the block to the whole

@@ -837,3 +837,15 @@ never comes, as expected above. The six survivors (1, 12, 20, 95, 103 and
 107) are r20's other six, in files that the ECO leaves equal; record r21's
 mutant file gives the judgement of each, which rests on r20's runs by hand
 and on reading.
+
+Release 1.4
+~~~~~~~~~~~
+
+1.4's RTL differs from 1.3's in the configuration registers, the occasion
+schedule, the link FIFO, the report formatter and the reset synchronizers,
+so its draw differs from r21's under most numbers, with the same seed and
+bars. The release run r24 caught 27 of 30 and 17 of 20, the new
+synchronizer stages and the gated report valid among the caught. The six
+survivors (1, 12, 21, 95, 103 and 107) are the six changes that survived
+run r21, in files unchanged since 1.2.1; record r24's mutant file gives the
+judgement of each, which rests on r20's runs by hand and on reading.

@@ -11,46 +11,40 @@ IHP SG13G2 at 115.2 MHz with eight kit SRAMs.
 
 ![routed layout](runs/routed.png)
 
-The routed layout of release 1.4 (`make picture-routed` on the layout of
-its release run r22): history and coefficient macros in a row at the
+The routed layout of release 1.4 (`make picture-routed` on the layout that
+its release run r24 built): history and coefficient macros in a row at the
 north-west corner beside the channelizer, the filter-state macro west of the
 keep-out, the four 512x64 strips facing one channel in the south-east, the
 process-monitor keep-out at the north-east corner, Metal5 and TopMetal1 grid.
 The floorplan, pins and grid are those of 1.1 to 1.3.
 
-**Release 1.4: built and checked, not yet signed off with the release
-bars.** Release 1.4 makes a frame mark act at its place in link order and
-asserts every reset at a clock edge, as a full layout of the RTL with 1.3's
-link overrun word built in (see What changed in 1.4). Its release run r22,
-`make signoff THREADS=8 SIGNOFF_FLAGS="-j 9 --release"` in a fresh clone of
-commit `f94c905` with an empty build folder, passed 25 checks of the
-sign-off with the release bars (lock, design, size, structure, antenna,
-equiv, grid, placement, crossings, bench, parasitics, electrical, corners,
-slack, coverage, drc, lvs, rtl, constrained, clocks, exceptions, sdc,
-routing, power, macros) and was stopped after 2 h 15 min, with the mutants
-and the gate-level runs still going (the final netlist's reset_busy run
-takes about 80 minutes), so there is no verdict yet (runs/r22_release.rst).
-The DRC deck's extra rules passed on the same GDS (record r23), and the own
-checks, the spare cell check, the abstract comparison with 1.1, the hand-off
-set and the reset timing were run on the same layout in the working build
-(its final DEF equals the release build's byte for byte). The block draws
-31.7 mW on the workload (goal 50.0 mW) with the die, pins, bus order and
-abstract of 1.1. Release 1.3 (commit `bc3c058`, record r21) is the last
-release signed off with the release bars. See Status for what is open.
+**Release 1.4 is signed off with the release bars.** It makes a frame mark
+act at its place in link order and asserts every reset at a clock edge, as a
+full layout of the RTL with 1.3's link overrun word built in (see What
+changed in 1.4). Its release run r24, `make signoff THREADS=8
+SIGNOFF_FLAGS="-j 14 --release"` in a fresh clone of commit `fd52f22` with
+an empty build folder, gave SIGNOFF PASS with nothing pending (30 checks
+passed, mutants 27 of 30 and 17 of 20), and the own checks, the spare cell
+check, the abstract comparison with 1.1, the hand-off set and the reset
+timing passed in the same make call (runs/r24_release.rst,
+runs/r24_mutants.rst). The DRC deck's extra rules passed on the same GDS
+(record r23). The block draws 31.7 mW on the workload (goal 50.0 mW) with
+the die, pins, bus order and abstract of 1.1. See Status for what is open.
 
 ## Releases
 
 | Release | Commit | Records | What it is |
 |---|---|---|---|
-| 1.4 | `f94c905` | runs/r22_release.rst, r23_drc_extra_rules.rst | a frame mark acts at its place in link order, every reset asserts at a clock edge; a full layout of the RTL with 1.3's word 53 built in, and its DRC with the deck's extra rules; not yet signed off with the release bars (run r22 stopped without a verdict) |
+| 1.4 | `fd52f22` | runs/r22_release.rst, r23_drc_extra_rules.rst, r24_release.rst, r24_mutants.rst, r24_breakdown_1.4.rst | a frame mark acts at its place in link order, every reset asserts at a clock edge; a full layout of the RTL with 1.3's word 53 built in, and its DRC with the deck's extra rules; signed off with the release bars (mutants 27 of 30 and 17 of 20); the layout is that of `f94c905`, which differs in documents, records and a comment only |
 | 1.3 | `bc3c058` | runs/r21_eco.rst, r21_mutants.rst | status word 53 (link overrun) as a metal-only ECO on 1.2.1's routed database with 31 spare cells; signed off with the release bars (mutants 27 of 30 and 17 of 20); the hand-off set built with the make rule of `ad296fa` |
 | 1.2.1 | `18e09dd` | runs/r19_link_rate_resets.rst, r20_release.rst, r20_mutants.rst | the bench at the link clock's range and beyond it, words before a reset, a power-up with the resets asserted before the first clock edge; the layout of 1.2; signed off with the release bars (mutants 27 of 30) |
 | 1.2 | `7271027` | runs/r13_power_estimates.rst, r14_record.rst, r14_breakdown_1.2.rst, r15_release.rst, r15_handoff_timing.rst, r15_mutants.rst, r15_spare_cells.rst, r16_drc_extra_rules.rst, r17_gate_test_pins.rst, r18_clock_driver_wires.rst | power recovery to 31.6 mW on the workload, spare cells, a drop-in for 1.1 with the same abstract; not signed off with the release bars (mutants 25 of 30, one short) |
 | 1.1 | `5851e0b` | runs/r08_first_release_attempt.rst, r09_record.rst, r10_release.rst, r11_drc_extra_rules.rst, r10_handoff_timing.rst | the hand-off as a chip team takes it: open pins, ordered buses, resolved constraints, views of every mode, capture timing |
 | 1.0 | `5bf5e73` | runs/r05_whole_signoff.rst, r06_drc_extra_rules.rst, r07_release.rst, r05_handoff_timing.rst | first sign-off of the full-size block |
 
-Release 1.4 is rebuilt and signed off by `make signoff SIGNOFF_FLAGS="-j 9
---release"` in a clone of its commit with an empty build folder. Release 1.3
+Release 1.4 is rebuilt and signed off by `make signoff THREADS=8
+SIGNOFF_FLAGS="-j 14 --release"` in a clone of its commit with an empty
+build folder (about 2 h 40 min on 15 cores, run r24). Release 1.3
 and release 1.2.1 are rebuilt and signed off together by `make signoff
 SIGNOFF_FLAGS="-j 7 --release"` in a clone of commit `66c8684` (or of
 `ad296fa` to `66c8684`) with an empty build folder; at the release commit
@@ -233,14 +227,15 @@ table in doc/design_review.rst):
 
 ## Targets and results
 
-Figures of release 1.4 come from its release run r22 on a fresh clone of
-commit `f94c905` (runs/r22_release.rst), from the recorded figures of the
-same layout (runs/signoff.csv, written by the sign-off's --record in the
-working build) and from record r23; the run was stopped before its mutant
-and gate-level checks ended. The column of release 1.3 gives its release run
-r21 (runs/r21_eco.rst), the last signed off with the release bars.
+Figures of release 1.4 come from its release run r24 on a fresh clone of
+commit `fd52f22` (runs/r24_release.rst, runs/r24_mutants.rst), which the
+record check held to the recorded figures of runs/signoff.csv, and from
+records r22 (the checks seen to fail) and r23 (the DRC deck's extra rules)
+on the same layout; the reset timing and the correlation come from r24's make
+call. The column of release 1.3
+gives its release run r21 (runs/r21_eco.rst).
 
-| Target | Specification | Measured (1.4, r22) | Release 1.3 (r21) | Check |
+| Target | Specification | Measured (1.4, r24) | Release 1.3 (r21) | Check |
 |---|---|---|---|---|
 | power on the workload | at most 50.0 mW (goal of 1.2) | 31.749 mW (1.1: 62.1) | 31.631 mW | sign-off power, goals |
 | core clock, setup | 8.68 ns at slow_1p08V_125C, 0.26 ns uncertainty, 5% OCV | +0.959 ns slack (extracted), an SRAM's read data | +1.118 ns | sign-off slack |
@@ -254,13 +249,13 @@ r21 (runs/r21_eco.rst), the last signed off with the release bars.
 | outline | 3:2, 53% at the start, at most 4,148,300 um2 | 2,472.32 x 1,649.18 um (4,077,300 um2), as 1.1 | as 1.4 | sign-off goals, floorplan check |
 | abstract | that of 1.1 | equal to 1.1's: size, 92 pins with their layers and shapes, bus order, obstructions; a moved pin is refused | equal to 1.1's | make abstract-compare |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | no signal wire above Metal5, 0 router markers | as 1.4 | sign-off routing; finish stage |
-| DRC and LVS | clean | clean with the deck's default rules (r22) and with its extra rules (r23), both on 1.4's GDS; LVS clean (r22) | clean with the default rules (r21); the extra rules never ran on 1.3's ECO metal | sign-off drc, lvs |
-| static IR drop | 3% per rail, shared with the chip | not measured: the run was stopped before the ir check | 0.16% on VSS, 0.09% on VDD | sign-off ir |
-| layer RC before routing | within 5% of the extracted block | within 2.4% (Metal5 capacitance 0.4%) | 1.2.1's tables | make correlation |
-| stage setup margins | cover each stage's loss | covered at placement, clock tree, global route | 1.2.1's tables | make correlation |
-| bench | every run passes | 12 of 12 (r22); the gate-level runs did not end | 12 of 12, on both netlists from four starts | sign-off bench, gatesim |
-| coverage | 90% lines and branches | passed (r22) | 98.2% lines, 95.1% branches | sign-off coverage |
-| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | not ended (r22 stopped) | 27 of 30, 17 of 20 | sign-off mutants |
+| DRC and LVS | clean | clean with the deck's default rules (r24) and with its extra rules (r23), both on 1.4's GDS; LVS clean (r24) | clean with the default rules (r21); the extra rules never ran on 1.3's ECO metal | sign-off drc, lvs |
+| static IR drop | 3% per rail, shared with the chip | 0.149% on VSS (1.79 mV), 0.074% on VDD (0.89 mV), static with ideal supplies at the feed points | 0.16% on VSS, 0.09% on VDD | sign-off ir |
+| layer RC before routing | within 5% of the extracted block | within 2.5% (Metal1 resistance -2.5%, Metal5 capacitance -2.1%; runs/correlation.rst) | 1.2.1's tables | make correlation |
+| stage setup margins | cover each stage's loss | covered: losses 0.640, 0.570 and 0.030 ns against margins of 0.70, 0.70 and 0.15 ns at placement, clock tree and global route | 1.2.1's tables | make correlation |
+| bench | every run passes | 12 of 12, and on the synthesized and the final netlist from four starts each (96 runs) | 12 of 12, on both netlists from four starts | sign-off bench, gatesim |
+| coverage | 90% lines and branches | 98.6% lines (1,673 of 1,697), 96.1% branches (733 of 763) | 98.2% lines, 95.1% branches | sign-off coverage |
+| mutants | the sign-off's bars: 26 of 30 (85%), 14 of 20 in control (70%) | 27 of 30 (90%), 17 of 20 (85%) | 27 of 30, 17 of 20 | sign-off mutants |
 | scan | 8 chains, chain 7 on clk_link | 7 x 1,558 and 336 flops, shift simulation passes on the final netlist | shift simulation passes | make own-checks |
 | spare cells | about 1% in NAND2, NOR2, AND2, INV, BUF, MUX2 and scan flip-flops | 590 in 59 groups on a 208.7 um grid, all unused with tied inputs, an open input refused | 31 used, 559 unused | make spare-check |
 
@@ -280,8 +275,9 @@ the project's own checks and CI, releases 1.0 (records r05 to r07), 1.1
 in link order, the resets asserted at clock edges, the checks of both seen
 to fail on 1.3's RTL or on the first layout, the reset timing in the flow's
 repairs, the nine gaps and two false statements of the documents, the full
-layout, the DRC deck's extra rules on its GDS (r23), and the release run
-r22 on a fresh clone.
+layout, the DRC deck's extra rules on its GDS (r23), and its sign-off with
+the release bars (release run r24 on a fresh clone, SIGNOFF PASS; run r22
+was stopped without a verdict).
 
 Open:
 
@@ -291,29 +287,26 @@ Open:
   built, but not run; the model keeps other status words 2,000 link cycles
   away from the word 53. No run goes below a link period of about 1.1 core
   periods, where the refusal can be missed (row E5).
-- CI's time against the specification's aim of 20 minutes: CI's machine
-  took 963 s for the landing of 1.3's records (commit `66c8684`), with the
-  sign-off's function checks beside the other steps. This landing adds
-  `make reset-assertion` (41 s) and lengthens reset_busy from 17.8 to
-  60.1 ms of link time (about 127 s of simulation instead of 38), which the
-  mutant check repeats. A fresh clone of commit `7c844a4` with an empty
-  build folder and an empty HOME passed CI's eleven other steps in 284 s
-  (`make ci CI_BACKGROUND=model-checks`); the whole `bash .ci/run` was not
-  run on this landing, so its time is seen from CI's figure for it.
-- The bench's twelve runs took 474 s of simulation together in run r22,
-  reset_busy 88 s of it with its frame-mark episodes (60.1 ms of link time),
-  against the sign-off's guide of 40 s. Every case but the frame-mark part needs the
-  8 ms start time of an occasion, and most of the simulator's time goes to
-  the 191 clock gates. The gate-level runs and the mutants repeat the bench:
-  on the final netlist reset_busy takes about 80 minutes a start, so a
-  release run takes over four hours.
+- CI's time is over the specification's aim of 20 minutes: CI's machine
+  took 1,235 s for the landing of commit `fd52f22` (963 s for 1.3's records
+  at `66c8684`), with the sign-off's function checks beside the other steps.
+  Release 1.4 added `make reset-assertion` (41 s) and lengthened reset_busy
+  from 17.8 to 60.1 ms of link time, which the mutant check repeats. The
+  whole `bash .ci/run` was not timed on this machine.
+- The bench's twelve runs took 486 s of simulation together in run r24,
+  reset_busy 89 s of it with its frame-mark episodes (60.1 ms of link time),
+  against the sign-off's guide of 40 s. Every case but the frame-mark part
+  needs the 8 ms start time of an occasion, and most of the simulator's time
+  goes to the 199 clock gates. The gate-level runs and the mutants repeat
+  the bench: on the final netlist reset_busy takes about 70 minutes a start,
+  and the sign-off of run r24 took 2 h 24 min with 14 jobs on 15 cores.
 - The requirement's 32,000 placed cells is not met: 72,062 are placed without fill, 58,719
   synthesized (590 spares among the placed cells). The plan
   corrects the planned size (section Size and lane count).
-- The mutant check of release 1.4 has not ended: run r22 was stopped while it
-  ran, so the bars of 26 of 30 and 14 of 20 are not shown for 1.4's RTL.
-  Release 1.3's survivors (1, 12, 20, 95 and 103, 107; runs/r21_mutants.rst)
-  were judged by hand runs on 1.2's RTL and by reading.
+- Six mutants survive in run r24 (1, 12, 21, 95, 103 and 107), the six
+  changes that survived release 1.3's run. They are judged by the hand runs
+  of record r20 on 1.2's RTL and by reading 1.4's changes; none was run by
+  hand on 1.4's RTL (runs/r24_mutants.rst).
 - The sign-off's mutant prover cannot model the link FIFO's storage, which
   is written under a clock gate per word (a memory with eight write clocks),
   so it tries no survivor for equivalence and sets none aside (record r17).
