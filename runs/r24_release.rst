@@ -145,4 +145,8 @@ channelizer takes 23.545 mW, and 10,827 of the 11,242 flip-flops behind one
 of 199 clock gates.
 
 Not run in this release run: the DRC deck's extra rules (record r23 on the
-same GDS), the whole CI script, and any hand run of a mutant.
+same GDS) and any hand run of a mutant. The CI script ran apart, on a fresh
+clone of commit c452ed5 (this record's documents commit) with an empty
+build folder, an empty HOME and only PATH and PDK_ROOT set: 12 of 12 steps
+passed in 1,092 s, the sign-off's function checks (lock, design, bench,
+coverage and mutants) beside the others.

@@ -291,8 +291,11 @@ Open:
   took 1,235 s for the landing of commit `fd52f22` (963 s for 1.3's records
   at `66c8684`), with the sign-off's function checks beside the other steps.
   Release 1.4 added `make reset-assertion` (41 s) and lengthened reset_busy
-  from 17.8 to 60.1 ms of link time, which the mutant check repeats. The
-  whole `bash .ci/run` was not timed on this machine.
+  from 17.8 to 60.1 ms of link time, which the mutant check repeats. On
+  this machine, a fresh clone of commit `c452ed5` with an empty build folder
+  passed the whole `bash .ci/run` in 1,092 s (12 of 12 steps), with an
+  empty HOME and no environment but PATH and PDK_ROOT; the sign-off's
+  function checks, run beside the other steps, set that time.
 - The bench's twelve runs took 486 s of simulation together in run r24,
   reset_busy 89 s of it with its frame-mark episodes (60.1 ms of link time),
   against the sign-off's guide of 40 s. Every case but the frame-mark part
